@@ -165,7 +165,7 @@ A result carries the value of one allocation of its tag. Every accepted result i
 
 Each port has a two-entry skid. ``res_ready[p]`` is high in cycle c+1 when port p's skid will hold at most one result at the start of cycle c+1. Every cycle, each bank's buffer takes the oldest result of up to two ports whose oldest result is for that bank, as long as it has room, with round-robin priority among the ports. The buffer writes its oldest entry into both copies in the next cycle. A port's ready therefore falls when its results meet a full buffer.
 
-A result is dropped, with neither the write nor the capture, when its tag has been released between the cycle after its acceptance and its capture. An accepted result leaves its skid and buffer within 20 cycles, whatever the other ports do. The tag's two-bit generation count cannot wrap in that time, as the tag release section shows.
+A result is dropped, with neither the write nor the capture, when its tag has been released between the cycle after its acceptance and its capture. An accepted result leaves its skid and buffer within 16 cycles, whatever the other ports do: at most five cycles as the second entry of its skid, six as the first, and five in the buffer. The tag's two-bit generation count cannot wrap in that time, as the tag release section shows.
 
 Issue
 -----
@@ -190,7 +190,7 @@ The core releases a tag through this block when the tag is architecturally dead.
 
 When a release and a capture of one tag fall on one edge, the release wins and the tag is not captured. A release request and a dispatch of an op reading the same tag in one cycle count the op as accepted first.
 
-Every tag's generation starts at 0 after reset. Each new allocation of a tag takes a release (the edge of ``rel_valid``), a result accepted at least one cycle later, and a request accepted at least one cycle after that, which is released at least three cycles later, so at least five cycles. Four releases of one tag take at least 20 cycles, longer than a result stays in the block.
+Every tag's generation starts at 0 after reset. Each new allocation of a tag takes a release (the edge of ``rel_valid``), a result accepted at least one cycle later, and a request accepted at least one cycle after that, which is released at least three cycles later, so at least five cycles. A result's generation is taken in the cycle after its acceptance at edge a, and the first release of its allocation falls at edge a+4 at the earliest. The fourth release therefore falls at edge a+19 or later, after the result has left the block.
 
 Reset
 -----

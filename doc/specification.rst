@@ -1,0 +1,176 @@
+Deferred-operation queue
+========================
+
+The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
+
+The block is delivered in two revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, and the ECO revision at 1.25 ns (800 MHz) for the next one.
+
+Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
+
+Operation
+---------
+
+Ops enter on four dispatch lanes, up to four a cycle, and are written into the queue in program order. The block reads the two source tags of each 128-bit op, their valid bits and a configuration marker, and passes every other bit through to the late cluster. A marked op is a configuration packet. It writes the buffer threshold and the per-bank disable register and takes no queue slot.
+
+Results arrive on six ports, four from the main cluster and two from the late cluster. Each result that the block accepts goes into both copies of the capture store at the address given by its tag, needed or not by a queued op, since a reader may reach the block after its source's result has gone by. The store therefore always holds the latest value of each of the 512 tags. A crossbar steers each result into the write buffer of its bank, and a buffer filled past the threshold stalls dispatch.
+
+In every cycle the issue decision considers the two oldest ops. The older one goes when all its operands are in the store, and the younger can only go with it, so ops leave in program order at up to two a cycle. Each issue lane reads its operands from its own copy of the capture store.
+
+The core sends a tag back through the block once the tag is architecturally dead. The block marks the tag pending and returns it to rename on one of four release lanes as soon as no op that reads it is still waiting for its operands.
+
+================== ==============================================================
+Module             Contents
+================== ==============================================================
+``doq_insert``     Dispatch port, lane packing, configuration decode, ``dsp_ready``
+``doq_queue``      256 slots in eight macros, pointers, six-entry head window
+``doq_scoreboard`` Per-tag state of 512 tags, release request and release ports
+``doq_result``     Result skids, crossbar, eight write buffers, ``res_ready``
+``doq_capture``    Two copies of eight capture banks
+``doq_issue``      Issue decision, capture reads, operand select, output queue
+``doq_config``     ``threshold`` and ``bank_disable`` registers
+================== ==============================================================
+
+The insert path has three stages (D0 to D2), the result path three (R0 to R2) and the issue path four (I0 to I3). The *Interface specification* gives every rule that you can see at the ports, including the cycle counts, backpressure, reset and the rules that the neighbours must keep. *Microarchitecture* gives each stage and the signals between the units. Where this page and those two differ, they win.
+
+Memories
+--------
+
+All 24 memories are instances of the kit's ``fakeregfile_64x64``, each with one read port and one write port of 64 words by 64 bits. The kit's simulation model of this macro has the wrong ports, so the project has its own model with the pins of the LEF view. The RTL reaches every macro through the wrapper ``doq_sram_64x64``.
+
+================= ====== ==========================================================
+Use               Macros Organisation
+================= ====== ==========================================================
+Queue             8      Four ways, each split into two macros for bits 63:0 and 127:64
+Capture copy 0    8      Banks 0 to 7, read by issue lane 0
+Capture copy 1    8      Banks 0 to 7, read by issue lane 1
+================= ====== ==========================================================
+
+===================== =======================================================
+Macro property        Value
+===================== =======================================================
+Size                  8.36 x 28 um (229 um2), all pins on M4 along the west edge
+Read-to-data time     218 ps
+Setup and hold        50 ps
+Power for IR analysis 1.0 mW at full activity (estimate)
+===================== =======================================================
+
+The kit gives the macro a typical Liberty view only. Its instances therefore carry a 10% timing derate at the slow and fast corners, and every figure that rests on macro timing is an estimate. This covers the slack of paths to and from the macros and the number of hold buffers at their inputs, which is planned at about five for each input pin at the fast corner (estimate).
+
+Clocks, resets and modes
+------------------------
+
+The block has one clock pin, ``clk``, and no asynchronous clocks. All inputs and outputs have a register at the pin.
+
+===== ========== ====================================== ===========
+Mode  Clock      Period                                 ``scan_en``
+===== ========== ====================================== ===========
+func  core_clk   1.30 ns (base), 1.25 ns (ECO)          0
+shift scan_clk   10 ns (100 MHz)                        1
+===== ========== ====================================== ===========
+
+In mode shift, ``scan_en`` is held at 1 by case analysis. ``rst_n`` is a synchronous, active-low input that passes through two registers inside the block, and its first low sample at the pin already clears the ready and valid outputs. Only control state is reset, and data registers are not. The reset sequence, its minimum length and the rules for a reset of the block alone are in the *Interface specification*, section Reset. Every reset in the block is synchronous, because no scan flop of the kit has an asynchronous reset.
+
+The design has full scan. After the floorplan every flop is replaced by a scan flop, and after the first global placement the flops are joined in location order into 16 equal-length chains between ``scan_in[15:0]`` and ``scan_out[15:0]``. Until then ``scan_out`` is tied low. Clock gates are the kit's integrated clock gate behind the wrapper ``doq_clock_gate``, whose test enable is ``scan_en``, so gated registers shift too. The gated registers are those of the head window, the write buffers, the issue pipeline and the three later output-queue entries. Each enable includes the reset, so gated state is cleared. Port registers are never gated, because a gated register is clocked later than the mean and can fall outside the port skew window.
+
+Targets
+-------
+
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates, and a dash in the Measured column means that no run has produced the figure yet.
+
+============================== ========================================= ============ ========
+Target                         Requirement                               Planned      Measured
+============================== ========================================= ============ ========
+Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           \-
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           \-
+Hold check corners             SS and FF                                              \-
+Scan shift clock               10 ns                                                  \-
+Clock uncertainty              40 ps setup, 10 ps hold                                \-
+Port budgets                   As in the table below                                  \-
+Utilization                    52%, cells and macros over the core                    \-
+Routing layers                 Signals M1 to M7, power M8 and M9                      \-
+SLVT share, both revisions     At most 32% of cells                      Base < 29%   \-
+Static IR drop                 3% per rail, the block's own share                     \-
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         \-
+Result accepted to captured    At most 5 cycles                          3            \-
+Decision to operands at port   At most 5 cycles                          3            \-
+Size                           About 50,000 cells (estimate)             48,000       \-
+Signal pins                    About 1,520 (estimate)                    1,600        \-
+============================== ========================================= ============ ========
+
+Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the average clock arrival at the port registers.
+
+=========== ========================================= ==========================================
+Interface   Inputs                                    Outputs
+=========== ========================================= ==========================================
+Dispatch    ``dsp_valid``, ``dsp_uop`` 55%            ``dsp_ready`` 40%
+Results     ``res_valid``, ``res_tag``, ``res_value`` ``res_ready`` 40%
+            50%
+Late issue  ``iss_ready`` 50% (set here)              ``iss_valid``, ``iss_data`` 45%
+Tag release ``rel_req_valid``, ``rel_req_tag`` 50%    ``rel_req_ready``, ``rel_valid``,
+            (set here)                                ``rel_tag`` 40%
+Events                                                ``evt_bank_stall`` 40% (set here)
+Reset       ``rst_n`` 50% (set here)
+=========== ========================================= ==========================================
+
+The SLVT limit holds in both revisions. An ECO round can touch at most 3% of the instances, so it can raise the SLVT share by 3 points at most, and the base revision aims under 29% to leave the ECO that room. The IR drop limit is the block's own share. The chip's grid feeds the block through its M9 straps, and the drops of the two levels add, so the block's figure is measured from those straps.
+
+Sizes and margins
+-----------------
+
+The sustained workload sets the buffer and lane sizes. In it, each of the four main result ports carries a result in half of all cycles, the two late ports return one result per issued op, tags are uniformly distributed, and dispatch offers four ops whenever ``dsp_ready`` is high. At the peak issue rate of two ops a cycle, results then arrive at four a cycle, or 0.5 a cycle for each of the eight banks. The insertion stall figure is the share of the workload's cycles in which ``evt_bank_stall`` is high.
+
+Write-buffer depth
+    Each buffer takes up to two results a cycle and drains one. With the threshold at its reset value of 4, a buffer of five entries stalls insertion only when it is full. A model of the buffers under the sustained workload finds some bank full in 4.4% of cycles with four entries, 0.9% with five and 0.17% with six (estimates). Depth 4 misses the limit of 2%, so the depth is 5, inside the accepted range of 3 to 6. A lower threshold only stalls more often.
+
+Output queue of four groups
+    The decision in cycle d claims an entry, and its group reaches the ports in cycle d+3. The group can transfer at the end of that cycle, and the decision sees the free entry in cycle d+4. Each entry therefore serves one decision in four cycles at best, and a decision in every cycle needs four entries. With two, the decision could issue in only two cycles out of four.
+
+Head window of six entries
+    An entry freed by the decision is refilled three cycles later at the earliest. The read is sent to the queue macros in the cycle after the pop, and its data enters the window at the end of the next cycle. At two ops a cycle, six entries cover that loop.
+
+Two-bit generation
+    A result accepted ahead of its tag's release is dropped, because its generation stamp no longer matches the tag's. The stamp would match again only after four releases of the tag while the result is still in the block. The first release can come four cycles after the result's acceptance at the earliest (a request a cycle later and three cycles to its release). Each further allocation takes at least five cycles (a release, a new result, a new request and its release), so the fourth release comes at least 19 cycles after acceptance. A result waits at most behind the five entries of its bank's buffer and eleven results of the six ports, so it leaves within about 17 cycles (estimate), inside the 20-cycle bound of the *Interface specification*, section Results. One generation bit would wrap after two releases, nine cycles after acceptance at the earliest.
+
+Four release lanes
+    Each result belongs to a tag allocation that is later released, so in the sustained workload tags must return to rename at up to four a cycle. Two lanes would return at most two a cycle and rename would run short of tags. Four lanes, one tag each a cycle, match the result rate.
+
+Per-tag pending release
+    A release request can arrive while ops that read its tag are still in the queue. A full queue of 256 ops drains at two a cycle, so such a request can wait about 128 cycles. At two requests a cycle, a queue of waiting requests would hold about 256 of them (Little's law). The release queue of 32 entries that was first planned would fill and hold ``rel_req_ready`` low for long stretches, so each tag holds a pending bit and the 3-bit number of the 64-slot queue block of its youngest reader instead. This costs 2,048 flops and keeps ``rel_req_ready`` high outside reset.
+
+Pin count
+    The ports come to 1,600 pins, against the requirements' estimate of about 1,520, as the table below shows. The four release lanes account for 40 of them. The *Floorplan* page gives the pin pitch on the north edge.
+
+Cell count
+    The planning count has about 12,500 flops and 35,500 further cells, 48,000 in all, against the planned 50,000 (estimates). It includes the hold buffers at the macro inputs and on the shift paths and the clock tree. The per-tag state of the scoreboard is 4,096 flops, against about 2,100 for the scoreboard and release queue in that count, so the count is low by about 2,000 flops and the four release pickers. The first synthesis replaces these figures and corrects the planned size. The write-buffer depth is not changed to meet the size, because the stall figure sets it.
+
+===================== =====
+Interface             Pins
+===================== =====
+Dispatch              517
+Results               450
+Late issue            516
+Tag release           81
+Events                1
+Clock, reset and scan 35
+===================== =====
+
+Floorplan
+---------
+
+The outline has an aspect ratio of about 2.2 with the long side to the north. It is derived again from the first placed design and frozen with the RTL. Every pin is on the north edge, where the block abuts the core's execution clusters, in the neighbour's order. Going from west to east, the pins are dispatch, the six result ports interleaved by bit, late issue, and last the narrow control group of tag release, events, reset and scan. The clock pin sits between the dispatch and result groups, where no interface is split.
+
+The 24 macros form two rows along the south edge with no gap below them. Each column holds two macros, and neighbouring columns are paired and mirrored so that their pins face a shared channel, because a macro has pins on one side only. The queue takes two column pairs in the west, one column for each way. The capture store takes four column pairs in the centre and east, one column for each bank with copy 1 above copy 0, and the write buffers of a column pair sit above it, which keeps the wires from one buffer to both copies short.
+
+The logic lies in bands between the pins and the macros. The insert logic is under the dispatch pins, the result skids and a crossbar sliced by bit under the result pins, and the issue logic, from the decision to the output stages, under the late-issue pins. The scoreboard lies between the crossbar and the capture columns, next to the issue logic, since the one-cycle decision is the loop that limits the clock. The channels leave room for the hold buffers at the macro inputs. The *Floorplan* page gives the outline, the pin pitch, the macro positions and the keep-outs.
+
+Power grid
+----------
+
+Standard-cell power comes in on rails in M1 and M2, which straps on M5 and M6 tie together, with landing vias on M7. Above them a mesh of M8 and M9 covers the block, and its M9 straps are the block's supply pins. The macros' M4 supply pins are tied up through a macro grid of M5 straps. Static IR drop is analysed at the typical corner, fed at the M9 straps, with the switching activity of the sustained workload and 1.0 mW per macro. The grid is frozen with the netlist.
+
+ECO readiness
+-------------
+
+At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and may touch at most 3% of the instances, about 1,500 at the planned size. That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
+
+Each round is a script that runs on the routed database. An equivalence check against the frozen RTL proves its result, sign-off runs at 1.25 ns within the same limits as for the base revision, and the round is recorded with its figures.
