@@ -1,0 +1,152 @@
+Timing constraints
+==================
+
+``doq`` has one clock port, ``clk``, and is timed in two modes. Each mode has its own SDC file in ``constraints/``, written in ps and fF like the ASAP7 Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clock
+     - Period
+     - ``scan_en``
+   * - Functional
+     - ``doq_func.sdc``
+     - ``core_clk``
+     - 1300 ps (1250 ps in the ECO revision)
+     - held at 0 in sign-off, free in the layout flow
+   * - Scan shift
+     - ``doq_shift.sdc``
+     - ``scan_clk``
+     - 10000 ps
+     - held at 1
+
+Both modes carry a clock uncertainty of 40 ps for setup and 10 ps for hold, and a derate of 5% early and late on every cell and net. The ``fakeregfile_64x64`` macros have a typical view only, so their cell delays are derated by 10% instead, through their library cell.
+
+Changing the period
+-------------------
+
+Set the environment variable ``PERIOD`` to the functional period in ps before the file is read, for example ``PERIOD=1250`` for the ECO revision and its reports. Every port budget of the functional mode is a share of this period and follows it. Without the variable the period is 1300 ps.
+
+Port budgets
+------------
+
+A budget is the share of the period that the neighbour spends outside the block. It is set as the ``-max`` input or output delay and counts from the mean clock arrival at the block's registers, through ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``. Before the clock tree is built this is the ideal clock edge. The layout flow must read the file again after clock tree synthesis, with ``clock_tree_built`` set, so that the budgets move to the built tree.
+
+Every ``-min`` delay is 0. Hold at a port is then the block's own task, and no credit is taken for the neighbour's clock-to-output or wire delay.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Share
+     - At 1300 ps
+     - At 1250 ps
+   * - ``dsp_valid``, ``dsp_uop``
+     - in
+     - 55%
+     - 715
+     - 687.5
+   * - ``dsp_ready``
+     - out
+     - 40%
+     - 520
+     - 500
+   * - ``res_valid``, ``res_tag``, ``res_value``
+     - in
+     - 50%
+     - 650
+     - 625
+   * - ``res_ready``
+     - out
+     - 40%
+     - 520
+     - 500
+   * - ``iss_valid``, ``iss_data``
+     - out
+     - 45%
+     - 585
+     - 562.5
+   * - ``iss_ready``
+     - in
+     - 50%
+     - 650
+     - 625
+   * - ``rel_req_valid``, ``rel_req_tag``
+     - in
+     - 50%
+     - 650
+     - 625
+   * - ``rel_req_ready``, ``rel_valid``, ``rel_tag``
+     - out
+     - 40%
+     - 520
+     - 500
+   * - ``evt_bank_stall``
+     - out
+     - 40%
+     - 520
+     - 500
+   * - ``rst_n``
+     - in
+     - 50%
+     - 650
+     - 625
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 50%
+     - 650
+     - 625
+   * - ``scan_out``
+     - out
+     - 40%
+     - 520
+     - 500
+
+The dispatch, result, late-issue and release output shares are the specification's limits. The other shares were chosen as follows.
+
+- ``iss_ready`` enters the output queue, where it decides which entry advances and opens the clock gates of the output entries. At the first synthesis this was the latest path from any input, so it gets the 50% of the result ports and not the 55% of dispatch.
+- ``rel_req_valid`` and ``rel_req_tag`` go straight into pin registers, so any share would do. They take the 50% of the result ports, which come from the same cluster.
+- ``rst_n`` feeds the first reset register and also clears the ready and valid port registers in the same cycle. With 50% outside, the remaining 610 ps cover a buffer tree along the north edge to those registers.
+- ``evt_bank_stall`` comes from a register, like the ready outputs, and takes their 40%.
+- The scan ports are timed in this mode only while the layout flow leaves ``scan_en`` free. They take the shares of the other control ports. In sign-off ``scan_in`` is unread in this mode and ``scan_out`` carries no functional value.
+
+In the shift mode every input and every output, scan ports included, takes 50% of the 10 ns period. Shift paths are short against that period, so the even split costs nothing on either side of the port, and hold, not setup, decides these ports.
+
+``scan_out`` is tied low and ``scan_in`` is unread until the chains are stitched during layout. Their delays still match existing ports in every mode, so no constraint names nothing before stitching.
+
+Drivers, loads and design rules
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Driving cell of every input, ``clk`` included
+     - ``BUFx4_ASAP7_75t_R``
+     - A port buffer of the neighbour, within the sign-off limit of drive strength 8
+   * - Load of every output
+     - 4 fF
+     - One cell input of about 0.5 fF and about 20 um of wire at 0.17 fF/um across the abutted north edge
+   * - Maximum transition
+     - 200 ps
+     - Below the macros' input limit of 227 ps and the cells' 320 ps at the slow corner
+   * - Maximum fanout
+     - 32
+     - Splits the scoreboard's decode and select nets, and bounds the leaf clusters of the clock tree
+
+Timing views of the block must be written from a copy of the SDC without the ``set_driving_cell`` line, because that cell's delay would otherwise be counted into every arc of the view.
+
+Scan enable in the layout flow
+------------------------------
+
+Sign-off holds ``scan_en`` at 0 in the functional mode, so the shift paths from one register's output to the next register's scan input are not timed there. The layout flow must still repair their hold. Set the environment variable ``SCAN_EN_FREE`` to 1 in the flow, and ``doq_func.sdc`` then leaves out its case analysis. The shift paths are timed at the functional period and get hold buffers, and the scan ports are timed with the budgets above. Leave the variable unset for sign-off and for synthesis, where it changes nothing.
+
+Exceptions
+----------
+
+The case analysis on ``scan_en`` is the only exception in either mode. Both files have no false path, multicycle path or clock group, and ``rst_n`` is timed like any synchronous input.
