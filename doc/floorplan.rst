@@ -1,0 +1,197 @@
+Floorplan
+=========
+
+``doq`` is a rectangle of 277.398 x 126.090 um, 2.2 to 1, with its long side to the north, where the core's execution clusters abut it. Every signal pin is on the north edge. The 24 register-file macros stand in two rows along the south edge of the core, and the logic fills the band above them and the gaps between their columns. The flow is ORFS on the asap7 platform, with the hooks in ``flow/`` and the settings in ``flow/config.mk``. The make include in ``tools/`` names the tools that run it.
+
+.. image:: doq_placed.png
+   :alt: Placed layout, macros in green along the south edge
+
+Running the flow
+----------------
+
+You run the layout from the synthesized netlist ``build/synth/doq.v`` and the functional constraints ``constraints/doq_func.sdc``. Every database, report and log goes to ``build/pnr/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make floorplan``
+     - Outline, pins, scan flops, macros, taps and power grid
+   * - ``make place``
+     - Global placement with the scan stitch, repair and detailed placement, then the placed checks. It fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or a supply that is not connected. It writes ``3_place.def`` and ``3_place_checks.rpt``.
+   * - ``make place-picture``
+     - Draws the placed DEF into ``doc/doq_placed.png``
+   * - ``make check-floorplan``
+     - Holds the placed DEF and the settings to the rules below
+   * - ``make check-floorplan-bad``
+     - Runs the same check on ``tests/cases/floorplan_bad`` and passes only if it fails there
+
+The flow runs on 8 threads. Two runs from the same netlist give the same databases.
+
+Outline
+-------
+
+The core is sized so that cells, taps and macros fill 52% of it, from the area of a first placement. That run placed 11,720.7 um2 of cells and taps, and the 24 macros of 8.36 x 28 um take 5,617.9 um2, so the core needs 33,298 um2. With a 2.16 um margin on every side and a die of 2.2 to 1, the die is 126.09 um high. The core then holds 451 rows of 0.27 um (121.770 um) and 5,057 sites of 0.054 um (273.078 um), which is 33,253 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - 0, 0
+     - 277.398, 126.090
+   * - Core
+     - 2.160, 2.160
+     - 275.238, 123.930
+
+The outline is fixed at RTL freeze. Later netlists move the utilization, which the check holds to 52% within 2 points.
+
+Macro columns
+-------------
+
+Each column holds two macros, one on the south core edge and one directly above it. The upper macro starts on the next M4 track, at y = 30.192 um, so that the pins of both stay on tracks. The macros' pins are all on their west edge on M4. Columns face each other in pairs across a 10 um channel: the west column of a pair is mirrored (MY) so that its pins face east, and the east column is not turned (R0). The six pairs, 26.72 um wide each, span the core with gaps of 22.55 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - West column (MY)
+     - East column (R0)
+     - West column x (um)
+   * - 0
+     - Queue way 0
+     - Queue way 1
+     - 2.160
+   * - 1
+     - Queue way 2
+     - Queue way 3
+     - 51.408
+   * - 2
+     - Capture bank 0
+     - Capture bank 1
+     - 100.710
+   * - 3
+     - Capture bank 2
+     - Capture bank 3
+     - 149.958
+   * - 4
+     - Capture bank 4
+     - Capture bank 5
+     - 199.260
+   * - 5
+     - Capture bank 6
+     - Capture bank 7
+     - 248.508
+
+A queue column holds the high half of its way above the low half. A capture column holds copy 1 of its bank above copy 0. The queue lies under the dispatch pins, and the capture store under the result and issue pins.
+
+Rows stop 1 um short of every macro. Each channel carries a partial placement blockage that lets placement fill at most 30% of it, 1.5 um clear of the macros so that the end caps stay outside it. The channels are kept for the hold buffers that the macro inputs need at the fast corner, about five for each input. Each channel faces four macros with 310 to 312 inputs that a cell drives (the write masks are tied), which takes about 114 um2 of BUFx2. After placement each channel had 411 to 422 um2 free.
+
+Pin order
+---------
+
+``scripts/pin_order.py`` writes the order from the port list of ``rtl/doq.sv`` into ``build/pnr/pin_order.txt``, and stops if a bit is missing or repeated. ``flow/pins.tcl`` places the 1,600 pins from west to east at a pitch of 0.1672 um, alternately on M5 and M7, which both run north to south. Groups are set apart by four pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Order within the group
+   * - Dispatch
+     - 517
+     - Lanes 0 to 3, each ``dsp_valid[k]`` then ``dsp_uop`` bits 128k to 128k+127, then ``dsp_ready``
+   * - Clock
+     - 1
+     - ``clk``, alone in the gap between dispatch and results
+   * - Results
+     - 450
+     - ``res_valid[p]`` and ``res_ready[p]`` of ports 0 to 5, then for each bit i the bit i of ports 0 to 5 side by side, tags before values
+   * - Late issue
+     - 516
+     - Lanes 0 and 1, each ``iss_valid[k]``, ``iss_ready[k]`` then ``iss_data`` bits 256k to 256k+255
+   * - Control
+     - 116
+     - ``rel_req_valid``, ``rel_req_tag``, ``rel_req_ready``, ``rel_valid``, ``rel_tag``, ``evt_bank_stall``, ``rst_n``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
+
+Power grid
+----------
+
+The grid carries VDD and VSS from the block's M9 straps, which are its supply pins, down to the rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Straps, and macro straps over each macro
+     - 0.12
+     - 5.4, over macros 2.7
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Via landings only
+     -
+     -
+   * - M8
+     - Straps
+     - 1.6
+     - 10.8
+   * - M9
+     - Straps and supply pins
+     - 1.6
+     - 10.8
+
+M6 and M8 run in the same direction, so the M8 straps are joined to the M5 straps by via stacks with landings on M6 and M7. The M8 straps lie in the free band between M6 strap pairs, so a landing never touches a strap of the other net. V6 and V7 cuts are set 0.078 um apart and V8 cuts 0.114 um, because the default pitch breaks the kit's cut spacing. The macro grid joins the macros' M4 supply pins to its M5 straps, and those to the M6 and M8 straps above. The platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 for them.
+
+Taps are placed every 40 um along each row, which leaves every cell within 20 um of a tap in its own row, against the kit's 30 um. Every row piece ends in an end cap.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` turns every DFFHQN flop into the SDFH flop of the same drive and Vt, under the same name and with the same connections. The netlist must not hold DFFHQx4, which has no scan twin. After the first global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 chains of equal length. It sorts the flops into 16 strips of equal count from west to east, and each chain runs south along the west half of its strip and back north along the east half, so that both ends lie near the scan pins. The stitch connects ``scan_in[i]`` to the first flop's SI and the last flop's QN to ``scan_out[i]``, and removes the tie that drove the output in the RTL. SDFH has only QN, so every stage of a chain inverts. No chain ends on a flop that samples a port.
+
+``scan_en`` reaches every SE through a tree of its own: a BUFx16f root by the pin, a BUFx12f branch for each chain and a BUFx4 leaf for every 40 flops along it. The clock gates' SE pins are tied to ``scan_en`` in the RTL.
+
+Placed results
+--------------
+
+The run below placed the netlist of 71,081 cells and 12,781 registers. Global placement is timing driven, at the slow corner with the functional constraints, and ``scan_en`` is left free so that shift paths are timed at the functional period. The second figure of each period holds ``scan_en`` low, as in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells (without taps)
+     - 82,014
+   * - Cell and tap area
+     - 11,590.3 um2
+   * - Utilization (cells, taps and macros over the core)
+     - 51.75%
+   * - SLVT share of cells
+     - 2.34%
+   * - Worst setup slack at 1.30 ns, all paths and functional
+     - +31.1 ps and +63.0 ps, TNS 0
+   * - Worst setup slack at 1.25 ns, all paths and functional
+     - +6.1 ps and +38.0 ps, TNS 0
+   * - Scan chains
+     - 16 of 798 or 799 flops
+   * - Run time, floorplan to placed checks
+     - 37 s, of which global placement 11 s
+   * - Peak memory
+     - 908 MB, in global placement
+
+The worst path at both periods runs from ``scan_en``, whose budget is half the period, through its tree to an SE pin. The worst functional path at 1.25 ns runs from ``iss_ready[1]`` to an ``iss_data`` register. These are placement estimates before the clock tree, without hold repair and with ideal clocks.

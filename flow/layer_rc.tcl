@@ -1,0 +1,8 @@
+# Layer resistance and capacitance
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the supply layers the extraction rules' resistance
+# The platform leaves M8 and M9 without resistance, which stops the grid's drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
