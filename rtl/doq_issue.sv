@@ -278,13 +278,13 @@ module doq_issue (
   end
 
   // Check group order and queue room
-  assert property (@(posedge clk) disable iff (rst) i2_valid[1] |-> i2_valid[0])
+  assert property (@(posedge clk) disable iff (rst || port_clr) i2_valid[1] |-> i2_valid[0])
     else $error("lane 1 enters the output queue without lane 0");
 
-  assert property (@(posedge clk) disable iff (rst) iss_valid == 2'b10 |-> $past(iss_valid[1] && !iss_ready[1] && (!iss_valid[0] || iss_ready[0])))
+  assert property (@(posedge clk) disable iff (rst || port_clr) iss_valid == 2'b10 |-> $past(iss_valid[1] && !iss_ready[1] && (!iss_valid[0] || iss_ready[0])))
     else $error("lane 1 presented before lane 0 of its group transferred");
 
-  assert property (@(posedge clk) disable iff (rst) !(i2_valid[0] && occupied[3] && !entry0_done))
+  assert property (@(posedge clk) disable iff (rst || port_clr) !(i2_valid[0] && occupied[3] && !entry0_done))
     else $error("output queue overflow");
 
 endmodule

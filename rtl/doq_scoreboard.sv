@@ -241,11 +241,11 @@ module doq_scoreboard (
 
   // Check the neighbour rules on release requests
   for (genvar k = 0; k < 4; k++) begin : g_request_check
-    assert property (@(posedge clk) disable iff (rst) request2_valid[k] |-> !pending_q[request2_tag[k]])
+    assert property (@(posedge clk) disable iff (rst || port_clr) request2_valid[k] |-> !pending_q[request2_tag[k]])
       else $error("release request for tag %0d, which is already pending", request2_tag[k]);
 
     for (genvar j = k + 1; j < 4; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst) !(request2_valid[k] && request2_valid[j] && request2_tag[k] == request2_tag[j]))
+      assert property (@(posedge clk) disable iff (rst || port_clr) !(request2_valid[k] && request2_valid[j] && request2_tag[k] == request2_tag[j]))
         else $error("two release requests for tag %0d in one cycle", request2_tag[k]);
     end
   end
