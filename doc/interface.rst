@@ -186,7 +186,7 @@ The core releases a tag through this block when the tag is architecturally dead.
 - it sends a release request for a tag only after the tag's result of the current allocation has been accepted and after every op that reads that allocation has been accepted on the dispatch port;
 - it sends at most one request for each allocation, and allocates the tag again only after the block has returned it on ``rel_valid``.
 
-``rel_req_ready`` is high in every cycle outside reset, so a request can be sent in any cycle. A request accepted in cycle c marks the tag pending at the end of cycle c+2, after every op accepted up to cycle c has marked its sources as wanted. A wanted tag stays wanted while any op that reads it has not read its operands. The block counts ops in blocks of 64 queue slots, and an op's sources stay wanted until every op of its block has read its operands, or until every accepted op has read them. A pending tag that is not wanted is released by release lane ``t[1:0]``, one tag a lane a cycle, in round-robin order among the lane's pending tags. Releasing a tag clears its captured and wanted state and advances its generation at the edge at which ``rel_valid`` rises.
+``rel_req_ready`` is high in every cycle outside reset, so a request can be sent in any cycle. A request accepted in cycle c marks the tag pending at the end of cycle c+2, after every op accepted up to cycle c has marked its sources as wanted. A wanted tag stays wanted while any op that reads it has not read its operands. The block counts ops in blocks of 64 queue slots, and an op's sources stay wanted until every op of its block has read its operands, or until every accepted op has read them. A pending tag that is not wanted is released by release lane ``t[1:0]``, one tag a lane a cycle. The lane takes the lowest such tag above the last tag that it released, and wraps to the lowest one when there is none above. After reset each lane starts from its lowest tag. Releasing a tag clears its captured and wanted state and advances its generation at the edge at which ``rel_valid`` rises.
 
 When a release and a capture of one tag fall on one edge, the release wins and the tag is not captured. A release request and a dispatch of an op reading the same tag in one cycle count the op as accepted first.
 

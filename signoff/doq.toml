@@ -25,3 +25,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Budgets that the limits leave open, derived in the constraints guide
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "iss_ready*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rel_req_*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "evt_bank_stall"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
