@@ -1,0 +1,99 @@
+Design review
+=============
+
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, and R16 and R17 from the first draft of the microarchitecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Op A issues alone to lane 0, then B and C issue to lanes 0 and 1. With ``iss_ready`` low for one cycle, A and C leave together and B a cycle later. A lane whose sources share a bank (tags 0x013 and 0x02B) is passed the same way.
+     - High
+     - One output queue of issue groups. Lane 1 is presented only with lane 0 of its group, and the next group waits until every lane of the current one has transferred. The late cluster takes lane 0 no later than lane 1.
+     - ``test=order``
+   * - R2
+     - With two output entries per lane, decisions fall in cycles 0, 1, 4 and 5, one op a cycle. Without credits, ``iss_ready`` falling sends three ops into two entries.
+     - High
+     - Four groups in the output queue, counted as credits from the decision.
+     - ``test=order`` (100 ops in 50 cycles), ``test=workload`` (1.95 ops a cycle)
+   * - R3
+     - A result waits behind a full bank, its tag is released and reallocated, and the old result is then captured under the new generation.
+     - High
+     - The generation is taken in the cycle after acceptance and kept with the result. A stale result is dropped with neither write nor capture. A release wins over a capture on one edge.
+     - ``test=release``
+   * - R4
+     - Write buffers of depth 4 stall insertion in about 4% of cycles at the workload's 0.5 results a bank a cycle.
+     - High
+     - Depth 5, threshold 4 at reset.
+     - ``test=workload`` (``FIGURE insert_stall_pct``), ``model/doq_model.py --stall``
+   * - R5
+     - A per-tag last-consumer array with eight write ports took the first plan to about 77,000 cells.
+     - High
+     - Only ``captured``, ``wanted``, ``gen``, ``pending`` and a three-bit block number are kept per tag. The first synthesis counts 70,085 cells, so the planned size is corrected.
+     - ``make synth`` (cells per unit), runs table
+   * - R6
+     - ``rst_n`` sampled low at E0 reaches the second reset stage at E2, so ``dsp_ready`` is still high in the cycle that E2 ends.
+     - High
+     - Ready and valid port registers are cleared by ``rst_n`` as sampled at the pin. The interface specification counts reset cycles from the pin.
+     - ``test=reset_ports``, ``test=reset_min``
+   * - R7
+     - A reset of the block alone clears ``captured`` for a tag that the core holds as produced, so its reader never issues and the queue fills.
+     - Medium
+     - A reset alone is legal only with the core's reset or a flush, under the rules of the interface specification.
+     - ``test=reset_alone``
+   * - R8
+     - Port registers behind clock gates are clocked later than the mean arrival and miss the port skew window.
+     - Medium
+     - Port registers are never gated.
+     - Sign-off ``clocks`` check of the routed block
+   * - R9
+     - A per-bank disable that stops a bank's drain leaves that bank's result ports without ready.
+     - Medium
+     - A disabled buffer only leaves the insertion stall. It always drains, and its full state still drops ready.
+     - ``test=config``
+   * - R10
+     - With the queue nearly empty, the head window reads a slot in the cycle of its write and gets the old row.
+     - Medium
+     - The window reads a slot no earlier than the cycle after its write.
+     - ``test=insert`` (every lane pattern into an empty queue)
+   * - R11
+     - With fixed priority, ports 0 and 1 aimed at one bank keep port 5 waiting without bound.
+     - Low
+     - Round-robin priority per bank.
+     - ``test=bank``
+   * - R12
+     - A clock pin at the middle of the north edge lands inside the bit-interleaved result group.
+     - Low
+     - The clock pin sits between the dispatch and result groups.
+     - ``make check-floorplan`` (pin order)
+   * - R13
+     - The workload makes up to four results a cycle, and each needs a release, but the plan had two release lanes. The free tags run out after 256 cycles and the stall figure is then measured at half the load.
+     - High
+     - Four release-request lanes and four release lanes (1,600 pins). The workload reuses a tag only after its release.
+     - ``test=workload`` (3.97 results a cycle sustained)
+   * - R14
+     - Each release request waits about 128 cycles for the ops ahead of it, so a 32-entry release queue passes a quarter of a release a cycle, fills, and blocks every release.
+     - High
+     - A pending bit per tag and the 64-slot block of its latest reader. A pending tag is released once no op of that block is left unread, so no request waits in a queue and ``rel_req_ready`` never falls outside reset.
+     - ``test=release``, ``test=workload``
+   * - R15
+     - After a legal reset of the block alone, a live register's tag is no longer captured and its reader waits forever, and a result held at a port over the reset is captured after its tag is reused.
+     - High
+     - The core withdraws results and requests that it presents during reset, releases again every tag not returned, and resends each live value before dispatching a reader.
+     - ``test=reset_alone``
+   * - R16
+     - A result in the second skid entry reads the generation only when it reaches the head, after its tag has been released, and is captured under the new generation.
+     - High
+     - Each skid entry reads the generation in the cycle after it is written.
+     - ``test=release``
+   * - R17
+     - A crossbar that counts only the free entries at the start of the cycle never fills the fifth entry, so depth 5 acts as 4 and threshold 4 never stalls.
+     - Medium
+     - The crossbar counts the buffer's own drain in the same cycle.
+     - ``test=config`` (threshold 4), ``test=workload``

@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Testbench runs"""
+import json
+import os
+import subprocess
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+build = os.path.join(root, "build", "bench")
+design = json.load(open(os.path.join(root, "design.json")))
+bench = design["bench"]
+period = design["clocks"][0]["period_ns"]
+
+# Build the bench
+os.makedirs(build, exist_ok=True)
+command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--timescale", bench.get("timescale", "1ns/1ps"), "-j", "8",
+           "--top-module", bench["top"], "-Mdir", os.path.join(build, "obj"), "-o", "bench",
+           "tb/models/ICGx1_ASAP7_75t_R.sv"] + design["files"] + bench["files"]
+print("bench: building", flush=True)
+built = subprocess.run(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+open(os.path.join(build, "build.log"), "w").write(built.stdout)
+if built.returncode != 0:
+    print(built.stdout[-3000:])
+    print("0 passed, 1 failed")
+    sys.exit(1)
+
+# Run each entry
+passed = 0
+failed = 0
+for entry in bench["plusargs"]:
+    name = entry.replace("+", "").replace(" ", ",")
+    args = [os.path.join(build, "obj", "bench")] + entry.split() + ["+period_ns=%g" % period]
+    try:
+        run = subprocess.run(args, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
+        output = run.stdout
+        code = run.returncode
+    except subprocess.TimeoutExpired:
+        output = "time-out\n"
+        code = -1
+    open(os.path.join(build, name + ".log"), "w").write(output)
+    lines = [line for line in output.strip().splitlines() if not line.startswith("- ")]
+    good = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
+    figures = [line for line in lines if line.startswith("FIGURE")]
+    print("bench: %-28s %s %s" % (name, "pass" if good else "FAIL", " ".join(figures)), flush=True)
+    if good:
+        passed += 1
+    else:
+        failed += 1
+
+print("%d passed, %d failed" % (passed, failed))
+sys.exit(1 if failed else 0)

@@ -1,0 +1,4 @@
+# Placed netlist
+
+read_db $::env(PLACED_DB)
+write_verilog $::env(PLACED_NETLIST)
