@@ -5,10 +5,21 @@ PNR_NETLIST ?= build/synth/doq.v
 PNR_SDC     ?= constraints/doq_func.sdc
 PNR_RESULTS := $(PNR_DIR)/results/asap7/doq/base
 PNR_REPORTS := $(PNR_DIR)/reports/asap7/doq/base
+PNR_LOGS    := $(PNR_DIR)/logs/asap7/doq/base
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
 # DFFHQx4 has no scan twin.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Clock tree limits
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and the port registers
+# must stay within the skew window around the mean arrival. CTS_ARGS replaces the flow's own
+# tree arguments, so the stock ones are repeated.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 50
+
+# Repair without crosstalk cures
+# The setting is laypnr's own, so it comes from a hook here, ahead of the floorplan.
+PNR_PARTS_TCL := $(CURDIR)/tools/pnr_parts.tcl
 
 # Hand ORFS the synthesized netlist
 # -o marks the netlist and constraints as current, so that ORFS runs no synthesis of its own.
@@ -20,6 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(PNR_SDC)) \
   NUM_CORES=8 \
   DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  CTS_ARGS="$(PNR_CTS_ARGS)" \
+  PRE_FLOORPLAN_TCL=$(PNR_PARTS_TCL) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 $(PNR_DIR)/pin_order.txt: rtl/doq.sv scripts/pin_order.py
@@ -28,13 +41,23 @@ $(PNR_DIR)/pin_order.txt: rtl/doq.sv scripts/pin_order.py
 
 # Start the layout again on a new netlist, constraints or setting
 # Under -o, ORFS sees no change of its inputs, so the first database of the stage is
-# removed when the checksum of what the stage reads has changed.
+# removed when the checksum of what the stage reads has changed. Each stage reads its own
+# section of flow/config.mk, from its heading to the next stage's.
 PNR_PLACE_HOOKS = flow/scan_stitch.tcl flow/place_checks.tcl
-PNR_FLOORPLAN_HOOKS = $(filter-out $(PNR_PLACE_HOOKS) flow/place_picture.tcl,$(wildcard flow/*.tcl))
+PNR_CTS_HOOKS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl
+PNR_ROUTE_HOOKS = flow/grt_post.tcl flow/route_pre.tcl flow/figures.tcl
+PNR_FINAL_HOOKS = flow/final_post.tcl flow/figures.tcl flow/clock_report.tcl
+PNR_PICTURES = flow/place_picture.tcl flow/route_picture.tcl
+PNR_FLOORPLAN_HOOKS = $(filter-out $(PNR_PLACE_HOOKS) $(PNR_CTS_HOOKS) $(PNR_ROUTE_HOOKS) \
+  $(PNR_FINAL_HOOKS) $(PNR_PICTURES),$(wildcard flow/*.tcl))
+
+pnr_settings = awk -v first='$(1)' -v last='$(2)' \
+  'BEGIN { on = first == "" } $$0 == "\# " first { on = 1 } $$0 == "\# " last { exit } on' flow/config.mk
 
 $(PNR_DIR)/floorplan.stamp: $(PNR_DIR)/pin_order.txt $(PNR_NETLIST) $(PNR_SDC) FORCE
 	mkdir -p $(PNR_RESULTS)
-	cat $(PNR_NETLIST) $(PNR_SDC) $< flow/config.mk $(PNR_FLOORPLAN_HOOKS) | sha1sum > $@.new
+	{ cat $(PNR_NETLIST) $(PNR_SDC) $<; $(call pnr_settings,,Clock tree); \
+	  echo "$(PNR_DONT_USE)"; cat $(PNR_FLOORPLAN_HOOKS) $(PNR_PARTS_TCL); } | sha1sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else \
 	  cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
 	  cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; \
@@ -47,9 +70,28 @@ $(PNR_DIR)/place.stamp: $(PNR_DIR)/floorplan.stamp FORCE
 	  rm -f $(PNR_RESULTS)/3_3_place_gp.odb; \
 	  mv $@.new $@; fi
 
+$(PNR_DIR)/cts.stamp: $(PNR_DIR)/place.stamp FORCE
+	{ cat $<; $(call pnr_settings,Clock tree,Global route); echo "$(PNR_CTS_ARGS)"; \
+	  cat $(PNR_CTS_HOOKS); } | sha1sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -f $(PNR_RESULTS)/4_1_cts.odb; \
+	  mv $@.new $@; fi
+
+$(PNR_DIR)/route.stamp: $(PNR_DIR)/cts.stamp FORCE
+	{ cat $<; $(call pnr_settings,Global route,Final); cat $(PNR_ROUTE_HOOKS); } | sha1sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -f $(PNR_RESULTS)/5_1_grt.odb; \
+	  mv $@.new $@; fi
+
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/route.stamp FORCE
+	{ cat $<; $(call pnr_settings,Final,); cat $(PNR_FINAL_HOOKS); } | sha1sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -f $(PNR_RESULTS)/6_1_fill.odb; \
+	  mv $@.new $@; fi
+
 FORCE:
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad cts grt route final gds route-picture
 
 floorplan: $(PNR_DIR)/floorplan.stamp
 	$(ORFS) floorplan
@@ -59,6 +101,47 @@ place: $(PNR_DIR)/place.stamp
 	test -s $(PNR_REPORTS)/3_place_checks.rpt
 	test -s $(PNR_RESULTS)/3_place.def
 	cat $(PNR_REPORTS)/3_place_checks.rpt
+
+# Build the clock tree and repair timing against it
+cts: $(PNR_DIR)/cts.stamp
+	$(ORFS) cts
+	cat $(PNR_REPORTS)/4_cts_clock.rpt
+
+# Route globally, and stop there to judge congestion and timing
+grt: $(PNR_DIR)/route.stamp
+	$(ORFS) grt
+	cat $(PNR_REPORTS)/5_1_grt_checks.rpt
+
+# Route in detail and fill the rows
+# The detailed route starts only if the global route meets the checks of its first hook.
+route: $(PNR_DIR)/route.stamp
+	$(ORFS) route
+	grep -h "DRT-0199\|Total wire length =" $(PNR_LOGS)/5_2_route.log | tail -n 2
+
+# Write the final database, DEF and GDS at the paths that sign-off reads
+# The flow writes the DEF from its final database before extraction, which would drop the
+# router's patches.
+PNR_FINAL = $(PNR_DIR)/final
+
+final: $(PNR_DIR)/final.stamp
+	$(ORFS) finish
+	mkdir -p $(PNR_FINAL)
+	cp $(PNR_RESULTS)/6_final.def $(PNR_FINAL)/doq.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_FINAL)/doq.gds
+	cat $(PNR_REPORTS)/6_final_checks.rpt
+
+gds: $(PNR_DIR)/final.stamp
+	$(ORFS) gds
+	mkdir -p $(PNR_FINAL)
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_FINAL)/doq.gds
+
+# Draw the routed layout
+route-picture: $(PNR_FINAL)/doq.def
+	rm -f doc/doq_routed.png
+	ROUTED_DEF=$< PICTURE=$(CURDIR)/doc/doq_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 8 flow/route_picture.tcl
+	test $$(stat -c %s doc/doq_routed.png) -lt 300000
+	ls -l doc/doq_routed.png
 
 # Draw the placed layout
 # laypnr draws no picture, so openroad reads the placed DEF and saves the image, with
