@@ -11,6 +11,11 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT SLVT
 
+# Time and repair at both corners, with the macro's typical view in each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Constraints
 # scan_en stays free, so that shift paths are timed and repaired at the functional period.
 export SDC_FILE     ?= $(FLOW_DIR)../constraints/doq_func.sdc
@@ -44,3 +49,34 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_checks.tcl
+
+# Clock tree
+# Timing repair waits for the tree, so that the port budgets are read against the built tree.
+# The macro clock pins stay on the clock net, and the tree gives each a leaf of its own among
+# the register leaves. The clock report checks both.
+export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(SDC_FILE)
+
+# Timing repair after the tree and at global route
+# The macros need 50 ps of hold at the fast corner. Sign-off extracts the wires afresh, so
+# hold is repaired to 15 ps beyond the constraints' own uncertainty and derates.
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)grt_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+# The first hook stops a design whose setup misses by more than ROUTE_SETUP_FLOOR (ps).
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ROUTE_SETUP_FLOOR            = -50
+
+# Fill every row, taps stay
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_post.tcl

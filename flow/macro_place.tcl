@@ -41,10 +41,12 @@ set gap [expr {($core_right - $core_left - 6 * $pair_width) / 5}]
 puts "macro columns: pair [format %.2f $pair_width] um, channel $channel um, gap [format %.2f $gap] um"
 
 # Place the columns flush with the south core edge
-# The upper row starts on the next M4 track above the lower row, so that both rows keep
+# The upper row starts on the first M4 track that leaves the kit's 72 nm wide-metal spacing
+# to the lower row, because both rows block M4 right up to their edges. Both rows keep
 # their pins on tracks.
 set track 0.048
-set upper_bottom [expr {ceil(($core_bottom + $macro_height) / $track - 1e-6) * $track}]
+set row_spacing 0.072
+set upper_bottom [expr {ceil(($core_bottom + $macro_height + $row_spacing) / $track - 1e-6) * $track}]
 dict for {name place} $places {
   lassign $place column row
   set pair [expr {$column / 2}]

@@ -25,11 +25,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 
 # Join the layers
 # V6 cuts at pdngen's default pitch break the kit's spacing, so the stacks through M6 and
-# M7 and the M8 to M9 vias get an explicit cut pitch.
+# M7 and the M8 to M9 vias get an explicit cut pitch. A stack from M5 to M8 would land on M6
+# as tall as the M8 strap, over the kit's 640 nm limit on the height of M6, so its cuts on
+# M6 and M7 are split into landings of one cut each.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156 M7 0.156}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Give each macro a grid
@@ -38,4 +40,4 @@ define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeregfile_64x6
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156 M7 0.156}

@@ -158,11 +158,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [pin_net [$inst findITerm QN] "scan_${chain}_[$inst getId]"]
   }
 
-  # Drive the scan output from the last flop, in place of its tie
+  # Drive the scan output from the last flop through a buffer, in place of its tie
+  # The last flop can also feed logic, and a port must not share a net with logic. The
+  # buffer is put in by hand after the ports were buffered, so it is kept from removal.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $port_net
+  set out_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set out_buffer [add_buffer BUFx4_ASAP7_75t_R "scan_out_buffer_$chain" [$out_box xMin] [expr {[$core yMax] - 2 * $dbu}] $net $port_net]
+  $out_buffer setDoNotTouch 1
   if {$old ne "NULL"} {
     remove_dead_drivers $old
   }
