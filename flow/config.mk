@@ -27,8 +27,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
-export DIE_AREA     = 0 0 277.398 126.09
-export CORE_AREA    = 2.16 2.16 275.238 123.93
+export DIE_AREA     = 0 0 285.714 129.87
+export CORE_AREA    = 2.16 2.16 283.554 127.71
 export FOOTPRINT_TCL      = $(FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl

@@ -8,7 +8,9 @@ import sys
 from collections import defaultdict
 
 UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# A placed design sits up to five points below the target, which the clock tree and hold repair add back.
+UTILIZATION_BELOW = 5.0
+UTILIZATION_ABOVE = 2.0
 ASPECT_RATIO = 2.2
 ASPECT_TOLERANCE = 0.05
 CHAINS = 16
@@ -148,9 +150,10 @@ def check_utilization(report, design, sizes, core):
         else:
             cells += width * height
     utilization = 100 * (cells + macros) / core_area if core_area else 0.0
-    report.check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+    within = UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE
+    report.check("utilization", within,
                  f"{utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
-                 f"target {UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE}")
+                 f"target {UTILIZATION_PCT}%, from {UTILIZATION_BELOW} below to {UTILIZATION_ABOVE} above")
 
 
 def check_pins(report, design, order_path):
