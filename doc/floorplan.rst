@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-``doq`` is a rectangle of 277.398 x 126.090 um, 2.2 to 1, with its long side to the north, where the core's execution clusters abut it. Every signal pin is on the north edge. The 24 register-file macros stand in two rows along the south edge of the core, and the logic fills the band above them and the gaps between their columns. The flow is ORFS on the asap7 platform, with the hooks in ``flow/`` and the settings in ``flow/config.mk``. The make include in ``tools/`` names the tools that run it.
+``doq`` is a rectangle of 285.714 x 129.870 um, 2.2 to 1, with its long side to the north, where the core's execution clusters abut it. Every signal pin is on the north edge. The 24 register-file macros stand in two rows along the south edge of the core, and the logic fills the band above them and the gaps between their columns. The flow is ORFS on the asap7 platform, with the hooks in ``flow/`` and the settings in ``flow/config.mk``. The make include in ``tools/`` names the tools that run it.
 
 .. image:: doq_placed.png
    :alt: Placed layout, macros in green along the south edge
@@ -32,7 +32,7 @@ The flow runs on 8 threads. Two runs from the same netlist give the same databas
 Outline
 -------
 
-The core is sized so that cells, taps and macros fill 52% of it, from the area of a first placement. That run placed 11,720.7 um2 of cells and taps, and the 24 macros of 8.36 x 28 um take 5,617.9 um2, so the core needs 33,298 um2. With a 2.16 um margin on every side and a die of 2.2 to 1, the die is 126.09 um high. The core then holds 451 rows of 0.27 um (121.770 um) and 5,057 sites of 0.054 um (273.078 um), which is 33,253 um2.
+The outline was fixed at RTL freeze from the first routed design, so that cells, taps and macros fill 52% of the core after the clock tree and hold repair. That design held 12,553.7 um2 of cells, 171.0 um2 of taps and 5,617.9 um2 of macros, 18,342.6 um2 in all, so the core needs 35,274 um2. With a 2.16 um margin on every side and a die of 2.2 to 1, the core holds 465 rows of 0.27 um (125.550 um) and 5,211 sites of 0.054 um (281.394 um), which is 35,329 um2.
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +42,17 @@ The core is sized so that cells, taps and macros fill 52% of it, from the area o
      - Upper right (um)
    * - Die
      - 0, 0
-     - 277.398, 126.090
+     - 285.714, 129.870
    * - Core
      - 2.160, 2.160
-     - 275.238, 123.930
+     - 283.554, 127.710
 
-The outline is fixed at RTL freeze. Later netlists move the utilization, which the check holds to 52% within 2 points.
+A placed design fills about 49% of this core, and the tree and the hold buffers bring the routed design to 52%. The check therefore holds a placed design between 47% and 54%.
 
 Macro columns
 -------------
 
-Each column holds two macros, one on the south core edge and one directly above it. The upper macro starts on the next M4 track, at y = 30.192 um, so that the pins of both stay on tracks. The macros' pins are all on their west edge on M4. Columns face each other in pairs across a 10 um channel: the west column of a pair is mirrored (MY) so that its pins face east, and the east column is not turned (R0). The six pairs, 26.72 um wide each, span the core with gaps of 22.55 um between them.
+Each column holds two macros, one on the south core edge and one directly above it. The upper macro starts at y = 30.240 um, on an M4 track and 72 nm above the lower one, because the two rows' wide M4 shapes need that spacing. The macros' pins are all on their west edge on M4. Columns face each other in pairs across a 10 um channel: the west column of a pair is mirrored (MY) so that its pins face east, and the east column is not turned (R0). The six pairs, 26.72 um wide each, span the core with gaps of 22.55 um between them.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ The grid carries VDD and VSS from the block's M9 straps, which are its supply pi
      - 1.6
      - 10.8
 
-M6 and M8 run in the same direction, so the M8 straps are joined to the M5 straps by via stacks with landings on M6 and M7. The M8 straps lie in the free band between M6 strap pairs, so a landing never touches a strap of the other net. V6 and V7 cuts are set 0.078 um apart and V8 cuts 0.114 um, because the default pitch breaks the kit's cut spacing. The macro grid joins the macros' M4 supply pins to its M5 straps, and those to the M6 and M8 straps above. The platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 for them.
+M6 and M8 run in the same direction, so the M8 straps are joined to the M5 straps by via stacks with landings on M6 and M7. The M8 straps lie in the free band between M6 strap pairs, so a landing never touches a strap of the other net. V6 and V7 cuts are set 0.078 um apart and V8 cuts 0.114 um, because the default pitch breaks the kit's cut spacing. The landings on M6 and M7 are split into pieces of one cut each, because a taller M6 landing breaks the M6 width rule of the DRC deck. The macro grid joins the macros' M4 supply pins to its M5 straps, and those to the M6 and M8 straps above. The platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 for them.
 
 Taps are placed every 40 um along each row, which leaves every cell within 20 um of a tap in its own row, against the kit's 30 um. Every row piece ends in an end cap.
 
@@ -165,33 +165,7 @@ After the floorplan, ``flow/scan_swap.tcl`` turns every DFFHQN flop into the SDF
 
 ``scan_en`` reaches every SE through a tree of its own: a BUFx16f root by the pin, a BUFx12f branch for each chain and a BUFx4 leaf for every 40 flops along it. The clock gates' SE pins are tied to ``scan_en`` in the RTL.
 
-Placed results
---------------
+Results
+-------
 
-The run below placed the netlist of 71,081 cells and 12,781 registers. Global placement is timing driven, at the slow corner with the functional constraints, and ``scan_en`` is left free so that shift paths are timed at the functional period. The second figure of each period holds ``scan_en`` low, as in functional operation.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Placed cells (without taps)
-     - 82,014
-   * - Cell and tap area
-     - 11,590.3 um2
-   * - Utilization (cells, taps and macros over the core)
-     - 51.75%
-   * - SLVT share of cells
-     - 2.34%
-   * - Worst setup slack at 1.30 ns, all paths and functional
-     - +31.1 ps and +63.0 ps, TNS 0
-   * - Worst setup slack at 1.25 ns, all paths and functional
-     - +6.1 ps and +38.0 ps, TNS 0
-   * - Scan chains
-     - 16 of 798 or 799 flops
-   * - Run time, floorplan to placed checks
-     - 37 s, of which global placement 11 s
-   * - Peak memory
-     - 908 MB, in global placement
-
-The worst path at both periods runs from ``scan_en``, whose budget is half the period, through its tree to an SE pin. The worst functional path at 1.25 ns runs from ``iss_ready[1]`` to an ``iss_data`` register. These are placement estimates before the clock tree, without hold repair and with ideal clocks.
+On the frozen outline the flow placed 48.95% of the core and routed 51.76%, with 94,471 cells, 0.88% of them SLVT, and no router violation. The run records in ``runs/`` give every figure with the run that made it.
