@@ -275,22 +275,20 @@ module doq_result (
     end
   end
 
-  // Hold the residency bound of 20 cycles. A result may stay 7 cycles behind
-  // the head of its skid and 8 as the head, and a result granted in cycle g
-  // leaves its buffer by edge g + 5.
+  // Hold the residency bound of 16 cycles. A result waits at most 5 cycles
+  // behind the head of its skid and 6 as the head, and a result granted in
+  // cycle g leaves its buffer by edge g + 5.
   for (genvar p = 0; p < PORTS; p++) begin : g_residency
     assert property (@(posedge clk) disable iff (rst || port_clr)
       !(&slot_valid[p]
         && $past(&slot_valid[p], 1) && $past(&slot_valid[p], 2) && $past(&slot_valid[p], 3)
-        && $past(&slot_valid[p], 4) && $past(&slot_valid[p], 5) && $past(&slot_valid[p], 6)
-        && $past(&slot_valid[p], 7)));
+        && $past(&slot_valid[p], 4) && $past(&slot_valid[p], 5)));
 
     assert property (@(posedge clk) disable iff (rst || port_clr)
       !((head_valid[p] && !port_grant[p])
         && $past(head_valid[p] && !port_grant[p], 1) && $past(head_valid[p] && !port_grant[p], 2)
         && $past(head_valid[p] && !port_grant[p], 3) && $past(head_valid[p] && !port_grant[p], 4)
-        && $past(head_valid[p] && !port_grant[p], 5) && $past(head_valid[p] && !port_grant[p], 6)
-        && $past(head_valid[p] && !port_grant[p], 7)));
+        && $past(head_valid[p] && !port_grant[p], 5)));
   end
 
 endmodule
