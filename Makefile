@@ -37,3 +37,55 @@ eqcheck-placed: $(SCAN_DIR)/$(TOP)_placed.v
 
 early: place
 	signoff run signoff/doq.toml --early $(PNR_RESULTS)/3_place.def --out $(BUILD)/signoff_early
+
+# Targets outside the sign-off command
+BENCH_LOG := $(BUILD)/bench/test=workload,seed=1.log
+MEASURE_DIR := $(BUILD)/measure
+MEASURE_BAD := tests/cases/measure_bad
+
+.PHONY: measure measure-bad
+measure:
+	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --layout $(PNR_REPORTS)/6_final_checks.rpt --clock $(PNR_REPORTS)/6_final_clock.rpt \
+	  --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures.txt
+
+# Show that the script fails on a bad case
+# The case has an SLVT share of 40%, over both the limit and the base revision's aim, and a
+# workload log without the issue latency. Exactly these three lines must fail.
+measure-bad:
+	mkdir -p $(MEASURE_DIR)
+	! python3 scripts/measure.py --layout $(MEASURE_BAD)/final_checks.rpt --clock $(MEASURE_BAD)/final_clock.rpt \
+	  --bench $(MEASURE_BAD)/workload.log --output $(MEASURE_DIR)/bad/figures.txt > $(MEASURE_DIR)/measure_bad.log 2>&1
+	cat $(MEASURE_DIR)/measure_bad.log
+	for target in slvt_pct slvt_base_pct issue_latency; do \
+	  grep -q "^$$target .* FAIL " $(MEASURE_DIR)/measure_bad.log || { echo "missed: $$target"; exit 1; }; \
+	done
+	grep -q "^issue_latency  *missing " $(MEASURE_DIR)/measure_bad.log
+	test $$(grep -c " FAIL " $(MEASURE_DIR)/measure_bad.log) = 3
+	@echo "measure failed on the bad case as expected"
+
+# Sign-off
+# Every step runs even after one fails, so that a single run lists all the open work. Each
+# step writes its own log, and the run passes only when every step passes and the verdict of
+# the sign-off command is SIGNOFF PASS.
+SIGNOFF_STEPS := synth final signoff-run xcheck scan-sim bench measure check-floorplan
+SIGNOFF_LOGS := $(BUILD)/make_signoff
+
+.PHONY: signoff signoff-run
+signoff-run:
+	signoff run signoff/doq.toml -j 4 --out $(BUILD)/signoff/doq
+
+# Remove the workload log, so that measure never reads one left from an earlier bench
+signoff:
+	rm -f '$(BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
+	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
+	  printf '%-16s %s\n' $$step $$result >> $(SIGNOFF_LOGS)/summary.txt; \
+	done
+	@echo "signoff: summary"
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-run.log || echo "signoff: no verdict in $(SIGNOFF_LOGS)/signoff-run.log"
+	@! grep -q " FAIL$$" $(SIGNOFF_LOGS)/summary.txt
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff-run.log

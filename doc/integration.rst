@@ -64,21 +64,21 @@ The block takes its supplies only through its M9 straps, and your grid connects 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision at 1.30 ns, and ``make handoff-eco`` those of the ECO revision at 1.25 ns. Each revision has the same set of views.
+``make handoff`` builds the views of the base revision at 1.30 ns from the routed database of ``make final``, and writes them to ``build/handoff/base/``. The views of the ECO revision at 1.25 ns will come with that revision, together with a record of each ECO round.
 
-============== ======================================================================
-View           Contents
-============== ======================================================================
-GDS            Full layout, with the macros merged in
-LEF            Abstract with the outline, pins and blockages
-Liberty        One view for each corner (SS, TT and FF)
-Netlist        Routed netlist, with the scan chains stitched
-SPEF           Parasitics extracted from the routed layout
-SDC            Constraints for modes func and shift
-Pin order      The file that the pins were placed from
-============== ======================================================================
+================================================= =====================================================================
+File                                              Contents
+================================================= =====================================================================
+``doq.gds``                                       Full layout, in which the 24 register-file macros are empty cells, because the platform has no layout for them
+``doq.lef``                                       Abstract with the outline, the signal pins, the supply pins on M9 and a blockage over each layer in use
+``doq_ss.lib``, ``doq_tt.lib``, ``doq_ff.lib``    Timing model of mode func at the SS, TT and FF corners
+``doq.v``                                         Routed netlist, with the scan chains stitched, without supply pins and without fill, decap and tap cells
+``doq_ss.spef``, ``doq_tt.spef``, ``doq_ff.spef`` Parasitics extracted from the routed layout for each corner
+``doq_func.sdc``, ``doq_shift.sdc``               Constraints for modes func and shift
+``doq_pin_order.txt``                             The file that the pins were placed from
+================================================= =====================================================================
 
-Each corner's Liberty view is written in a timing session that has only that corner loaded, because a session with several corners loaded can mix the clock latency of one corner with the data delays of another. The ECO revision also comes with a record of each ECO round.
+Each corner's Liberty view is written in a timing session that has only that corner loaded, because a session with several corners loaded can mix the clock latency of one corner with the data delays of another. The views are timed with the functional constraints less their ``set_driving_cell`` line, so your own drivers set the input slews at the top. The ASAP7 platform has a single set of extraction rules, so the three SPEF files hold the same parasitics. The two SDC files compute the port delays from the mean clock arrival at the port registers with a helper of the sign-off command, which must be installed where you read them. The hand-off SPEF comes from the layout tool's own extraction, and sign-off extracts its own, with via resistances set, so the two differ slightly.
 
 Estimates
 ---------

@@ -129,7 +129,7 @@ Head window of six entries
     An entry freed by the decision is refilled three cycles later at the earliest. The read is sent to the queue macros in the cycle after the pop, and its data enters the window at the end of the next cycle. At two ops a cycle, six entries cover that loop.
 
 Two-bit generation
-    A result accepted ahead of its tag's release is dropped, because its generation stamp no longer matches the tag's. The stamp would match again only after four releases of the tag while the result is still in the block. The first release can come four cycles after the result's acceptance at the earliest (a request a cycle later and three cycles to its release). Each further allocation takes at least five cycles (a release, a new result, a new request and its release), so the fourth release comes at least 19 cycles after acceptance. A result waits at most behind the five entries of its bank's buffer and eleven results of the six ports, so it leaves within about 17 cycles (estimate), inside the 20-cycle bound of the *Interface specification*, section Results. One generation bit would wrap after two releases, nine cycles after acceptance at the earliest.
+    A result accepted ahead of its tag's release is dropped, because its generation stamp no longer matches the tag's. The stamp would match again only after four releases of the tag while the result is still in the block. The first release can come four cycles after the result's acceptance at the earliest (a request a cycle later and three cycles to its release). Each further allocation takes at least five cycles (a release, a new result, a new request and its release), so the fourth release comes at least 19 cycles after acceptance. A result waits at most five cycles as the second entry of its skid, six as the first and five in its bank's buffer, so it leaves within 16 cycles, as the *Interface specification*, section Results, states and assertions in the result path hold. One generation bit would wrap after two releases, nine cycles after acceptance at the earliest.
 
 Four release lanes
     Each result belongs to a tag allocation that is later released, so in the sustained workload tags must return to rename at up to four a cycle. Two lanes would return at most two a cycle and rename would run short of tags. Four lanes, one tag each a cycle, match the result rate.
@@ -141,7 +141,7 @@ Pin count
     The ports come to 1,600 pins, against the requirements' estimate of about 1,520, as the table below shows. The four release lanes account for 40 of them. The *Floorplan* page gives the pin pitch on the north edge.
 
 Cell count
-    The planning count has about 12,500 flops and 35,500 further cells, 48,000 in all, against the planned 50,000 (estimates). It includes the hold buffers at the macro inputs and on the shift paths and the clock tree. The per-tag state of the scoreboard is 4,096 flops, against about 2,100 for the scoreboard and release queue in that count, so the count is low by about 2,000 flops and the four release pickers. The first synthesis replaces these figures and corrects the planned size. The write-buffer depth is not changed to meet the size, because the stall figure sets it.
+    The plan counted about 12,500 flops and 35,500 further cells, 48,000 in all, against a planned 50,000 (estimates). The first synthesis gave 70,085 cells with 12,781 flops, mostly because the scoreboard's per-tag state (4,096 flops with their enables) and the result path's generation selects are larger than the plan assumed, and ASAP7 cells are small. The routed block on the frozen outline has 94,471 cells, of which about 10,900 are hold buffers at the macro inputs and on shift paths. The planned size is therefore about 95,000 cells after layout, within the specification's bound of 100,000. Area is close to the plan's, 12,554 um2 of standard cells against about 9,500 before the tree and repair. The write-buffer depth is not changed to meet the size, because the stall figure sets it.
 
 ===================== =====
 Interface             Pins
@@ -167,6 +167,11 @@ Power grid
 ----------
 
 Standard-cell power comes in on rails in M1 and M2, which straps on M5 and M6 tie together, with landing vias on M7. Above them a mesh of M8 and M9 covers the block, and its M9 straps are the block's supply pins. The macros' M4 supply pins are tied up through a macro grid of M5 straps. Static IR drop is analysed at the typical corner, fed at the M9 straps, with the switching activity of the sustained workload and 1.0 mW per macro. The grid is frozen with the netlist.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8ca4c0. The pins are frozen in the order that ``scripts/pin_order.py`` writes, 1,600 signal pins on the north edge. The outline is frozen at a die of 285.714 x 129.870 um (37,106 um2) with a core of 281.394 x 125.550 um (35,329 um2), computed from the first routed design at 52% utilization and 2.2 to 1, as the *Floorplan* page derives. From here on, every change of the RTL needs a reason from a report, a review or a failing test, and coverage is part of the checks on every change.
 
 ECO readiness
 -------------

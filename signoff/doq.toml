@@ -63,3 +63,8 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[allow]]
+what = "constant_output"
+names = ["rel_tag[0]", "rel_tag[1]", "rel_tag[9]", "rel_tag[10]", "rel_tag[18]", "rel_tag[19]", "rel_tag[27]", "rel_tag[28]"]
+reason = "release lane k carries only tags whose bits 1:0 equal k, so those two bits of each lane are constant"

@@ -1,0 +1,52 @@
+# Hand-off views of one corner
+
+set corner [string tolower $::env(HANDOFF_CORNER)]
+set views $::env(HANDOFF_DIR)
+
+# Load the corner's libraries and the routed block
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+read_db $::env(HANDOFF_DB)
+set design [[ord::get_db_block] getName]
+puts "views: $design loaded at corner $corner"
+
+# Write the abstract and the netlist ahead of extraction
+# The netlist leaves out fill, decap and tap cells, which have no function.
+if {$::env(HANDOFF_ABSTRACT)} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/$design.v
+  puts "views: abstract and netlist written"
+}
+
+# Extract the routed wires with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+set spef $views/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
+puts "views: parasitics written to $spef"
+
+# Constrain the block as its clock tree stands
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, because the output loads that the constraints set are timed wrongly until then.
+read_spef $spef
+
+# Report the corner's worst slack
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: timing model written to $views/${design}_$corner.lib"
