@@ -28,7 +28,7 @@ model:
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run signoff/doq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci-flow: synth place check-floorplan check-floorplan-bad eqcheck-placed early
 
