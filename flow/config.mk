@@ -63,6 +63,9 @@ export FUNC_SDC_FILE          = $(SDC_FILE)
 # The macros need 50 ps of hold at the fast corner. Sign-off extracts the wires afresh, so
 # hold is repaired to 15 ps beyond the constraints' own uncertainty and derates.
 export HOLD_SLACK_MARGIN = 15
+# Keep the input buffers that placement puts at the ports. Repair took out the one on iss_ready[0]
+# on the frozen outline, and sign-off wants a buffer at every port that switches.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)grt_post.tcl
