@@ -75,26 +75,26 @@ The design has full scan. After the floorplan every flop is replaced by a scan f
 Targets
 -------
 
-The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates, and a dash in the Measured column means that no run has produced the figure yet.
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Measured column gives the worst slack or the figure of the sign-off run recorded as run 006 in ``runs/``, and a dash means that no run has produced the figure yet. The 1.25 ns figure, marked (a), is the functional setup slack after placement with ideal clocks (run 002), since the ECO revision is not built yet.
 
 ============================== ========================================= ============ ========
 Target                         Requirement                               Planned      Measured
 ============================== ========================================= ============ ========
-Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           \-
-Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           \-
-Hold check corners             SS and FF                                              \-
+Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +38 ps (a)
+Hold check corners             SS and FF                                              +3.6 ps
 Scan shift clock               10 ns                                                  \-
 Clock uncertainty              40 ps setup, 10 ps hold                                \-
 Port budgets                   As in the table below                                  \-
-Utilization                    52%, cells and macros over the core                    \-
+Utilization                    52%, cells and macros over the core                    52.10%
 Routing layers                 Signals M1 to M7, power M8 and M9                      \-
-SLVT share, both revisions     At most 32% of cells                      Base < 29%   \-
-Static IR drop                 3% per rail, the block's own share                     \-
-Insertion stall                Under 2% of cycles, sustained workload    0.9%         \-
-Result accepted to captured    At most 5 cycles                          3            \-
-Decision to operands at port   At most 5 cycles                          3            \-
-Size                           About 50,000 cells (estimate)             48,000       \-
-Signal pins                    About 1,520 (estimate)                    1,600        \-
+SLVT share, both revisions     At most 32% of cells                      Base < 29%   1.97%
+Static IR drop                 3% per rail, the block's own share                     1.49%
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.43%
+Result accepted to captured    At most 5 cycles                          3            3
+Decision to operands at port   At most 5 cycles                          3            3
+Size                           About 50,000 cells (estimate)             48,000       96,727
+Signal pins                    About 1,520 (estimate)                    1,600        1,600
 ============================== ========================================= ============ ========
 
 Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the average clock arrival at the port registers.

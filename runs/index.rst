@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst at the slow corner for setup and at the fast corner for hold, in the tool named. Area is standard cells and taps without fill, and the macros add 5,617.9 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <001-first-synthesis.rst>`_
+     - synthesis
+     - +3 (synthesis estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 9,580
+   * - `First placement <002-first-placement.rst>`_
+     - global and detailed placement
+     - +31.1 (placement, ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 11,590
+   * - `First route <003-first-route.rst>`_
+     - GDS
+     - +84.5 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,725
+   * - `Frozen outline <004-frozen-outline.rst>`_
+     - GDS
+     - +41.8 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,725
+   * - `First whole sign-off <005-first-signoff.rst>`_
+     - whole sign-off
+     - +51.4 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0 edges short of tracks
+     - 0 router violations, 0 deck markers judged
+     - 12,493
+   * - `Sign-off pass <006-signoff-record.rst>`_
+     - whole sign-off
+     - +56.8 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0 edges short of tracks
+     - 0 router violations, 0 deck markers judged
+     - 12,613
