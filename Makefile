@@ -68,7 +68,7 @@ measure-bad:
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
 # the sign-off command is SIGNOFF PASS.
-SIGNOFF_STEPS := synth final signoff-run xcheck scan-sim bench measure check-floorplan
+SIGNOFF_STEPS := synth final signoff-run eqcheck-routed xcheck scan-sim bench measure check-floorplan
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 
 .PHONY: signoff signoff-run
@@ -89,3 +89,8 @@ signoff:
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-run.log || echo "signoff: no verdict in $(SIGNOFF_LOGS)/signoff-run.log"
 	@! grep -q " FAIL$$" $(SIGNOFF_LOGS)/summary.txt
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff-run.log
+
+# Equivalence of the routed netlist with the RTL
+.PHONY: eqcheck-routed
+eqcheck-routed:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_routed
