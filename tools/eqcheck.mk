@@ -9,7 +9,7 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs in in/. The reference and the netlist both lose scan_out, which the RTL ties low until the
 # chains are stitched; scan_en is held low.
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	@mkdir -p $(EQ_DIR)
 	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_DIR)/eqcheck.log $(EQ_DIR)/report.json
 	@mkdir -p $(EQ_DIR)/in
