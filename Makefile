@@ -9,7 +9,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 EQ_DIR ?= $(BUILD)/eq
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth eqcheck
+.PHONY: all synth equivalence
 all: synth
 
 -include tools/*.mk
@@ -24,16 +24,16 @@ model:
 	python3 model/doq_model.py --stall
 
 # Continuous integration
-.PHONY: ci ci-function ci-flow eqcheck-placed early
+.PHONY: ci ci-function ci-flow equivalence-placed early
 ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci-flow: synth place check-floorplan check-floorplan-bad eqcheck-placed early
+ci-flow: synth place check-floorplan check-floorplan-bad equivalence-placed early
 
-eqcheck-placed: $(SCAN_DIR)/$(TOP)_placed.v
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
+equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
 
 early: place
 	signoff run signoff/doq.toml --early $(PNR_RESULTS)/3_place.def --out $(BUILD)/signoff_early
@@ -68,7 +68,7 @@ measure-bad:
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
 # the sign-off command is SIGNOFF PASS.
-SIGNOFF_STEPS := synth final signoff-run eqcheck-routed xcheck scan-sim bench measure check-floorplan
+SIGNOFF_STEPS := synth final signoff-run equivalence-routed xcheck scan-sim bench measure check-floorplan
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 
 .PHONY: signoff signoff-run
@@ -91,6 +91,6 @@ signoff:
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff-run.log
 
 # Equivalence of the routed netlist with the RTL
-.PHONY: eqcheck-routed
-eqcheck-routed:
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_routed
+.PHONY: equivalence-routed
+equivalence-routed:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_routed
