@@ -47,9 +47,8 @@ PNR_PLACE_HOOKS = flow/scan_stitch.tcl flow/place_checks.tcl
 PNR_CTS_HOOKS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl
 PNR_ROUTE_HOOKS = flow/grt_post.tcl flow/route_pre.tcl flow/figures.tcl
 PNR_FINAL_HOOKS = flow/final_post.tcl flow/figures.tcl flow/clock_report.tcl
-PNR_PICTURES = flow/place_picture.tcl flow/route_picture.tcl
-PNR_FLOORPLAN_HOOKS = $(filter-out $(PNR_PLACE_HOOKS) $(PNR_CTS_HOOKS) $(PNR_ROUTE_HOOKS) \
-  $(PNR_FINAL_HOOKS) $(PNR_PICTURES),$(wildcard flow/*.tcl))
+PNR_FLOORPLAN_HOOKS = flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/tapcell.tcl
 
 pnr_settings = awk -v first='$(1)' -v last='$(2)' \
   'BEGIN { on = first == "" } $$0 == "\# " first { on = 1 } $$0 == "\# " last { exit } on' flow/config.mk
