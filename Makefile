@@ -64,6 +64,38 @@ measure-bad:
 	test $$(grep -c " FAIL " $(MEASURE_DIR)/measure_bad.log) = 3
 	@echo "measure failed on the bad case as expected"
 
+# Layout pictures
+# The picture of a revision shows its macros, the density of its standard cells, its power
+# grid and its pins, drawn from the routed DEF with the kit's cell abstracts.
+PICTURE_DEF_base = $(PNR_FINAL)/$(TOP).def
+PICTURE_DEF_eco = $(BUILD)/eco/final/$(TOP).def
+PICTURE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: picture-base picture-eco
+picture-base picture-eco: picture-%: scripts/layout_picture.py
+	@test -s $(PICTURE_DEF_$*) || { echo "picture-$*: $(PICTURE_DEF_$*) is missing, so revision $* has no routed layout to draw"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	python3 scripts/layout_picture.py --def $(PICTURE_DEF_$*) --lef $(PICTURE_LEFS) --output $(BUILD)/pictures/$(TOP)_$*.png
+	test $$(stat -c %s $(BUILD)/pictures/$(TOP)_$*.png) -lt 300000
+	cp $(BUILD)/pictures/$(TOP)_$*.png doc/$(TOP)_$*.png
+	ls -l doc/$(TOP)_$*.png
+
+# Show that the hand-off SDC check fails on constraints that need more than SDC
+# The bad case sources the sign-off helper, calls at_mean_arrival, and has a port delay
+# without a clock, one from an expression and a Tcl variable, and each must be reported.
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
+
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad:
+	mkdir -p $(BUILD)/handoff_check
+	! python3 scripts/check_handoff_sdc.py $(HANDOFF_SDC_BAD)/doq_func_ss.sdc > $(BUILD)/handoff_check/bad.log 2>&1
+	cat $(BUILD)/handoff_check/bad.log
+	for fault in "line 8: contains 'source'" "line 9: contains 'at_mean_arrival'" "line 12: set_output_delay has no -clock" \
+	  "line 15: contains 'expr'" "line 18: 'set' is not a command"; do \
+	  grep -qF "$$fault" $(BUILD)/handoff_check/bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "hand-off SDC check failed on the bad case as expected"
+
 # Sign-off
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of

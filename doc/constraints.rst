@@ -36,6 +36,8 @@ A budget is the share of the period that the neighbour spends outside the block.
 
 Every ``-min`` delay is 0. Hold at a port is then the block's own task, and no credit is taken for the neighbour's clock-to-output or wire delay.
 
+The hand-off views carry the same budgets in files of plain SDC, one for each mode and corner, with the mean arrival of that corner added in as a number. The *Integration notes*, section Timing at the ports, say how.
+
 .. list-table:: Functional mode
    :header-rows: 1
 

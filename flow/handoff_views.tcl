@@ -27,13 +27,27 @@ if {$::env(HANDOFF_ABSTRACT)} {
   puts "views: abstract and netlist written"
 }
 
-# Extract the routed wires with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+# Take the parasitics of a sign-off run, or extract the routed wires with the platform's rules
 set spef $views/${design}_$corner.spef
-write_spef $spef
+if {$::env(HANDOFF_PARASITICS) ne ""} {
+  file copy -force $::env(HANDOFF_PARASITICS)/[string toupper $corner].spef $spef
+  puts "views: parasitics taken from $::env(HANDOFF_PARASITICS)"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+  write_spef $spef
+}
 read_spef $spef
-puts "views: parasitics written to $spef"
+puts "views: parasitics in $spef"
+
+# Stop on parasitics of another layout
+# A SPEF of an earlier layout reads with only warnings, and leaves the changed nets without wires.
+with_output_to_variable report {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $report -> unannotated partial]
+    || $unannotated > 10 || $partial > 10} {
+  error "views: $spef leaves drivers without parasitics: $report"
+}
+puts "views: $unannotated drivers without parasitics, $partial with some"
 
 # Constrain the block as its clock tree stands
 set ::clock_tree_built 1
@@ -50,3 +64,6 @@ report_worst_slack -min -digits 1
 # Write the timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: timing model written to $views/${design}_$corner.lib"
+
+# Write the constraints with plain port delays for this corner
+source [file join [file dirname [info script]] handoff_sdc.tcl]

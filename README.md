@@ -2,7 +2,9 @@
 
 `doq` is a hard block in ASAP7 for the late-execution cluster of a server core. It holds up to 256 micro-ops that the core defers while they wait on long-latency results, captures their operands from six result ports into two copies of a 512-entry capture store, and issues the two oldest ready ops a cycle, with their operands, in program order. It also holds each tag's return to rename until every deferred reader has read it. The block has 1,600 pins on its north edge and 24 register-file macros, and is delivered at 1.30 ns (base revision), with a 1.25 ns revision to follow by timing ECO.
 
-![Routed layout](doc/doq_routed.png)
+![Routed base revision](doc/doq_base.png)
+
+The base revision as routed: register-file macros in blue, standard cells in green (darker where denser), the M5 and M6 power stripes in violet over the middle third, the M8 (orange) and M9 (red) straps over the east third, and the signal pins in black along the north edge. The *Integration notes* give the full key.
 
 The base revision at 1.30 ns is signed off: the whole run of the sign-off command ended SIGNOFF PASS (run 006 in `runs/`). The ECO revision at 1.25 ns is not built yet.
 
@@ -37,7 +39,8 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 | `make model` | The reference model's self-test and buffer-stall figures |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout to GDS |
 | `make signoff` | Everything from the RTL to GDS, the whole sign-off run, and the project's own checks (four-state reset check, scan shift through every chain, measurements, floorplan check) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the base revision |
+| `make handoff` | GDS, LEF, Liberty, SPEF and SDC at SS, TT and FF, netlist and pin order of both revisions, into `build/handoff/base` and `build/handoff/eco` (`make handoff-base` or `make handoff-eco` for one) |
+| `make picture-base`, `make picture-eco` | The layout picture of a revision, `doc/doq_base.png` or `doc/doq_eco.png` |
 
 `build/` may be a link to a folder elsewhere. `make` rebuilds every result from the committed files.
 
