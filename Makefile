@@ -64,6 +64,62 @@ measure-bad:
 	test $$(grep -c " FAIL " $(MEASURE_DIR)/measure_bad.log) = 3
 	@echo "measure failed on the bad case as expected"
 
+# Cell growth from synthesis to the routed layout
+# Each stage's database is written as DEF, labelled as the table shows it. The count of the
+# routed layout must equal the cell count of its figures report.
+GROWTH_STAGES := synth:1_synth floorplan:2_floorplan gplace:3_3_place_gp resized:3_4_place_resized \
+  place:3_place cts:4_cts grt:5_1_grt route:5_route
+GROWTH_LEFS := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
+GROWTH_BAD := tests/cases/cell_growth_bad
+growth_def = $(GROWTH_DIR)/$(lastword $(subst :, ,$(1))).def
+
+.PHONY: growth growth-bad
+growth: $(foreach stage,$(GROWTH_STAGES),$(call growth_def,$(stage)))
+	python3 scripts/cell_growth.py \
+	  $(foreach stage,$(GROWTH_STAGES),--stage $(firstword $(subst :, ,$(stage)))=$(call growth_def,$(stage))) \
+	  --stage final=$(BUILD)/pnr/final/$(TOP).def --figures $(PNR_REPORTS)/6_final_checks.rpt \
+	  $(addprefix --lef ,$(GROWTH_LEFS)) --output $(GROWTH_DIR)/growth.txt
+
+# Show that the count fails on a cell that no class takes
+# The routed stage of the bad case holds spare_buffer_4, a name that the flow never gives.
+growth-bad:
+	mkdir -p $(GROWTH_DIR)
+	! python3 scripts/cell_growth.py --stage synth=$(GROWTH_BAD)/synth.def --stage final=$(GROWTH_BAD)/final.def \
+	  --timing-repair-from final --figures $(GROWTH_BAD)/final_checks.rpt > $(GROWTH_DIR)/growth_bad.log 2>&1
+	cat $(GROWTH_DIR)/growth_bad.log
+	grep -q "^cell growth: FAIL no class fits 1 of the cells: final spare_buffer_4 " $(GROWTH_DIR)/growth_bad.log
+	@echo "cell growth failed on the bad case as expected"
+
+# Share of the base's instances that the ECO rounds touch
+# Compare the base with the DEF of the last round, so that the share covers every round.
+BASE_DEF ?= $(BUILD)/pnr/final/$(TOP).def
+ECO_DEF ?= $(BUILD)/eco/final/$(TOP).def
+ECO_SHARE_DIR := $(BUILD)/eco_share
+ECO_SHARE_CASES := tests/cases/eco_share_bad
+
+.PHONY: eco-share eco-share-bad
+eco-share:
+	python3 scripts/eco_share.py $(BASE_DEF) $(ECO_DEF) --list $(ECO_SHARE_DIR)/touched.txt
+
+# Show that the share check passes a new fill and fails on each bad case
+# Two of the 20 instances move (10%), which passes only under a limit of 10%. The ECO's
+# COMPONENTS section is cut off, the base holds fill alone, and the ECO's file is missing.
+eco-share-bad:
+	mkdir -p $(ECO_SHARE_DIR)
+	python3 scripts/eco_share.py $(ECO_SHARE_CASES)/base.def $(ECO_SHARE_CASES)/refill.def
+	python3 scripts/eco_share.py $(ECO_SHARE_CASES)/base.def $(ECO_SHARE_CASES)/moved.def --limit-pct 10
+	! python3 scripts/eco_share.py $(ECO_SHARE_CASES)/base.def $(ECO_SHARE_CASES)/moved.def > $(ECO_SHARE_DIR)/moved.log
+	! python3 scripts/eco_share.py $(ECO_SHARE_CASES)/base.def $(ECO_SHARE_CASES)/truncated.def > $(ECO_SHARE_DIR)/truncated.log
+	! python3 scripts/eco_share.py $(ECO_SHARE_CASES)/fill_only.def $(ECO_SHARE_CASES)/base.def > $(ECO_SHARE_DIR)/fill_only.log
+	! python3 scripts/eco_share.py $(ECO_SHARE_CASES)/base.def $(ECO_SHARE_CASES)/missing.def > $(ECO_SHARE_DIR)/missing.log
+	cat $(ECO_SHARE_DIR)/moved.log $(ECO_SHARE_DIR)/truncated.log $(ECO_SHARE_DIR)/fill_only.log $(ECO_SHARE_DIR)/missing.log
+	grep -q "^moved  *2  *10.00%$$" $(ECO_SHARE_DIR)/moved.log
+	grep -q "^eco share: FAIL 2 of 20 instances touched (10.00%), over the limit of 3%$$" $(ECO_SHARE_DIR)/moved.log
+	grep -q "^eco share: FAIL .*truncated.def: the COMPONENTS section has no end$$" $(ECO_SHARE_DIR)/truncated.log
+	grep -q "^eco share: FAIL .*fill_only.def: no instances besides fill and decap$$" $(ECO_SHARE_DIR)/fill_only.log
+	grep -q "^eco share: FAIL .*missing.def: no such file$$" $(ECO_SHARE_DIR)/missing.log
+	@echo "eco share passed the new fill and failed on each bad case as expected"
+
 # Layout pictures
 # The picture of a revision shows its macros, the density of its standard cells, its power
 # grid and its pins, drawn from the routed DEF with the kit's cell abstracts.

@@ -1,0 +1,4 @@
+# Stage layout as DEF
+
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
