@@ -23,6 +23,14 @@ model:
 	python3 model/doq_model.py --selftest
 	python3 model/doq_model.py --stall
 
+# Sustained workload over eight seeds, on the frozen RTL and on copies with other buffer depths
+# The copies turn the depth in doq_result into a parameter and are built in $(BUILD)/bench_long.
+WORKLOAD_JOBS ?= 4
+
+.PHONY: workload
+workload:
+	python3 scripts/run_workload.py --cycles 50000 --seeds 8 --depths 4 5 6 --jobs $(WORKLOAD_JOBS) --out $(BUILD)/bench_long
+
 # Continuous integration
 .PHONY: ci ci-function ci-flow equivalence-placed early
 ci: ci-function ci-flow

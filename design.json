@@ -23,11 +23,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke +seed=1", "+test=smoke +seed=2", "+test=workload +seed=1",
-                 "+test=order +seed=1", "+test=release +seed=1", "+test=config +seed=1",
-                 "+test=insert +seed=1", "+test=bank +seed=1", "+test=reset_ports +seed=1",
-                 "+test=reset_min +seed=1", "+test=reset_alone +seed=1",
-                 "+test=tags +seed=1"]
+    "plusargs": ["+test=smoke +seed=1", "+test=smoke +seed=2", "+test=order +seed=1",
+                 "+test=release +seed=1", "+test=config +seed=1", "+test=insert +seed=1",
+                 "+test=bank +seed=1", "+test=reset_ports +seed=1", "+test=reset_min +seed=1",
+                 "+test=reset_alone +seed=1", "+test=tags +seed=1", "+test=workload +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/doq_model.py",

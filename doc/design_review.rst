@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, and R16 and R17 from the first draft of the microarchitecture.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, and R18 to R20 from a review of the base revision's verification.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,18 @@ This table keeps the faults that were found in the plan by working concrete case
      - Medium
      - The crossbar counts the buffer's own drain in the same cycle.
      - ``test=config`` (threshold 4), ``test=workload``
+   * - R18
+     - The sustained workload ran for 3,000 cycles, so its insertion stall figure of 0.43% rested on 13 stalled cycles of one seed.
+     - Medium
+     - The workload window is 50,000 cycles, as long as the sign-off's repeated runs of the testbench allow with margin. The *Deferred-operation queue* specification, section Verification, gives the run times at RTL and gate level.
+     - ``test=workload`` (``FIGURE insert_stall_pct``, ``FIGURE cycles``), sign-off ``gatesim`` check
+   * - R19
+     - The choice of depth 5 over depth 4 rested on a model of the buffers alone, and no run of the RTL measured the stall share at another depth or over several seeds.
+     - Medium
+     - The workload runs at seeds 1 to 8 on the frozen RTL and on patched copies built to depths 4, 5 and 6. Depth 4 stalls insertion in 2.93 to 3.39% of cycles, over the limit at every seed, so the depth stays 5.
+     - ``make workload``
+   * - R20
+     - Five mutants survived the sign-off's mutant check of the base revision, among them a lost reset on a write-buffer entry, which shows when a reset of the minimum length meets a full buffer.
+     - Medium
+     - ``test=reset_min`` resets for two cycles while each bank's buffer is full and its result ports wait, and catches the lost reset. The other four change only ``iss_data`` of an invalid lane or nothing at the ports, as the *Deferred-operation queue* specification, section Verification, shows.
+     - ``test=reset_min``, sign-off ``mutants`` check

@@ -122,6 +122,18 @@ The sustained workload sets the buffer and lane sizes. In it, each of the four m
 Write-buffer depth
     Each buffer takes up to two results a cycle and drains one. With the threshold at its reset value of 4, a buffer of five entries stalls insertion only when it is full. A model of the buffers under the sustained workload finds some bank full in 4.4% of cycles with four entries, 0.9% with five and 0.17% with six (estimates). Depth 4 misses the limit of 2%, so the depth is 5, inside the accepted range of 3 to 6. A lower threshold only stalls more often.
 
+    The testbench's sustained workload measures the same on the RTL. ``make workload`` runs it for 50,000 cycles at seeds 1 to 8, on the frozen RTL and at depths 4, 5 and 6, through ``python3 scripts/run_workload.py --cycles 50000 --seeds 8 --depths 4 5 6``. The runs at depths 4 and 6 use a patched copy of the RTL, not the frozen design. In the copy the line ``localparam int DEPTH = 5;`` of ``doq_result`` becomes a parameter that is set at elaboration, and a configuration packet sets the threshold to the depth less one, so that each depth stalls insertion only when a buffer is full. The depth-5 copy gives exactly the figures of the frozen RTL at every seed. The stall shares in percent of the window are:
+
+    ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+    Depth 1     2     3     4     5     6     7     8     Mean
+    ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+    4     2.976 2.942 3.140 3.108 2.930 3.016 3.256 3.390 3.095
+    5     0.534 0.428 0.398 0.480 0.384 0.516 0.502 0.522 0.471
+    6     0.052 0.066 0.140 0.066 0.060 0.058 0.078 0.050 0.071
+    ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+    At every depth and seed both latencies are 3 cycles, 1.946 to 1.950 ops are issued and 3.939 to 3.956 results accepted a cycle, so a stall costs no measurable throughput in this workload. The measured shares lie below the model's, and depth 4 still misses the limit at every seed, so it offers no area to recover. The depth stays 5.
+
 Output queue of four groups
     The decision in cycle d claims an entry, and its group reaches the ports in cycle d+3. The group can transfer at the end of that cycle, and the decision sees the free entry in cycle d+4. Each entry therefore serves one decision in four cycles at best, and a decision in every cycle needs four entries. With two, the decision could issue in only two cycles out of four.
 
@@ -179,3 +191,71 @@ ECO readiness
 At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and may touch at most 3% of the instances, about 1,500 at the planned size. That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
 
 Each round is a script that runs on the routed database. An equivalence check against the frozen RTL proves its result, sign-off runs at 1.25 ns within the same limits as for the base revision, and the round is recorded with its figures.
+
+Verification
+------------
+
+The self-checking testbench drives every port from a model of the core and of the late cluster that keeps the rules of the *Interface specification*, and checks every output against those rules in every cycle. It checks the payload and both operands of each issued op, program order and the group rule at the late port, the lane, order and timing of each returned tag, ``dsp_ready`` and ``evt_bank_stall`` against the queue count and the configuration, and every output during and just after reset. ``make bench`` builds it with the RTL and runs the twelve runs below. The sign-off runs the same twelve on the RTL, and on the synthesized and the routed netlist from three random start states and from all ones.
+
+============================== ===================================================================================
+Run                            Contents
+============================== ===================================================================================
+``test=smoke``, seeds 1 and 2  Random traffic with configuration packets, heavy backpressure and same-bank sources
+``test=order``                 Lane order under backpressure, the issue rate with ``iss_ready`` high, long backpressure
+``test=release``               Release while a result waits behind a full bank, on each cycle around its capture, and with its last reader behind a blocked head
+``test=config``                Every threshold with its bank disabled and enabled, several packets in one transfer, packets with source bits set
+``test=insert``                Every lane pattern into an empty queue, a full queue, and the same after the pointers wrap
+``test=bank``                  Six ports aimed at each bank, and two results to one bank from each pair of ports
+``test=reset_ports``           Reset alone and with the core while each input is in mid-transfer
+``test=reset_min``             Two-cycle resets in random traffic, and at each bank while its write buffer is full and its result ports wait
+``test=reset_alone``           Resets of the block alone, with the core's recovery
+``test=tags``                  Stale results and repeated releases on every tag, release requests held by their readers' block
+``test=workload``              Both latencies on an idle block, then the sustained workload
+============================== ===================================================================================
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run measures both latencies on an idle block, as the *Interface specification*, section Latency, describes. It then runs the workload of the section Sizes and margins for 300 cycles and measures over the next 50,000. It prints ``FIGURE`` lines for the insertion stall share, the two latencies, the ops issued and the results accepted a cycle, and the window, which the sign-off reads as ``bench_insert_stall_pct``, ``bench_capture_latency``, ``bench_issue_latency``, ``bench_issue_rate``, ``bench_result_rate`` and ``bench_cycles``. The window was 3,000 cycles at first, and the stall figure of 0.43% then rested on 13 stalled cycles. At 50,000 cycles it rests on 267 (0.534% at seed 1). The workload is the last of the twelve runs, so that a mutant that an earlier run catches does not pay for it.
+
+The window is set by the time that the sign-off's repeated runs of the testbench can spend, not by the figure. Its gate-level check runs every run on both netlists from four start states, with a time-out of 20 minutes for each run that the configuration's ``patience = 3`` makes an hour. Its coverage and mutant checks repeat the RTL runs many times, which is why the sign-off aims at 40 s for all RTL runs together. The table gives the times of the sign-off's bench and gate-level checks (``signoff run signoff/doq.toml --only bench`` and ``--only gatesim``, with ``-j 2``) before and after the window grew, on a machine shared with other jobs. The RTL times before are those of run 006.
+
+================================ =============== ===============
+Time                             3,000 cycles    50,000 cycles
+================================ =============== ===============
+Workload, RTL                    0.2 s           5.2 s
+All twelve runs, RTL             2.3 s           9.0 s
+Workload, synthesized netlist    0.8 to 1.1 s    7.1 to 12.8 s
+Workload, routed netlist         2.9 to 3.1 s    30.7 to 38.4 s
+Whole gate-level check           488 s           529 s
+================================ =============== ===============
+
+At 50,000 cycles the slowest gate-level run stays about 90 times inside its time-out, and the RTL runs use under a quarter of their 40 s, which leaves room for a slower machine and for the coverage and mutant checks.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check of the base revision (run 006) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. One survivor is now caught by ``test=reset_min``, and the same check after this change (``signoff run signoff/doq.toml --only mutants``) draws the same 50 and catches 27 of 30 and 19 of 20. The other four change no behaviour that the *Interface specification* defines, so no test can catch them, and they stay survivors. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on it. For the four, every output was also compared with that of the frozen RTL in each of the 98,552 cycles of the twelve runs. Three of them change ``iss_data`` of a lane whose valid is low, in 550 to 2,416 cycles, and one changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Mutant
+     - Effect
+     - Covered by
+   * - ``doq_result``, line 240: lost reset of the valid bit of write buffer 6, entry 4
+     - A full buffer still takes a result at the first reset edge E2, so the entry stays valid. With a reset of the minimum two cycles, R1 is the second reset edge, so ``dsp_ready`` stays low and ``evt_bank_stall`` rises in the first cycle after reset. A longer reset clears the entry before R1.
+     - ``test=reset_min``, which now resets for two cycles at each bank with its buffer full. It fails at bank 6 with ``dsp_ready`` low in the first cycle after reset.
+   * - ``doq_issue``, line 149: clock gate of the lane-1 hold register open in every cycle in which lane 1 holds a same-bank op
+     - The hold register is loaded again after its value has entered the output queue. Only ``iss_data`` lane 1 differs, and only while ``iss_valid[1]`` is low.
+     - None. The *Interface specification* defines lane k of ``iss_data`` only while ``iss_valid[k]`` is high.
+   * - ``doq_issue``, line 137: capture copy 0 read in every cycle at the bank of lane 0's source 1
+     - Extra reads whose data no valid lane selects. Only ``iss_data`` lane 0 differs, and only while ``iss_valid[0]`` is low.
+     - None, for the same reason.
+   * - ``doq_clock_gate``, line 10: test enable of the clock gate of head-window entry 1 held high
+     - The entry is clocked in every cycle. Where its gate would stay closed, the entry either loads the valid op that it already holds or is invalid and takes other data. Neither the issue decision nor the window shift reads an invalid entry, but a reset copies it into the issue pipeline, whose clock gates open in reset. Only ``iss_data`` lane 1 differs, and only while ``iss_valid[1]`` is low.
+     - None. The *Interface specification* defines lane 1 of ``iss_data`` only while ``iss_valid[1]`` is high.
+   * - ``doq_issue``, line 218: ``i2_valid[0]`` inverted where output-queue entry 3 takes a new group
+     - The entry differs only when it is occupied and the port entry empties. A group arriving then would be a fifth group in flight, which the four-group rule of the *Interface specification*, section Issue, excludes. Without one, taking an empty group loads what the shift would. No output differs. The same inversion at entry 1 or 2 loses groups and fails at least 11 of the 12 runs.
+     - None, under the four-group rule.

@@ -4,6 +4,7 @@ import json
 import os
 import subprocess
 import sys
+import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 build = os.path.join(root, "build", "bench")
@@ -14,7 +15,7 @@ period = design["clocks"][0]["period_ns"]
 # Build the bench
 os.makedirs(build, exist_ok=True)
 command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--timescale", bench.get("timescale", "1ns/1ps"), "-j", "8",
+           "--timescale", bench.get("timescale", "1ns/1ps"), "-j", "4",
            "--top-module", bench["top"], "-Mdir", os.path.join(build, "obj"), "-o", "bench",
            "tb/models/ICGx1_ASAP7_75t_R.sv"] + design["files"] + bench["files"]
 print("bench: building", flush=True)
@@ -28,9 +29,11 @@ if built.returncode != 0:
 # Run each entry
 passed = 0
 failed = 0
+total = 0.0
 for entry in bench["plusargs"]:
     name = entry.replace("+", "").replace(" ", ",")
     args = [os.path.join(build, "obj", "bench")] + entry.split() + ["+period_ns=%g" % period]
+    start = time.monotonic()
     try:
         run = subprocess.run(args, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
         output = run.stdout
@@ -38,15 +41,17 @@ for entry in bench["plusargs"]:
     except subprocess.TimeoutExpired:
         output = "time-out\n"
         code = -1
+    seconds = time.monotonic() - start
+    total += seconds
     open(os.path.join(build, name + ".log"), "w").write(output)
     lines = [line for line in output.strip().splitlines() if not line.startswith("- ")]
     good = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
     figures = [line for line in lines if line.startswith("FIGURE")]
-    print("bench: %-28s %s %s" % (name, "pass" if good else "FAIL", " ".join(figures)), flush=True)
+    print("bench: %-28s %s %5.1f s %s" % (name, "pass" if good else "FAIL", seconds, " ".join(figures)), flush=True)
     if good:
         passed += 1
     else:
         failed += 1
 
-print("%d passed, %d failed" % (passed, failed))
+print("%d passed, %d failed, %.1f s of runs" % (passed, failed, total))
 sys.exit(1 if failed else 0)
