@@ -51,11 +51,19 @@ BENCH_LOG := $(BUILD)/bench/test=workload,seed=1.log
 MEASURE_DIR := $(BUILD)/measure
 MEASURE_BAD := tests/cases/measure_bad
 
-.PHONY: measure measure-bad
+.PHONY: measure measure-eco measure-bad
 measure:
 	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
 	python3 scripts/measure.py --layout $(PNR_REPORTS)/6_final_checks.rpt --clock $(PNR_REPORTS)/6_final_clock.rpt \
 	  --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures.txt
+
+# Measure the ECO revision from the final report of its last round
+ECO_REPORTS = $(ECO_DIR)/reports/asap7/$(TOP)/$(lastword $(ECO_ROUNDS))
+
+measure-eco:
+	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --revision eco --layout $(ECO_REPORTS)/6_final_checks.rpt --clock $(ECO_REPORTS)/6_final_clock.rpt \
+	  --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures_eco.txt
 
 # Show that the script fails on a bad case
 # The case has an SLVT share of 40%, over both the limit and the base revision's aim, and a
@@ -164,12 +172,19 @@ handoff-sdc-bad:
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
 # the sign-off command is SIGNOFF PASS.
-SIGNOFF_STEPS := synth final signoff-run equivalence-routed xcheck scan-sim bench measure check-floorplan
+SIGNOFF_STEPS := synth final signoff-run equivalence-routed eco equivalence-eco eco-share signoff-run-eco \
+  xcheck scan-sim bench measure measure-eco check-floorplan
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 
-.PHONY: signoff signoff-run
+# Give SIGNOFF_RECORD=--record to add each revision's verdict to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-run signoff-run-eco
 signoff-run:
-	signoff run signoff/doq.toml -j 4 --out $(BUILD)/signoff/doq
+	signoff run signoff/doq.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/doq
+
+signoff-run-eco:
+	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/doq_eco
 
 # Remove the workload log, so that measure never reads one left from an earlier bench
 signoff:
@@ -190,3 +205,10 @@ signoff:
 .PHONY: equivalence-routed
 equivalence-routed:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_routed
+
+# Equivalence of each ECO round's netlist with the RTL
+.PHONY: equivalence-eco
+equivalence-eco: $(foreach round,$(ECO_ROUNDS),equivalence-eco-$(round))
+
+equivalence-eco-%:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$*/$(TOP).v EQ_DIR=$(BUILD)/eq_eco_$*

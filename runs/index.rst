@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is the worst at the slow corner for setup and at the fast corner for hold, in the tool named. Area is standard cells and taps without fill, and the macros add 5,617.9 um2.
+Each row is a run that decided something. Slack is the worst at the slow corner for setup and at the fast corner for hold, in the tool named. Area is standard cells without fill, and the macros add 5,617.9 um2. The flow's figure counts the 177 um2 of taps and end caps in, the sign-off command's leaves them out.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0 edges short of tracks
      - 0 router violations, 0 deck markers judged
      - 12,613
+   * - `Cell growth <007-cell-growth.rst>`_
+     - routed base of run 006, cells counted by class
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 12,790 (flow)

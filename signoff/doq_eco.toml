@@ -18,14 +18,12 @@ def = "$layout/doq.def"
 gds = "$layout/doq.gds"
 
 # Frozen since the base revision's routed layout
-# Only fill may differ in placement, since a round that adds buffers takes the fill out and
-# places it again. The supply layers above the signal routing carry the power grid alone.
+# No exception is needed. Fill that a round places again is not a start cell that moves, and
+# the supply layers above the signal routing carry the power grid alone.
 [frozen]
 start = "build/pnr/final/doq.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER*"]
-reason = "fill cells are removed ahead of the hold buffers and placed again after routing"
 
 # Targets of the revision: the functional clock at 1.25 ns
 [[goal]]
