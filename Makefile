@@ -176,15 +176,16 @@ SIGNOFF_STEPS := synth final signoff-run equivalence-routed eco equivalence-eco 
   xcheck scan-sim bench measure measure-eco check-floorplan
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 
-# Give SIGNOFF_RECORD=--record to add each revision's verdict to runs/signoff.csv
-SIGNOFF_RECORD ?=
+# Give SIGNOFF_FLAGS=--record to add each revision's verdict to runs/signoff.csv, or
+# SIGNOFF_FLAGS=--release to hold both whole runs to the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run signoff-run-eco
 signoff-run:
-	signoff run signoff/doq.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/doq
+	signoff run signoff/doq.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq
 
 signoff-run-eco:
-	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/doq_eco
+	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_eco
 
 # Remove the workload log, so that measure never reads one left from an earlier bench
 signoff:

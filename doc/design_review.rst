@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, and R18 to R20 from a review of the base revision's verification.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, and R21 from the same review of its layout.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,8 @@ This table keeps the faults that were found in the plan by working concrete case
      - Medium
      - ``test=reset_min`` resets for two cycles while each bank's buffer is full and its result ports wait, and catches the lost reset. The other four change only ``iss_data`` of an invalid lane or nothing at the ports, as the *Deferred-operation queue* specification, section Verification, shows.
      - ``test=reset_min``, sign-off ``mutants`` check
+   * - R21
+     - Synthesis gives 70,061 cells and the routed base 96,727, 38% more than synthesis and more than the 8 to 24% that comparable ASAP7 layouts grew by, with no account of where the cells came from. The 3% instance share of the ECO and any later area recovery could not be budgeted.
+     - Low
+     - The growth is counted by class from every stage's database. Repair during timing-driven placement adds 11,831 cells and hold repair 10,707 (5,151 on scan paths, 2,854 behind input ports, 1,019 at macro inputs), against 830 in the clock tree. The ECO's share counts 102,813 base instances, fill and decap left out.
+     - ``make growth`` (run 007), ``make eco-share``

@@ -60,6 +60,7 @@ read_spef $spef
 # Report the corner's worst slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
