@@ -35,6 +35,10 @@ name = "func"
 sdc = ["constraints/doq_func.sdc"]
 vars = { PERIOD = "1250" }
 
+# Activity of the sustained workload at the revision's period
+[power]
+workload = "test=workload,seed=1 +period_ns=1.25"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/doq_shift.sdc"]
