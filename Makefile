@@ -176,8 +176,7 @@ SIGNOFF_STEPS := synth final signoff-run equivalence-routed eco equivalence-eco 
   xcheck scan-sim bench measure measure-eco check-floorplan
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 
-# Give SIGNOFF_FLAGS=--record to add each revision's verdict to runs/signoff.csv, or
-# SIGNOFF_FLAGS=--release to hold both whole runs to the release bars
+# Give SIGNOFF_FLAGS=--record to write each revision's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run signoff-run-eco
@@ -186,6 +185,18 @@ signoff-run:
 
 signoff-run-eco:
 	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_eco
+
+# Hold both revisions to the release bars
+# A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
+# same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
+.PHONY: release release-base release-eco
+release: release-base release-eco
+
+release-base:
+	signoff run signoff/doq.toml -j 4 --release --out $(BUILD)/signoff/release_doq
+
+release-eco:
+	signoff run signoff/doq_eco.toml -j 4 --release --out $(BUILD)/signoff/release_doq_eco
 
 # Remove the workload log, so that measure never reads one left from an earlier bench
 signoff:

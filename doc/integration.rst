@@ -76,7 +76,7 @@ Clock
 
 The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006, which also gives the mean arrival at each corner in the table of the next section.
 
-The ECO revision's clock latency and skew come from its sign-off run and will be entered here.
+The ECO revision keeps the base's clock tree, and its sign-off run (run 011) gives the same figures: 340 ps of latency, 45 ps of skew, 33 ps of port skew and 54.9 ps of clock-pin slew.
 
 Timing at the ports
 -------------------
@@ -161,21 +161,23 @@ The hand-off SDC files give these budgets as plain delays from the clock edge at
    * - SS
      - 327.5 (318.8 to 360.7)
      - 339.6
-     - from its hand-off run
+     - 327.5, as in the base
    * - TT
      - 240.0 (234.0 to 265.4)
      - 245.7
-     - from its hand-off run
+     - 240.0, as in the base
    * - FF
      - 189.9 (178.7 to 211.4)
      - 192.3
-     - from its hand-off run
+     - 189.9, as in the base
 
 Each corner's session of ``make handoff`` measures the arrival in the routed database, with the parasitics that it hands off, at the 2,022 registers that take an input or drive an output (the scan ports aside). For each register it takes the midpoint of the early and the late arrival, with the 5% derates, and averages these. The ranges in brackets are the earliest and the latest register. The clock tree is the same in both modes, so the shift files use the same figure. Each SDC file also states its figure in its header, and ``make handoff-eco`` prints the ECO's. The sign-off figures are the mean over all registers in sign-off's own timer and extraction. They lie 2 to 12 ps after the hand-off figures, so each delay of the hand-off files sits that much off sign-off's view of the same budget.
 
 Sign-off reads the project's own constraints in ``constraints/``, which take the arrival from a helper of the sign-off command at run time and count each budget from one register near the mean, at its early or late arrival, whichever is worse. Timed with the hand-off files, which count from the midpoint, port paths therefore show more slack than in sign-off. When the base revision's views were timed with both sets of constraints, the worst input and output paths gained 4 to 26 ps at SS and 4 to 18 ps at FF. At TT the worst output setup path lost 1 ps, because there the port registers' mean lies 2.4 ps after the mean over all registers.
 
 The hand-off SDC also holds the neighbour's driver (``BUFx4_ASAP7_75t_R``) and a 4 fF load on every output, which model the abutment for timing the block alone. Replace them with your own drivers and loads when you time the block in the core.
+
+Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R`` and finds at least +14.7 ps of hold at FF in both revisions. The sessions that write the views leave the drivers out, as the Liberty views must, and with ideal input edges the worst hold at FF reads -0.9 ps on ``scan_in[13]`` into the first flop of its chain and +0.8 to +1.9 ps on ``res_value`` bits into their port registers (``make handoff-eco``, log of corner FF, layout extraction). A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores the sign-off margin, so time these ports with your own drivers and the FF view before you rely on them.
 
 Neighbour rules
 ---------------
@@ -245,7 +247,7 @@ Each macro is counted as 1.0 mW at full activity, an estimate of the requirement
 ECO rounds
 ----------
 
-The ECO revision is made by scripted rounds on the routed database of the base revision. Each round may resize cells, change their threshold voltage, add buffers and move cells, and may touch at most 3% of the instances. Each round is proved equal to the frozen RTL and signed off at 1.25 ns, and its record is in ``runs/``.
+The ECO revision is made by scripted rounds on the routed database of the base revision (``make eco``). A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds together may touch at most 3% of the base's 102,813 instances (fill and decap left out, ``make eco-share``). Each round's netlist is proved equal to the frozen RTL with ``scan_en`` held at 0, each round is timed by the sign-off command at 1.25 ns, and the layout of the last round is the ECO revision, which the whole sign-off run judges. The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +256,19 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - Change
      - Instances touched
      - Share of instances
-     - Setup and hold slack at 1.25 ns after the round (ps)
+     - Setup at SS and hold at FF after the round, 1.25 ns (ps)
      - Record
    * - 1
      - Setup margin by threshold swaps
-     - to come from the round's record
-     - to come from the round's record
-     - to come from the round's record
-     - to come
+     - 10 re-mastered
+     - 0.01%
+     - +26.1 and +3.6
+     - run 009
    * - 2
      - Hold margin by delay buffers
-     - to come from the round's record
-     - to come from the round's record
-     - to come from the round's record
-     - to come
+     - 6 added
+     - 0.01% (0.02% with round 1)
+     - +26.1 and +10.1 (run 011)
+     - run 010
+
+No cell moved, no macro, pin, power-grid wire or scan connection changed, and the clock tree is the base's. The sign-off command's frozen check compares the revision with the base's routed layout on all of these.

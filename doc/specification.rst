@@ -54,7 +54,7 @@ Setup and hold        50 ps
 Power for IR analysis 1.0 mW at full activity (estimate)
 ===================== =======================================================
 
-The kit gives the macro a typical Liberty view only. Its instances therefore carry a 10% timing derate at the slow and fast corners, and every figure that rests on macro timing is an estimate. This covers the slack of paths to and from the macros and the number of hold buffers at their inputs, which is planned at about five for each input pin at the fast corner (estimate).
+The kit gives the macro a typical Liberty view only. Its instances therefore carry a 10% timing derate at the slow and fast corners, and every figure that rests on macro timing is an estimate. This covers the slack of paths to and from the macros and the number of hold buffers at their inputs, planned at about five for each input pin at the fast corner. The routed base revision has 1,019 of them, on 761 of the 1,872 data, address and enable pins (run 007).
 
 Clocks, resets and modes
 ------------------------
@@ -185,12 +185,14 @@ RTL freeze
 
 The RTL is frozen at commit a8ca4c0. The pins are frozen in the order that ``scripts/pin_order.py`` writes, 1,600 signal pins on the north edge. The outline is frozen at a die of 285.714 x 129.870 um (37,106 um2) with a core of 281.394 x 125.550 um (35,329 um2), computed from the first routed design at 52% utilization and 2.2 to 1, as the *Floorplan* page derives. From here on, every change of the RTL needs a reason from a report, a review or a failing test, and coverage is part of the checks on every change.
 
-ECO readiness
--------------
+ECO revision
+------------
 
-At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and may touch at most 3% of the instances, about 1,500 at the planned size. That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
+At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds together may touch at most 3% of the base's instances, 3,084 of the 102,813 that the routed base holds without fill and decap (run 007). That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
 
-Each round is a script that runs on the routed database. An equivalence check against the frozen RTL proves its result, sign-off runs at 1.25 ns within the same limits as for the base revision, and the round is recorded with its figures.
+Each round is a script that runs on the routed database (``flow/eco/``, ``make eco``). It reads the parasitics that the sign-off command extracts from the layout before it, an equivalence check against the frozen RTL proves its netlist, and it is recorded with its figures. The last round's layout is the ECO revision, which ``signoff/doq_eco.toml`` signs off at 1.25 ns within the same limits as the base revision, with a frozen table that compares it with the base's routed layout.
+
+Timed at 1.25 ns, the base revision already meets every check, with +10.8 ps of setup at SS and +3.6 ps of hold at FF (run 008). The ECO therefore repairs margins, not failures. Round 1 swaps ten cells on the five register paths under 25 ps of setup at SS to faster threshold flavours (run 009). Round 2 adds a delay buffer at each of the six endpoints under 10 ps of hold at FF, four scan links and two register-file data pins (run 010). The 25 ps keeps 2% of the period for the register files' typical-only view, and the 10 ps covers the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top. Together the rounds touch 16 instances (0.02%).
 
 Verification
 ------------

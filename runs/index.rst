@@ -70,3 +70,35 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not routed again
      - not run
      - 12,790 (flow)
+   * - `Base at 1.25 ns <008-base-at-1250.rst>`_
+     - timing of the routed base at the ECO's period
+     - +10.8 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - not routed again
+     - not run
+     - 12,613
+   * - `ECO round 1 <009-eco-round1.rst>`_
+     - ten threshold swaps on the routed base
+     - +26.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - not routed again
+     - not run
+     - 12,790 (flow)
+   * - `ECO round 2 <010-eco-round2.rst>`_
+     - six hold buffers, incremental route
+     - +26.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - no overflow reported
+     - 0 router violations
+     - 12,790 (flow)
+   * - `First whole sign-off of the ECO revision <011-eco-first-signoff.rst>`_
+     - whole sign-off, failed on the power workload's period
+     - +26.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613
