@@ -4,9 +4,14 @@ Integration notes
 ``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in two revisions, the base revision at 1.30 ns and the ECO revision at 1.25 ns, which share the outline, the pins, the macros, the power grid and the scan order, so you can place either one in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification.
 
 .. image:: doq_base.png
+   :width: 49%
    :alt: Routed base revision with macros, cell density, power grid and pins
 
-The picture shows the base revision as routed (``make picture-base``). The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge. ``make picture-eco`` draws the ECO revision in the same way into ``doq_eco.png``.
+.. image:: doq_eco.png
+   :width: 49%
+   :alt: Routed ECO revision, drawn the same way
+
+The pictures show the base revision (``make picture-base``) and the ECO revision (``make picture-eco``) as routed. The ECO changed 16 cells, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
 
 Revisions
 ---------
@@ -74,7 +79,7 @@ The clock pin sits near the centre of the edge, so that it splits no interface. 
 Clock
 -----
 
-The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006, which also gives the mean arrival at each corner in the table of the next section.
+The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006 and again from run 012, which also give the mean arrival at each corner in the table of the next section.
 
 The ECO revision keeps the base's clock tree, and its sign-off run (run 011) gives the same figures: 340 ps of latency, 45 ps of skew, 33 ps of port skew and 54.9 ps of clock-pin slew.
 
@@ -242,7 +247,7 @@ Estimates
 
 The memory macros have a typical Liberty view only, and their instances carry a 10% timing derate at the slow and fast corners instead of 5%. Every figure that rests on macro timing is therefore an estimate. This covers the block's internal slack on paths into and out of the macros, at both periods, and the hold buffers at the macro inputs, which were sized against the typical view's 50 ps hold time at the fast corner. Every port is registered, so no arc of the block's Liberty views passes through a macro, and the port budgets do not rest on the macro view.
 
-Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The static IR drop of 1.49% on VDD and 1.23% on VSS and the block's power of 153.75 mW (sign-off run 006) rest on it. If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
+Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 154.5 mW for the base revision at 1.30 ns and 159.6 mW for the ECO revision at 1.25 ns, and the static IR drop of 1.49% and 1.54% on the worse rail, rest on it (run 012). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
 
 ECO rounds
 ----------

@@ -75,27 +75,29 @@ The design has full scan. After the floorplan every flop is replaced by a scan f
 Targets
 -------
 
-The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Measured column gives the worst slack or the figure of the sign-off run recorded as run 006 in ``runs/``, and a dash means that no run has produced the figure yet. The 1.25 ns figure, marked (a), is the functional setup slack after placement with ideal clocks (run 002), since the ECO revision is not built yet.
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base and ECO columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 012 in ``runs/``), and a dash means that the figure has no measurement of its own.
 
-============================== ========================================= ============ ========
-Target                         Requirement                               Planned      Measured
-============================== ========================================= ============ ========
-Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps
-Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +38 ps (a)
-Hold check corners             SS and FF                                              +3.6 ps
-Scan shift clock               10 ns                                                  \-
-Clock uncertainty              40 ps setup, 10 ps hold                                \-
-Port budgets                   As in the table below                                  \-
-Utilization                    52%, cells and macros over the core                    52.10%
-Routing layers                 Signals M1 to M7, power M8 and M9                      \-
-SLVT share, both revisions     At most 32% of cells                      Base < 29%   1.97%
-Static IR drop                 3% per rail, the block's own share                     1.49%
-Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.43%
-Result accepted to captured    At most 5 cycles                          3            3
-Decision to operands at port   At most 5 cycles                          3            3
-Size                           About 50,000 cells (estimate)             48,000       96,727
-Signal pins                    About 1,520 (estimate)                    1,600        1,600
-============================== ========================================= ============ ========
+============================== ========================================= ============ ========= =========
+Target                         Requirement                               Planned      Base      ECO
+============================== ========================================= ============ ========= =========
+Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps  \-
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +10.8 ps  +26.1 ps
+Hold check corners             SS and FF                                              +3.6 ps   +10.1 ps
+Scan shift clock               10 ns                                                  +4,407 ps +4,406 ps
+Clock uncertainty              40 ps setup, 10 ps hold                                \-        \-
+Port budgets                   As in the table below                                  met       met
+Utilization                    52%, cells and macros over the core                    52.10%    52.10%
+Routing layers                 Signals M1 to M7, power M8 and M9                      met       met
+SLVT share, both revisions     At most 32% of cells                      Base < 29%   1.97%     1.97%
+Static IR drop                 3% per rail, the block's own share                     1.49%     1.54%
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.534%    0.534%
+Result accepted to captured    At most 5 cycles                          3            3         3
+Decision to operands at port   At most 5 cycles                          3            3         3
+Size                           About 50,000 cells (estimate)             48,000       96,727    96,733
+Signal pins                    About 1,520 (estimate)                    1,600        1,600     1,600
+============================== ========================================= ============ ========= =========
+
+The base revision's slack at 1.25 ns is that of its routed layout timed at the ECO's period (run 008). The stall and the two latencies come from the testbench on the RTL, which both revisions share.
 
 Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the average clock arrival at the port registers.
 

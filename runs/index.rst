@@ -102,3 +102,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613
+   * - `Both revisions from a clean checkout <012-make-signoff-clean.rst>`_
+     - make signoff: synthesis to GDS, ECO rounds, both whole sign-off runs, own checks
+     - +56.8 base, +26.1 ECO (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613

@@ -1,10 +1,10 @@
 name,figure,value
 doq,bench_capture_latency,3
-doq,bench_cycles,3000
-doq,bench_insert_stall_pct,0.433
+doq,bench_cycles,50000
+doq,bench_insert_stall_pct,0.534
 doq,bench_issue_latency,3
-doq,bench_issue_rate,1.945
-doq,bench_result_rate,3.971
+doq,bench_issue_rate,1.949
+doq,bench_result_rate,3.954
 doq,cell_area_um2,12613
 doq,core_area_um2,35329
 doq,die_area_um2,37105.7
@@ -12,8 +12,26 @@ doq,excepted_endpoints,0
 doq,exceptions,2
 doq,hold_slack_ns,0.003625
 doq,period_ns,1.3
-doq,power_mw,153.75
+doq,power_mw,154.489
 doq,setup_slack_ns,0.05676
 doq,synth_cells,70061
 doq,timed_endpoints,56112
 doq,wire_length_um,947317
+doq_eco,bench_capture_latency,3
+doq_eco,bench_cycles,50000
+doq_eco,bench_insert_stall_pct,0.534
+doq_eco,bench_issue_latency,3
+doq_eco,bench_issue_rate,1.949
+doq_eco,bench_result_rate,3.954
+doq_eco,cell_area_um2,12613.5
+doq_eco,core_area_um2,35329
+doq_eco,die_area_um2,37105.7
+doq_eco,excepted_endpoints,0
+doq_eco,exceptions,2
+doq_eco,hold_slack_ns,0.010083
+doq_eco,period_ns,1.25
+doq_eco,power_mw,159.585
+doq_eco,setup_slack_ns,0.026099
+doq_eco,synth_cells,70061
+doq_eco,timed_endpoints,56112
+doq_eco,wire_length_um,947366
