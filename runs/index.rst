@@ -110,3 +110,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613
+   * - `Release 1.0 <013-release.rst>`_
+     - release bars on both revisions
+     - +56.8 base, +26.1 ECO (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613
