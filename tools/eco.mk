@@ -1,4 +1,10 @@
 # Timing ECO rounds by laypnr
+#
+# Two revisions are built by ECO: eco, at 1.25 ns from the base revision's routed database, and
+# eco1200, at 1.20 ns from the eco revision's. Each has its own folder, rounds, period, margins
+# and sign-off configuration. The eco revision's variables keep their earlier names.
+
+ECO_REVISIONS := eco eco1200
 
 ECO_DIR     := $(BUILD)/eco
 ECO_FINAL   := $(ECO_DIR)/final
@@ -11,11 +17,26 @@ ECO_RESULTS  = $(ECO_DIR)/results/asap7/doq/$(1)
 ECO_SETUP_MARGIN := 25
 ECO_HOLD_MARGIN  := 10
 
+ECO1200_DIR     := $(BUILD)/eco1200
+ECO1200_FINAL   := $(ECO1200_DIR)/final
+ECO1200_ROUNDS  := round1 round2
+ECO1200_PERIOD  := 1200
+ECO1200_CONFIG  := signoff/doq_1200.toml
+ECO1200_RESULTS  = $(ECO1200_DIR)/results/asap7/doq/$(1)
+ECO1200_SETUP_MARGIN := 25
+ECO1200_HOLD_MARGIN  := 10
+
+# Checks of the sign-off command on each round's start layout
+# The 1.20 ns revision's rounds also read the clock figures (clock-pin slew, port skew), so that
+# each round's record has them before and after.
+ECO_START_CHECKS     := parasitics,slack
+ECO1200_START_CHECKS := parasitics,slack,clocks
+
 # Each round runs in a flow variant of its own, so that the flow's final report and GDS merge
-# serve it as they serve the base.
+# serve it as they serve the base. $(1) is the revision's folder.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(ECO_DIR)) \
+  WORK_HOME=$(abspath $(1)) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
   SDC_FILE=$(abspath $(PNR_SDC)) \
@@ -36,54 +57,108 @@ ECO_LAYOUT_round2 := $(ECO_DIR)/round1
 ECO_EDITS_round2 := flow/eco/round2_hold.tcl
 ECO_SCRIPTS := flow/eco/round.tcl flow/eco/eco_procs.tcl $(FUNC_SDC)
 
+# Rounds of the 1.20 ns revision: setup by threshold swaps, then hold
+# The hold round reads the constraints without the neighbour's drivers, as the sessions that
+# write the timing views do, so that it also pads the input ports that hand-off timing finds
+# thin with ideal input edges.
+ECO1200_AFTER_round1 := eco
+ECO1200_START_round1 = $(abspath $(ECO_FINAL))/doq.odb
+ECO1200_LAYOUT_round1 = $(ECO_FINAL)
+ECO1200_EDITS_round1 := flow/eco/r1200_round1_swap.tcl
+ECO1200_AFTER_round2 := eco1200-round1
+ECO1200_START_round2 = $(abspath $(call ECO1200_RESULTS,round1))/6_final.odb
+ECO1200_LAYOUT_round2 := $(ECO1200_DIR)/round1
+ECO1200_EDITS_round2 := flow/eco/r1200_round2_hold.tcl
+ECO1200_SDC_round2 := $(ECO1200_DIR)/round2/doq_func_ideal_inputs.sdc
+ECO1200_SCRIPTS := flow/eco/round.tcl flow/eco/eco_procs.tcl flow/eco/r1200_procs.tcl flow/eco/round2_hold.tcl $(FUNC_SDC)
+
+# Constraints of a round: the project's own, unless the round names a copy without drivers
+eco_sdc = $(or $($(1)_SDC_$(2)),$(FUNC_SDC))
+
 # Run one round
 # The sign-off command extracts the start layout, the round edits the start database against
 # those parasitics, and the flow's final report and GDS merge write the round's layout. A round
 # runs again only when the content of its inputs has changed.
+# $(1) is the revision's variable prefix (ECO or ECO1200), $(2) its target prefix, $(3) the round.
 define eco_round
-.PHONY: eco-$(1)
-eco-$(1): $$(ECO_AFTER_$(1))
-	@mkdir -p $(ECO_DIR)/$(1) $(call ECO_RESULTS,$(1))
-	@{ sha1sum < $$(ECO_START_$(1)); cat $(ECO_SCRIPTS) $(ECO_EDITS_$(1)); \
-	  echo "$(ECO_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; } | sha1sum > $(ECO_DIR)/$(1)/inputs.new
-	@if cmp -s $(ECO_DIR)/$(1)/inputs.new $(ECO_DIR)/$(1)/inputs && test -s $(ECO_DIR)/$(1)/doq.def; then \
-	  echo "eco: $(1) is current"; rm $(ECO_DIR)/$(1)/inputs.new; else \
-	  rm -f $(ECO_DIR)/$(1)/inputs $(ECO_DIR)/$(1)/doq.def && \
-	  $(MAKE) --no-print-directory eco-run-$(1) && mv $(ECO_DIR)/$(1)/inputs.new $(ECO_DIR)/$(1)/inputs; fi
+.PHONY: $(2)-$(3)
+$(2)-$(3): $$($(1)_AFTER_$(3))
+	@mkdir -p $($(1)_DIR)/$(3) $(call $(1)_RESULTS,$(3))
+	@{ sha1sum < $$($(1)_START_$(3)); cat $($(1)_SCRIPTS) $($(1)_EDITS_$(3)); \
+	  echo "$($(1)_PERIOD) $($(1)_SETUP_MARGIN) $($(1)_HOLD_MARGIN)"; } | sha1sum > $($(1)_DIR)/$(3)/inputs.new
+	@if cmp -s $($(1)_DIR)/$(3)/inputs.new $($(1)_DIR)/$(3)/inputs && test -s $($(1)_DIR)/$(3)/doq.def; then \
+	  echo "$(2): $(3) is current"; rm $($(1)_DIR)/$(3)/inputs.new; else \
+	  rm -f $($(1)_DIR)/$(3)/inputs $($(1)_DIR)/$(3)/doq.def && \
+	  $(MAKE) --no-print-directory $(2)-run-$(3) && mv $($(1)_DIR)/$(3)/inputs.new $($(1)_DIR)/$(3)/inputs; fi
 
-.PHONY: eco-run-$(1)
-eco-run-$(1):
-	@echo "eco: $(1), sign-off parasitics of $$(ECO_LAYOUT_$(1))"
-	signoff run $(ECO_CONFIG) --only parasitics,slack -D layout=$$(ECO_LAYOUT_$(1)) --out $(ECO_DIR)/$(1)/start \
-	  > $(ECO_DIR)/$(1)/parasitics.log 2>&1 || true
-	grep "^PASS\|^FAIL\|^ERROR\|^SIGNOFF" $(ECO_DIR)/$(1)/parasitics.log
-	test -s $(ECO_DIR)/$(1)/start/parasitics/SS.spef
-	test -s $(ECO_DIR)/$(1)/start/parasitics/FF.spef
-	@echo "eco: $(1), edits in $(ECO_EDITS_$(1)), log in $(ECO_DIR)/$(1)/round.log"
-	rm -f $(call ECO_RESULTS,$(1))/6_*
-	PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) ECO_START_DB=$$(ECO_START_$(1)) \
-	  ECO_SPEF_DIR=$(abspath $(ECO_DIR)/$(1)/start/parasitics) ECO_SDC=$(abspath $(FUNC_SDC)) \
-	  ECO_EDITS=$(abspath $(ECO_EDITS_$(1))) ECO_CHANGES=$(abspath $(ECO_DIR)/$(1)/changes.txt) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  > $(ECO_DIR)/$(1)/round.log 2>&1 || { tail -n 30 $(ECO_DIR)/$(1)/round.log; exit 1; }
-	grep -q "eco: $(1) written" $(ECO_DIR)/$(1)/round.log || { tail -n 30 $(ECO_DIR)/$(1)/round.log; exit 1; }
-	grep "^eco: " $(ECO_DIR)/$(1)/round.log
-	@echo "eco: $(1), final report and GDS"
-	PERIOD=$(ECO_PERIOD) $(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds > $(ECO_DIR)/$(1)/final.log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/$(1)/final.log; exit 1; }
-	cp $(call ECO_RESULTS,$(1))/6_final.def $(ECO_DIR)/$(1)/doq.def
-	cp $(call ECO_RESULTS,$(1))/6_final.gds $(ECO_DIR)/$(1)/doq.gds
-	cp $(call ECO_RESULTS,$(1))/6_final.v $(ECO_DIR)/$(1)/doq.v
-	cp $(call ECO_RESULTS,$(1))/6_final.odb $(ECO_DIR)/$(1)/doq.odb
-	cat $(ECO_DIR)/reports/asap7/doq/$(1)/6_final_checks.rpt
+.PHONY: $(2)-run-$(3)
+$(2)-run-$(3):
+	@echo "$(2): $(3), sign-off parasitics of $$($(1)_LAYOUT_$(3))"
+	signoff run $($(1)_CONFIG) --only $($(1)_START_CHECKS) -D layout=$$($(1)_LAYOUT_$(3)) --out $($(1)_DIR)/$(3)/start \
+	  > $($(1)_DIR)/$(3)/parasitics.log 2>&1 || true
+	grep "^PASS\|^FAIL\|^ERROR\|^SIGNOFF\|^ *figures:" $($(1)_DIR)/$(3)/parasitics.log
+	test -s $($(1)_DIR)/$(3)/start/parasitics/SS.spef
+	test -s $($(1)_DIR)/$(3)/start/parasitics/FF.spef
+	@echo "$(2): $(3), edits in $($(1)_EDITS_$(3)), log in $($(1)_DIR)/$(3)/round.log"
+	$(if $($(1)_SDC_$(3)),grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $($(1)_SDC_$(3)))
+	rm -f $(call $(1)_RESULTS,$(3))/6_*
+	PERIOD=$($(1)_PERIOD) ECO_ROUND=$(3) ECO_START_DB=$$($(1)_START_$(3)) \
+	  ECO_SPEF_DIR=$(abspath $($(1)_DIR)/$(3)/start/parasitics) ECO_SDC=$(abspath $(call eco_sdc,$(1),$(3))) \
+	  ECO_EDITS=$(abspath $($(1)_EDITS_$(3))) ECO_CHANGES=$(abspath $($(1)_DIR)/$(3)/changes.txt) \
+	  ECO_SURVEY=$(abspath $($(1)_DIR)/$(3)/survey) \
+	  ECO_SETUP_MARGIN=$($(1)_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
+	  $$(call ECO_ORFS,$($(1)_DIR)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  > $($(1)_DIR)/$(3)/round.log 2>&1 || { tail -n 30 $($(1)_DIR)/$(3)/round.log; exit 1; }
+	grep -q "eco: $(3) written" $($(1)_DIR)/$(3)/round.log || { tail -n 30 $($(1)_DIR)/$(3)/round.log; exit 1; }
+	grep "^eco: " $($(1)_DIR)/$(3)/round.log
+	@echo "$(2): $(3), final report and GDS"
+	PERIOD=$($(1)_PERIOD) $$(call ECO_ORFS,$($(1)_DIR)) FLOW_VARIANT=$(3) do-6_report do-gds > $($(1)_DIR)/$(3)/final.log 2>&1 \
+	  || { tail -n 30 $($(1)_DIR)/$(3)/final.log; exit 1; }
+	cp $(call $(1)_RESULTS,$(3))/6_final.def $($(1)_DIR)/$(3)/doq.def
+	cp $(call $(1)_RESULTS,$(3))/6_final.gds $($(1)_DIR)/$(3)/doq.gds
+	cp $(call $(1)_RESULTS,$(3))/6_final.v $($(1)_DIR)/$(3)/doq.v
+	cp $(call $(1)_RESULTS,$(3))/6_final.odb $($(1)_DIR)/$(3)/doq.odb
+	cat $($(1)_DIR)/reports/asap7/doq/$(3)/6_final_checks.rpt
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,ECO,eco,$(round))))
+$(foreach round,$(ECO1200_ROUNDS),$(eval $(call eco_round,ECO1200,eco1200,$(round))))
 
-# Write the revision from its last round
-.PHONY: eco
+# Write each revision from its last round
+.PHONY: eco eco1200
 eco: eco-$(lastword $(ECO_ROUNDS))
 	mkdir -p $(ECO_FINAL)
 	for view in def gds v odb; do cp $(ECO_DIR)/$(lastword $(ECO_ROUNDS))/doq.$$view $(ECO_FINAL)/doq.$$view; done
 	ls -l $(ECO_FINAL)
+
+eco1200: eco1200-$(lastword $(ECO1200_ROUNDS))
+	mkdir -p $(ECO1200_FINAL)
+	for view in def gds v odb; do cp $(ECO1200_DIR)/$(lastword $(ECO1200_ROUNDS))/doq.$$view $(ECO1200_FINAL)/doq.$$view; done
+	ls -l $(ECO1200_FINAL)
+
+# Survey the start of the 1.20 ns revision at its period, before any round
+# Reads the parasitics of a sign-off run on the 1.25 ns revision's layout (ECO1200_SURVEY_SPEF, the
+# folder that `signoff run signoff/doq_1200.toml --only timing -D layout=build/eco/final` writes)
+# and sorts every endpoint under the margins by class.
+ECO1200_SURVEY_SPEF ?= $(ECO1200_DIR)/survey/start/parasitics
+
+.PHONY: eco1200-survey
+eco1200-survey:
+	@mkdir -p $(ECO1200_DIR)/survey
+	test -s $(ECO1200_SURVEY_SPEF)/SS.spef || signoff run $(ECO1200_CONFIG) --only parasitics,slack \
+	  -D layout=$(ECO_FINAL) --out $(ECO1200_DIR)/survey/start > $(ECO1200_DIR)/survey/parasitics.log 2>&1 || true
+	test -s $(ECO1200_SURVEY_SPEF)/SS.spef
+	test -s $(ECO1200_SURVEY_SPEF)/FF.spef
+	PERIOD=$(ECO1200_PERIOD) ECO_ROUND=survey ECO_START_DB=$(abspath $(ECO_FINAL))/doq.odb \
+	  ECO_SPEF_DIR=$(abspath $(ECO1200_SURVEY_SPEF)) ECO_SDC=$(abspath $(FUNC_SDC)) \
+	  ECO_SURVEY=$(abspath $(ECO1200_DIR)/survey/survey) \
+	  ECO_SETUP_MARGIN=$(ECO1200_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1200_HOLD_MARGIN) \
+	  $(call ECO_ORFS,$(ECO1200_DIR)) FLOW_VARIANT=survey run RUN_SCRIPT=$(CURDIR)/flow/eco/r1200_survey.tcl \
+	  RUN_LOG_NAME_STEM=6_0_survey > $(ECO1200_DIR)/survey/survey.log 2>&1 || { tail -n 30 $(ECO1200_DIR)/survey/survey.log; exit 1; }
+	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(ECO1200_DIR)/survey/doq_func_ideal_inputs.sdc
+	PERIOD=$(ECO1200_PERIOD) ECO_ROUND=survey ECO_START_DB=$(abspath $(ECO_FINAL))/doq.odb \
+	  ECO_SPEF_DIR=$(abspath $(ECO1200_SURVEY_SPEF)) ECO_SDC=$(abspath $(ECO1200_DIR)/survey/doq_func_ideal_inputs.sdc) \
+	  ECO_IDEAL_INPUTS=1 ECO_HOLD_MARGIN=$(ECO1200_HOLD_MARGIN) \
+	  $(call ECO_ORFS,$(ECO1200_DIR)) FLOW_VARIANT=survey run RUN_SCRIPT=$(CURDIR)/flow/eco/r1200_survey.tcl \
+	  RUN_LOG_NAME_STEM=6_0_survey_ideal > $(ECO1200_DIR)/survey/ideal.log 2>&1 || { tail -n 30 $(ECO1200_DIR)/survey/ideal.log; exit 1; }
+	grep "^eco: " $(ECO1200_DIR)/survey/survey.log $(ECO1200_DIR)/survey/ideal.log

@@ -5,21 +5,27 @@ HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pin_order.txt \
   $(foreach corner,ss tt ff,$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(TOP)_func_$(corner).sdc $(TOP)_shift_$(corner).sdc)
 
 # Revisions
-# The ECO revision keeps the base revision's pins, so both take the same pin order file.
+# The ECO revisions keep the base revision's pins, so all take the same pin order file.
+HANDOFF_REVISIONS := base eco 1200
 HANDOFF_DB_base = $(PNR_RESULTS)/6_final.odb
 HANDOFF_GDS_base = $(PNR_FINAL)/$(TOP).gds
 HANDOFF_PERIOD_base = 1300
 HANDOFF_DB_eco = $(BUILD)/eco/final/$(TOP).odb
 HANDOFF_GDS_eco = $(BUILD)/eco/final/$(TOP).gds
 HANDOFF_PERIOD_eco = 1250
+HANDOFF_DB_1200 = $(BUILD)/eco1200/final/$(TOP).odb
+HANDOFF_GDS_1200 = $(BUILD)/eco1200/final/$(TOP).gds
+HANDOFF_PERIOD_1200 = 1200
 HANDOFF_PIN_ORDER    = $(PNR_DIR)/pin_order.txt
 
 # Parasitics
-# Each corner's session extracts the routed wires itself, unless HANDOFF_PARASITICS_base or
-# HANDOFF_PARASITICS_eco names the parasitics folder of a sign-off run of that revision
-# (SS.spef, TT.spef and FF.spef), whose files are then handed off instead.
-HANDOFF_PARASITICS_base ?=
-HANDOFF_PARASITICS_eco  ?=
+# Each revision hands off the parasitics of its whole sign-off run (SS.spef, TT.spef and
+# FF.spef), so that the views and the constraints written from them are timed as sign-off timed
+# the layout. Give HANDOFF_PARASITICS_<revision>= empty to have each corner's session extract the
+# routed wires itself instead.
+HANDOFF_PARASITICS_base ?= $(BUILD)/signoff/doq/parasitics
+HANDOFF_PARASITICS_eco  ?= $(BUILD)/signoff/doq_eco/parasitics
+HANDOFF_PARASITICS_1200 ?= $(BUILD)/signoff/doq_1200/parasitics
 
 # Liberty files of one corner, in each threshold flavour of the layout
 HANDOFF_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
@@ -48,14 +54,21 @@ define handoff_corner
 	  HANDOFF_DIR=$(abspath $(BUILD)/handoff/$(1)) \
 	  laypnr -exit -no_init -no_splash -threads 2 $(CURDIR)/flow/handoff_views.tcl > $(2).log 2>&1 \
 	  || { tail -n 30 $(2).log; exit 1; }
-	@grep -h "^views: parasitics taken\|^worst slack\|^sdc: .* mean clock arrival" $(BUILD)/handoff/logs/$(1)/$(2).log
+	@cd $(BUILD)/handoff/logs/$(1) && env -u SCAN_EN_FREE PERIOD=$(HANDOFF_PERIOD_$(1)) \
+	  HANDOFF_REVISION=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(strip $(call handoff_libs,$(2)))" \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB_$(1))) HANDOFF_DIR=$(abspath $(BUILD)/handoff/$(1)) \
+	  HANDOFF_FUNC_SDC=$(abspath $(FUNC_SDC)) HANDOFF_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	  laypnr -exit -no_init -no_splash -threads 2 $(CURDIR)/flow/handoff_constraints.tcl > $(2)_sdc.log 2>&1 \
+	  || { tail -n 30 $(2)_sdc.log; exit 1; }
+	@grep -h "^views: parasitics taken\|^worst slack\|^sdc: .* reference clock pin" $(BUILD)/handoff/logs/$(1)/$(2).log $(BUILD)/handoff/logs/$(1)/$(2)_sdc.log
 
 endef
 
-.PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+.PHONY: handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
-handoff-base handoff-eco: handoff-%: $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_views.tcl flow/handoff_sdc.tcl scripts/check_handoff_sdc.py
+$(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision)): handoff-%: $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_load.tcl flow/handoff_views.tcl flow/handoff_constraints.tcl \
+  flow/handoff_sdc.tcl scripts/check_handoff_sdc.py
 	@for input in $(HANDOFF_DB_$*) $(HANDOFF_GDS_$*) $(HANDOFF_PIN_ORDER) \
 	  $(if $(HANDOFF_PARASITICS_$*),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_$*)/$(corner).spef)); do \
 	  test -s $$input || { echo "handoff-$*: $$input is missing, so revision $* can't be handed off"; exit 1; }; done
@@ -76,3 +89,47 @@ handoff-base handoff-eco: handoff-%: $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_views
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(BUILD)/handoff/$*/$$view || { echo "handoff-$*: $$view is missing or empty"; exit 1; }; done
 	@ls -l $(BUILD)/handoff/$*
+
+# Time each revision's views with both sets of constraints
+# For each mode and corner, one session times every port path with the project's constraints,
+# which count the budgets as sign-off does, and another with the hand-off SDC file, on the same
+# netlist, libraries and handed-off parasitics. The comparison fails where a port has more slack
+# with the hand-off file. Sessions run four at a time, one thread each.
+HANDOFF_COMPARE_JOBS ?= 4
+
+define handoff_port_slack
+cd $(BUILD)/handoff/compare/$(1) && env -u SCAN_EN_FREE PERIOD=$(if $(filter func,$(2)),$(HANDOFF_PERIOD_$(1)),) \
+  PORT_SLACK_LIBS="$(strip $(call handoff_libs,$(3)))" PORT_SLACK_DB=$(abspath $(HANDOFF_DB_$(1))) \
+  PORT_SLACK_SPEF=$(abspath $(BUILD)/handoff/$(1)/$(TOP)_$(call lc,$(3)).spef) \
+  PORT_SLACK_SDC=$(abspath $(if $(filter signoff,$(4)),$(if $(filter func,$(2)),$(FUNC_SDC),$(SHIFT_SDC)),$(BUILD)/handoff/$(1)/$(TOP)_$(2)_$(call lc,$(3)).sdc)) \
+  PORT_SLACK_OUT=$(2)_$(3)_$(4).tsv \
+  laypnr -exit -no_init -no_splash -threads 1 $(CURDIR)/flow/handoff_port_slack.tcl > $(2)_$(3)_$(4).log 2>&1 \
+  && grep -q "^port slack: " $(2)_$(3)_$(4).log || { echo "handoff-compare-$(1): session $(2) $(3) $(4) failed"; tail -n 20 $(2)_$(3)_$(4).log; exit 1; }
+endef
+lc = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+HANDOFF_COMPARE_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(foreach set,signoff handoff,$(mode):$(corner):$(set))))
+
+.PHONY: handoff-compare $(foreach revision,$(HANDOFF_REVISIONS),handoff-compare-$(revision))
+handoff-compare: $(foreach revision,$(HANDOFF_REVISIONS),handoff-compare-$(revision))
+
+$(foreach revision,$(HANDOFF_REVISIONS),handoff-compare-$(revision)): handoff-compare-%: flow/handoff_port_slack.tcl scripts/compare_handoff_sdc.py
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(BUILD)/handoff/$*/$$view || { echo "handoff-compare-$*: $$view is missing, so run make handoff-$* first"; exit 1; }; done
+	rm -rf $(BUILD)/handoff/compare/$*
+	mkdir -p $(BUILD)/handoff/compare/$*
+	@echo "handoff-compare-$*: $(words $(HANDOFF_COMPARE_SESSIONS)) sessions, logs in $(BUILD)/handoff/compare/$*"
+	@$(MAKE) --no-print-directory -j $(HANDOFF_COMPARE_JOBS) $(addprefix handoff-port-slack-$*-,$(subst :,-,$(HANDOFF_COMPARE_SESSIONS)))
+	python3 scripts/compare_handoff_sdc.py $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+	  --pair "$* $(mode) $(corner)" $(BUILD)/handoff/compare/$*/$(mode)_$(corner)_signoff.tsv $(BUILD)/handoff/compare/$*/$(mode)_$(corner)_handoff.tsv)) \
+	  | tee $(BUILD)/handoff/compare/$*/summary.txt
+
+# One session: $(1) revision, $(2) mode, $(3) corner, $(4) set
+define handoff_port_slack_target
+.PHONY: handoff-port-slack-$(1)-$(2)-$(3)-$(4)
+handoff-port-slack-$(1)-$(2)-$(3)-$(4):
+	@$$(call handoff_port_slack,$(1),$(2),$(3),$(4))
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach session,$(HANDOFF_COMPARE_SESSIONS),$(eval \
+  $(call handoff_port_slack_target,$(revision),$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))),$(word 3,$(subst :, ,$(session)))))))
