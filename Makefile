@@ -38,7 +38,7 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci-flow: synth place check-floorplan check-floorplan-bad equivalence-placed early
+ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad equivalence-placed early
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -51,7 +51,7 @@ BENCH_LOG := $(BUILD)/bench/test=workload,seed=1.log
 MEASURE_DIR := $(BUILD)/measure
 MEASURE_BAD := tests/cases/measure_bad
 
-.PHONY: measure measure-eco measure-bad
+.PHONY: measure measure-eco measure-1200 measure-bad
 measure:
 	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
 	python3 scripts/measure.py --layout $(PNR_REPORTS)/6_final_checks.rpt --clock $(PNR_REPORTS)/6_final_clock.rpt \
@@ -64,6 +64,14 @@ measure-eco:
 	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
 	python3 scripts/measure.py --revision eco --layout $(ECO_REPORTS)/6_final_checks.rpt --clock $(ECO_REPORTS)/6_final_clock.rpt \
 	  --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures_eco.txt
+
+# Measure the 1.20 ns revision from the final report of its last round
+ECO1200_REPORTS = $(ECO1200_DIR)/reports/asap7/$(TOP)/$(lastword $(ECO1200_ROUNDS))
+
+measure-1200:
+	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --revision 1200 --layout $(ECO1200_REPORTS)/6_final_checks.rpt --clock $(ECO1200_REPORTS)/6_final_clock.rpt \
+	  --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures_1200.txt
 
 # Show that the script fails on a bad case
 # The case has an SLVT share of 40%, over both the limit and the base revision's aim, and a
@@ -107,15 +115,20 @@ growth-bad:
 	@echo "cell growth failed on the bad case as expected"
 
 # Share of the base's instances that the ECO rounds touch
-# Compare the base with the DEF of the last round, so that the share covers every round.
+# Compare the base with the DEF of the last round, so that the share covers every round. The
+# 1.20 ns revision is compared with the base too, so its share includes the 1.25 ns rounds.
 BASE_DEF ?= $(BUILD)/pnr/final/$(TOP).def
 ECO_DEF ?= $(BUILD)/eco/final/$(TOP).def
+ECO1200_DEF ?= $(BUILD)/eco1200/final/$(TOP).def
 ECO_SHARE_DIR := $(BUILD)/eco_share
 ECO_SHARE_CASES := tests/cases/eco_share_bad
 
-.PHONY: eco-share eco-share-bad
+.PHONY: eco-share eco-share-1200 eco-share-bad
 eco-share:
 	python3 scripts/eco_share.py $(BASE_DEF) $(ECO_DEF) --list $(ECO_SHARE_DIR)/touched.txt
+
+eco-share-1200:
+	python3 scripts/eco_share.py $(BASE_DEF) $(ECO1200_DEF) --list $(ECO_SHARE_DIR)/touched_1200.txt
 
 # Show that the share check passes a new fill and fails on each bad case
 # Two of the 20 instances move (10%), which passes only under a limit of 10%. The ECO's
@@ -141,10 +154,11 @@ eco-share-bad:
 # grid and its pins, drawn from the routed DEF with the kit's cell abstracts.
 PICTURE_DEF_base = $(PNR_FINAL)/$(TOP).def
 PICTURE_DEF_eco = $(BUILD)/eco/final/$(TOP).def
+PICTURE_DEF_1200 = $(BUILD)/eco1200/final/$(TOP).def
 PICTURE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: picture-base picture-eco
-picture-base picture-eco: picture-%: scripts/layout_picture.py
+.PHONY: picture-base picture-eco picture-1200
+picture-base picture-eco picture-1200: picture-%: scripts/layout_picture.py
 	@test -s $(PICTURE_DEF_$*) || { echo "picture-$*: $(PICTURE_DEF_$*) is missing, so revision $* has no routed layout to draw"; exit 1; }
 	mkdir -p $(BUILD)/pictures
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF_$*) --lef $(PICTURE_LEFS) --output $(BUILD)/pictures/$(TOP)_$*.png
@@ -168,29 +182,60 @@ handoff-sdc-bad:
 	done
 	@echo "hand-off SDC check failed on the bad case as expected"
 
+# Show that the comparison of port slack fails on a hand-off budget kinder than sign-off's
+# The good table is harsher or equal on every port and passes. The bad ones give one input
+# 4.4 ps more setup slack, time a constant output in one table only, leave a port out, hold a
+# word where a number belongs, or are missing; each must fail with its own message.
+HANDOFF_COMPARE_BAD := tests/cases/handoff_compare_bad
+
+.PHONY: handoff-compare-bad
+handoff-compare-bad:
+	mkdir -p $(BUILD)/handoff_check
+	python3 scripts/compare_handoff_sdc.py --pair good $(HANDOFF_COMPARE_BAD)/signoff.tsv $(HANDOFF_COMPARE_BAD)/handoff_good.tsv
+	! python3 scripts/compare_handoff_sdc.py $(foreach case,kinder timed_once missing_port unparsed absent, \
+	  --pair $(case) $(HANDOFF_COMPARE_BAD)/signoff.tsv $(HANDOFF_COMPARE_BAD)/$(case).tsv) > $(BUILD)/handoff_check/compare_bad.log
+	cat $(BUILD)/handoff_check/compare_bad.log
+	for fault in "kinder: dsp_valid[0] setup slack 37.400 ps with the hand-off SDC, 33.020 ps with the sign-off constraints (+4.380 ps)" \
+	  "timed_once: rel_tag[0] setup is timed with one set of constraints only" "missing_port: dsp_ready is listed in only one table" \
+	  "unparsed: $(HANDOFF_COMPARE_BAD)/unparsed.tsv: line 2 has no number: 'VIOLATED'" \
+	  "absent: $(HANDOFF_COMPARE_BAD)/absent.tsv: No such file or directory" "FAIL, 6 faults"; do \
+	  grep -qF "$$fault" $(BUILD)/handoff_check/compare_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "port slack comparison failed on each bad case as expected"
+
 # Sign-off
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
-# the sign-off command is SIGNOFF PASS.
-SIGNOFF_STEPS := synth final signoff-run equivalence-routed eco equivalence-eco eco-share signoff-run-eco \
-  xcheck scan-sim bench measure measure-eco check-floorplan
+# each revision's sign-off run is SIGNOFF PASS. The builds and the bench, whose workload log
+# the measurement steps read, run one after another; then the
+# three sign-off runs and the own checks run side by side, SIGNOFF_JOBS at a time, the sign-off
+# runs first (each takes four threads, and two at once fit this machine's memory).
+SIGNOFF_BUILDS := synth final eco eco1200 bench
+SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200
+SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 eco-share eco-share-1200 \
+  xcheck scan-sim measure measure-eco measure-1200 check-floorplan
+SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
+SIGNOFF_JOBS ?= 2
 
 # Give SIGNOFF_FLAGS=--record to write each revision's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run signoff-run-eco
+.PHONY: signoff $(SIGNOFF_RUNS)
 signoff-run:
 	signoff run signoff/doq.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq
 
 signoff-run-eco:
 	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_eco
 
-# Hold both revisions to the release bars
+signoff-run-1200:
+	signoff run signoff/doq_1200.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_1200
+
+# Hold the three revisions to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
 # same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
-.PHONY: release release-base release-eco
-release: release-base release-eco
+.PHONY: release release-base release-eco release-1200
+release: release-base release-eco release-1200
 
 release-base:
 	signoff run signoff/doq.toml -j 4 --release --out $(BUILD)/signoff/release_doq
@@ -198,20 +243,28 @@ release-base:
 release-eco:
 	signoff run signoff/doq_eco.toml -j 4 --release --out $(BUILD)/signoff/release_doq_eco
 
+release-1200:
+	signoff run signoff/doq_1200.toml -j 4 --release --out $(BUILD)/signoff/release_doq_1200
+
+# One step of make signoff, with its log and its line in the summary
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
+	@echo "signoff: $*, log in $(SIGNOFF_LOGS)/$*.log"
+	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  tail -n 3 $(SIGNOFF_LOGS)/$*.log; printf '%-20s %s\n' $* $$result >> $(SIGNOFF_LOGS)/summary.txt
+
 # Remove the workload log, so that measure never reads one left from an earlier bench
 signoff:
 	rm -f '$(BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
-	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
-	  printf '%-16s %s\n' $$step $$result >> $(SIGNOFF_LOGS)/summary.txt; \
-	done
+	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt
+	@for step in $(SIGNOFF_BUILDS); do $(MAKE) --no-print-directory signoff-step-$$step; done
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_RUNS) $(SIGNOFF_CHECKS))
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
-	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-run.log || echo "signoff: no verdict in $(SIGNOFF_LOGS)/signoff-run.log"
+	@for run in $(SIGNOFF_RUNS); do grep -H "^SIGNOFF " $(SIGNOFF_LOGS)/$$run.log || echo "signoff: no verdict in $(SIGNOFF_LOGS)/$$run.log"; done
+	@test $$(wc -l < $(SIGNOFF_LOGS)/summary.txt) -eq $(words $(SIGNOFF_STEPS))
 	@! grep -q " FAIL$$" $(SIGNOFF_LOGS)/summary.txt
-	@grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff-run.log
+	@for run in $(SIGNOFF_RUNS); do grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$$run.log || exit 1; done
 
 # Equivalence of the routed netlist with the RTL
 .PHONY: equivalence-routed
@@ -219,8 +272,13 @@ equivalence-routed:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_routed
 
 # Equivalence of each ECO round's netlist with the RTL
-.PHONY: equivalence-eco
+.PHONY: equivalence-eco equivalence-eco1200
 equivalence-eco: $(foreach round,$(ECO_ROUNDS),equivalence-eco-$(round))
 
 equivalence-eco-%:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/$*/$(TOP).v EQ_DIR=$(BUILD)/eq_eco_$*
+
+equivalence-eco1200: $(foreach round,$(ECO1200_ROUNDS),equivalence-eco1200-$(round))
+
+equivalence-eco1200-%:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1200_DIR)/$*/$(TOP).v EQ_DIR=$(BUILD)/eq_eco1200_$*

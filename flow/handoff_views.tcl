@@ -1,14 +1,7 @@
 # Hand-off views of one corner
 
-set corner [string tolower $::env(HANDOFF_CORNER)]
-set views $::env(HANDOFF_DIR)
-
 # Load the corner's libraries and the routed block
-foreach library $::env(HANDOFF_LIBS) {
-  read_liberty $library
-}
-read_db $::env(HANDOFF_DB)
-set design [[ord::get_db_block] getName]
+source [file join [file dirname [info script]] handoff_load.tcl]
 puts "views: $design loaded at corner $corner"
 
 # Write the abstract and the netlist ahead of extraction
@@ -65,6 +58,3 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 # Write the timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: timing model written to $views/${design}_$corner.lib"
-
-# Write the constraints with plain port delays for this corner
-source [file join [file dirname [info script]] handoff_sdc.tcl]

@@ -25,8 +25,8 @@ parser.add_argument("--clock", default=os.path.join(REPORTS, "6_final_clock.rpt"
 parser.add_argument("--bench", default=os.path.join(ROOT, "build", "bench", "test=workload,seed=1.log"),
                     help="sustained workload log")
 parser.add_argument("--output", default=os.path.join(ROOT, "build", "measure", "figures.txt"))
-parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                    help="the ECO revision has no aim below the SLVT limit")
+parser.add_argument("--revision", choices=("base", "eco", "1200"), default="base",
+                    help="the ECO revisions (eco at 1.25 ns, 1200 at 1.20 ns) have no aim below the SLVT limit")
 args = parser.parse_args()
 
 lines = []
@@ -68,7 +68,7 @@ if args.revision == "base":
     measure("slvt_base_pct", args.layout, rf"^slvt_pct {NUMBER}$", f"<{SLVT_BASE_PCT:g}",
             lambda figure: figure < SLVT_BASE_PCT)
 else:
-    print(f"{'slvt_base_pct':<24} not judged for the ECO revision, which is held to slvt_pct alone", flush=True)
+    print(f"{'slvt_base_pct':<24} not judged for an ECO revision, which is held to slvt_pct alone", flush=True)
 
 # Read the clock tree at both corners
 # Insertion delay is the mean register clock arrival, and skew is the spread from the earliest to the latest.
