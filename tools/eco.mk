@@ -27,10 +27,11 @@ ECO1200_SETUP_MARGIN := 25
 ECO1200_HOLD_MARGIN  := 10
 
 # Checks of the sign-off command on each round's start layout
-# The 1.20 ns revision's rounds also read the clock figures (clock-pin slew, port skew), so that
-# each round's record has them before and after.
+# The clock figures (clock-pin slew, port skew) wait for the audit of the constraints, which
+# takes half an hour, so the rounds leave them out; make eco1200-clocks reads them for each
+# round's layout.
 ECO_START_CHECKS     := parasitics,slack
-ECO1200_START_CHECKS := parasitics,slack,clocks
+ECO1200_START_CHECKS := parasitics,slack
 
 # Each round runs in a flow variant of its own, so that the flow's final report and GDS merge
 # serve it as they serve the base. $(1) is the revision's folder.
@@ -162,3 +163,18 @@ eco1200-survey:
 	  $(call ECO_ORFS,$(ECO1200_DIR)) FLOW_VARIANT=survey run RUN_SCRIPT=$(CURDIR)/flow/eco/r1200_survey.tcl \
 	  RUN_LOG_NAME_STEM=6_0_survey_ideal > $(ECO1200_DIR)/survey/ideal.log 2>&1 || { tail -n 30 $(ECO1200_DIR)/survey/ideal.log; exit 1; }
 	grep "^eco: " $(ECO1200_DIR)/survey/survey.log $(ECO1200_DIR)/survey/ideal.log
+
+# Clock figures of each layout of the 1.20 ns revision
+# The sign-off command's clock checks on the start and on each round's layout, for the round
+# records: clock-pin slew, port skew, latency and skew. Each run takes about 40 minutes, most of
+# it in the audit of the constraints, so they run side by side.
+ECO1200_CLOCK_LAYOUTS := start:$(ECO_FINAL) $(foreach round,$(ECO1200_ROUNDS),$(round):$(ECO1200_DIR)/$(round))
+
+.PHONY: eco1200-clocks
+eco1200-clocks:
+	@mkdir -p $(ECO1200_DIR)/clocks
+	for entry in $(ECO1200_CLOCK_LAYOUTS); do name=$${entry%%:*}; layout=$${entry#*:}; \
+	  test -s $$layout/doq.def || { echo "eco1200-clocks: $$layout/doq.def is missing"; exit 1; }; \
+	  signoff run $(ECO1200_CONFIG) --only clocks -D layout=$$layout --out $(ECO1200_DIR)/clocks/$$name \
+	    > $(ECO1200_DIR)/clocks/$$name.log 2>&1 & done; wait
+	grep -H "^PASS\|^FAIL\|^ERROR\|figures:" $(ECO1200_DIR)/clocks/*.log
