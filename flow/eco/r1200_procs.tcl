@@ -163,9 +163,28 @@ proc r1200_port_hold {label way margin} {
   }
 }
 
-# Worst setup path at the slow corner into one endpoint pin
-proc r1200_endpoint_path {pin} {
-  return [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 -endpoint_path_count 1]
+# Worst setup path at the slow corner into one endpoint pin, from the points that $from names
+proc r1200_endpoint_path {pin from} {
+  return [find_timing_paths -path_delay max -corner slow {*}$from -to $pin -group_path_count 1 -endpoint_path_count 1]
+}
+
+# Setup paths at the slow corner under the target, one an endpoint, each with the start filter
+# that times it again: every path, or only the paths that start at an input or end at an output.
+proc r1200_setup_endpoints {target scope} {
+  set found {}
+  if {$scope eq "all"} {
+    set searches [list {}]
+  } else {
+    set searches [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+  }
+  foreach search $searches {
+    set from [expr {[lindex $search 0] eq "-from" ? $search : {}}]
+    foreach path [find_timing_paths -path_delay max -corner slow {*}$search -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $target] {
+      lappend found [list [get_property $path endpoint] [get_property $path slack] $from]
+    }
+  }
+  return $found
 }
 
 # Repair setup in criticality order
@@ -177,23 +196,19 @@ proc r1200_endpoint_path {pin} {
 # the cell's, or a cell already in SLVT, is written to $wishes for a round that sizes, buffers or
 # moves cells, since a swap does not shorten it. Edits stop once the estimated gain covers the
 # path's shortfall. Each edit goes to the round's log with its path, stage and split.
-proc r1200_repair_setup {target max_passes hold_floor wishes} {
+proc r1200_repair_setup {target max_passes hold_floor wishes {scope all}} {
   set block [ord::get_db_block]
   set wanted [dict create]
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $target] {
-      lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
-    }
+    set endpoints [r1200_setup_endpoints $target $scope]
     if {![llength $endpoints]} {
-      puts "eco: pass $pass finds no setup endpoint under $target ps"
+      puts "eco: pass $pass finds no setup endpoint of scope $scope under $target ps"
       break
     }
     set swapped 0
     foreach endpoint [lsort -real -index 1 $endpoints] {
-      set pin [lindex $endpoint 0]
-      set path [r1200_endpoint_path $pin]
+      lassign $endpoint pin - from
+      set path [r1200_endpoint_path $pin $from]
       set slack [get_property $path slack]
       set need [expr {$target - $slack}]
       if {$need <= 0} {
@@ -228,13 +243,13 @@ proc r1200_repair_setup {target max_passes hold_floor wishes} {
           $pass [$inst getName] $master $faster $cell $wire $name $slack]
       }
     }
-    puts [format "eco: pass %d swapped %d cells on %d endpoints under %s ps, worst setup now %.1f ps" \
-      $pass $swapped [llength $endpoints] $target [worst_slack -max -corner slow]]
+    puts [format "eco: pass %d swapped %d cells on %d endpoints of scope %s under %s ps, worst setup now %.1f ps" \
+      $pass $swapped [llength $endpoints] $scope $target [worst_slack -max -corner slow]]
     if {!$swapped} {
       break
     }
   }
-  set file [open $wishes w]
+  set file [open $wishes a]
   dict for {name why} $wanted {
     puts $file "$name $why"
   }
