@@ -64,6 +64,21 @@ define handoff_corner
 
 endef
 
+# Revisions whose timing views must show no negative hold
+# The sessions that write the timing views leave the input drivers out, so input edges arrive
+# ideal there. The 1.20 ns revision's hold round covers those ports; the released revisions
+# keep a note in the integration notes instead.
+HANDOFF_HOLD_CHECKED := 1200
+
+.PHONY: $(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision))
+$(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision)): handoff-hold-%:
+	@for corner in $(HANDOFF_CORNERS); do log=$(BUILD)/handoff/logs/$*/$$corner.log; \
+	  slack=$$(sed -n 's/^worst slack min //p' $$log); \
+	  test -n "$$slack" || { echo "handoff-hold-$*: no worst hold slack in $$log"; exit 1; }; \
+	  echo "handoff-hold-$*: $$corner worst hold $$slack ps"; \
+	  awk -v s="$$slack" 'BEGIN { exit !(s + 0 >= 0) }' || { echo "handoff-hold-$*: FAIL negative hold at $$corner"; exit 1; }; \
+	done
+
 .PHONY: handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
@@ -84,6 +99,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision)): handoff-%: $(FUNC_
 	cp $(HANDOFF_GDS_$*) $(BUILD)/handoff/$*/$(TOP).gds
 	cp $(HANDOFF_PIN_ORDER) $(BUILD)/handoff/$*/$(TOP)_pin_order.txt
 
+	$(if $(filter $*,$(HANDOFF_HOLD_CHECKED)),@$(MAKE) --no-print-directory handoff-hold-$*)
 	@echo "handoff-$*: hand-off constraints must hold standard SDC commands and plain numbers only"
 	python3 scripts/check_handoff_sdc.py $(BUILD)/handoff/$*/*.sdc
 	@for view in $(HANDOFF_VIEWS); do \
