@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, and R21 from the same review of its layout.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, and R25 from the first round of the 1.20 ns revision.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,23 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - The growth is counted by class from every stage's database. Repair during timing-driven placement adds 11,831 cells and hold repair 10,707 (5,151 on scan paths, 2,854 behind input ports, 1,019 at macro inputs), against 830 in the clock tree. The ECO's share counts 102,813 base instances, fill and decap left out.
      - ``make growth`` (run 007), ``make eco-share``
+   * - R22
+     - The hand-off SDC files counted port budgets from the midpoint of the port registers' early and late clock arrival, while sign-off counts them from one register near the mean at its late or early arrival, so port paths timed with them showed 4 to 26 ps more slack at SS than in sign-off. A budget handed to integration was kinder than the one signed off.
+     - Medium
+     - Each corner's SDC files are written in a session of their own that reads the project's constraints with their drivers and one corner, as sign-off does, and carry the late or early arrival of the same reference pin as each check takes it, rounded against the block. Output paths lose sign-off's common-path credit, which no plain delay carries.
+     - ``make handoff-compare`` for each revision (run 019), ``make handoff-compare-bad``
+   * - R23
+     - With ideal input edges, as the sessions that write the timing views time them, hold at FF read -0.9 ps on ``scan_in[13]`` and +0.8 to +1.9 ps on ``res_value`` port registers, so the views of release 1.0 showed a negative hold.
+     - Low
+     - The 1.20 ns revision's hold round reads the constraints without drivers and pads the 14 register pins that ten input ports reach under 10 ps. The hand-off now takes the sign-off parasitics, and its views of the 1.20 ns revision read at least +5.3 ps of hold at FF. The released revisions keep a note in the *Integration notes* (-0.4 ps).
+     - ``make eco1200-round2`` (run 016), ``make handoff-hold-1200`` (run 019)
+   * - R24
+     - The clock-pin slew at TT is 54.9 ps of the 60 ps limit and the port registers sit 33 ps from the mean arrival, so an ECO edit on a clock net or beside a port register could break either limit without a round seeing it.
+     - Low
+     - The 1.20 ns rounds swap no register, clock gate or clock-tree cell and touch no clock net, and their records give both figures before and after from the sign-off command's clock checks.
+     - sign-off ``clocks`` check on round 1's layout (run 015, the command of ``make eco1200-clocks``) and in the whole run (run 018)
+   * - R25
+     - The rounds time the block with the slow and the fast corner loaded, and the sign-off helper of the constraints then picks another reference pin for the port budgets than sign-off, which loads one corner at a time. A port path that round 1 brought to +25.3 ps read +20.0 ps in sign-off.
+     - Low
+     - Round 1 of the 1.20 ns revision takes the port paths 6 ps past the margin, the largest gap measured between the picks with a picosecond to spare; every round is judged by sign-off's own timing of its layout.
+     - ``make eco1200-round1`` (run 015)

@@ -1,22 +1,26 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in two revisions, the base revision at 1.30 ns and the ECO revision at 1.25 ns, which share the outline, the pins, the macros, the power grid and the scan order, so you can place either one in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification.
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification.
 
 .. image:: doq_base.png
-   :width: 49%
+   :width: 32%
    :alt: Routed base revision with macros, cell density, power grid and pins
 
 .. image:: doq_eco.png
-   :width: 49%
-   :alt: Routed ECO revision, drawn the same way
+   :width: 32%
+   :alt: Routed ECO revision at 1.25 ns, drawn the same way
 
-The pictures show the base revision (``make picture-base``) and the ECO revision (``make picture-eco``) as routed. The ECO changed 16 cells, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
+.. image:: doq_1200.png
+   :width: 32%
+   :alt: Routed 1.20 ns revision, drawn the same way
+
+The pictures show the base revision (``make picture-base``), the ECO revision at 1.25 ns (``make picture-eco``) and the 1.20 ns revision (``make picture-1200``) as routed. The ECO revision changed 16 cells of the base, and the 1.20 ns revision 624 in all, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
 
 Revisions
 ---------
 
-Each revision is built from its own routed layout, and ``make handoff`` writes the views of both into a folder named after the revision. ``make handoff-base`` and ``make handoff-eco`` build one revision each. The ECO target stops with a message while the ECO's database is missing.
+Each revision is built from its own routed layout, and ``make handoff`` writes the views of all three into a folder named after the revision. ``make handoff-base``, ``make handoff-eco`` and ``make handoff-1200`` build one revision each, and each stops with a message while its database or its sign-off parasitics are missing.
 
 .. list-table::
    :header-rows: 1
@@ -24,26 +28,33 @@ Each revision is built from its own routed layout, and ``make handoff`` writes t
    * - Item
      - Base revision
      - ECO revision
+     - 1.20 ns revision
    * - Functional period
      - 1.30 ns
      - 1.25 ns (``PERIOD=1250``)
+     - 1.20 ns (``PERIOD=1200``)
    * - Routed database
      - ``build/pnr/results/asap7/doq/base/6_final.odb``, from ``make final``
-     - ``build/eco/final/doq.odb``, from the last ECO round
+     - ``build/eco/final/doq.odb``, from the last round on the base (``make eco``)
+     - ``build/eco1200/final/doq.odb``, from the last round on the ECO revision (``make eco1200``)
    * - GDS
      - ``build/pnr/final/doq.gds``
      - ``build/eco/final/doq.gds``
+     - ``build/eco1200/final/doq.gds``
    * - Hand-off views
      - ``build/handoff/base/``
      - ``build/handoff/eco/``
+     - ``build/handoff/1200/``
    * - Sign-off configuration
      - ``signoff/doq.toml``
      - ``signoff/doq_eco.toml``
+     - ``signoff/doq_1200.toml``
    * - Layout picture
      - ``doc/doq_base.png``
      - ``doc/doq_eco.png``
+     - ``doc/doq_1200.png``
 
-Both revisions use the same pin order file, because the ECO keeps the pins.
+All revisions use the same pin order file, because the ECO rounds keep the pins.
 
 Abutment and pins
 -----------------
@@ -79,14 +90,14 @@ The clock pin sits near the centre of the edge, so that it splits no interface. 
 Clock
 -----
 
-The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006 and again from run 012, which also give the mean arrival at each corner in the table of the next section.
+The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006 and again from runs 012 and 018.
 
-The ECO revision keeps the base's clock tree, and its sign-off run (run 011) gives the same figures: 340 ps of latency, 45 ps of skew, 33 ps of port skew and 54.9 ps of clock-pin slew.
+The ECO revisions keep the base's clock tree: no round swapped, moved or added a clock-tree cell, clock gate or register, or touched a clock net. The whole sign-off runs of run 018 give the same figures for all three: 340 ps of latency and 45 ps of skew at SS, 33 ps of port skew, and 54.9 ps of clock-pin slew at TT, against its limit of 60 ps.
 
 Timing at the ports
 -------------------
 
-Each port has its register right at the pin. The budget of a port is the time that your side of the interface may take, as a share of the functional period, counted from the mean clock arrival at the block's port registers. The shares are the specification's, from its section Targets, and the scan ports take those of the other control ports.
+Each port has its register right at the pin. The budget of a port is the time that your side of the interface may take, as a share of the functional period, counted from the clock arrival at the block's registers. The shares are the specification's, from its section Targets, and the scan ports take those of the other control ports.
 
 .. list-table:: Port budgets in mode func
    :header-rows: 1
@@ -96,93 +107,125 @@ Each port has its register right at the pin. The budget of a port is the time th
      - Share
      - Base, 1.30 ns (ps)
      - ECO, 1.25 ns (ps)
+     - 1.20 ns (ps)
    * - ``dsp_valid``, ``dsp_uop``
      - in
      - 55%
      - 715
      - 687.5
+     - 660
    * - ``dsp_ready``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``res_valid``, ``res_tag``, ``res_value``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``res_ready``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``iss_valid``, ``iss_data``
      - out
      - 45%
      - 585
      - 562.5
+     - 540
    * - ``iss_ready``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``rel_req_valid``, ``rel_req_tag``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``rel_req_ready``, ``rel_valid``, ``rel_tag``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``evt_bank_stall``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``rst_n``, ``scan_en``, ``scan_in``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``scan_out``
      - out
      - 40%
      - 520
      - 500
+     - 480
 
-In mode shift every port takes 50% of the 10 ns period, 5,000 ps, in both revisions. Every minimum delay is 0 from the mean arrival, so hold at the ports is the block's own task and takes no credit for the delay on your side.
+In mode shift every port takes 50% of the 10 ns period, 5,000 ps, in every revision. Every minimum delay is 0 from the clock arrival, so hold at the ports is the block's own task and takes no credit for the delay on your side.
 
-The hand-off SDC files give these budgets as plain delays from the clock edge at ``clk``, so you need nothing but an SDC reader. Because the budgets count from the mean clock arrival, and that arrival is later at SS than at FF, there is one file for each mode and corner. The ``-max`` delay of an input is its budget plus the mean arrival, and that of an output is its budget less the mean arrival. The ``-min`` delay is the mean arrival for every input and minus the mean arrival for every output. For ``dsp_uop`` of the base revision at SS, for example, the ``-max`` input delay is 715 + 327.5 = 1042.5 ps. Use the files of the corner that you time, with the Liberty view and the SPEF of the same corner.
+The hand-off SDC files give these budgets as plain delays from the clock edge at ``clk``, so you need nothing but an SDC reader. The project's own constraints in ``constraints/``, which sign-off reads, count each budget from the clock pin of the register or register file that lies nearest the mean clock arrival at the corner timed, a pin that a helper of the sign-off command picks at run time. Sign-off launches an input at that pin's late arrival for setup and at its early arrival for hold, and captures an output at its early arrival for setup and at its late arrival for hold, all with the 5% derates. The hand-off files carry exactly these arrivals: the ``-max`` delay of an input is its budget plus the pin's late arrival, its ``-min`` delay the pin's early arrival; the ``-max`` delay of an output is its budget less the early arrival, its ``-min`` delay minus the late arrival. Each value is rounded to 0.1 ps on the side that leaves the block less slack. For ``dsp_uop`` of the base revision at SS, for example, the ``-max`` input delay is 715 ps plus the late arrival in the table below. Because the arrival differs from corner to corner, there is one file for each mode and corner: use the files of the corner that you time, with the Liberty view and the SPEF of the same corner.
 
-.. list-table:: Mean clock arrival (ps)
+.. list-table:: Reference clock pin and its arrival in the hand-off SDC (ps, early and late, run 019)
    :header-rows: 1
 
    * - Corner
-     - Base, in the hand-off SDC
-     - Base, all registers, sign-off run 006
-     - ECO, in the hand-off SDC
+     - Base
+     - ECO and 1.20 ns revisions
    * - SS
-     - 327.5 (318.8 to 360.7)
-     - 339.6
-     - 327.5, as in the base
+     - ``u_result.g_bank[4].g_entry[2].data_q[31]``, 312.1 and 367.1
+     - ``u_result.g_bank[5].g_entry[4].data_q[11]``, 311.6 and 367.6
    * - TT
-     - 240.0 (234.0 to 265.4)
-     - 245.7
-     - 240.0, as in the base
+     - ``u_result.pointer[37]``, 226.5 and 265.1
+     - the same pin and arrivals as the base
    * - FF
-     - 189.9 (178.7 to 211.4)
-     - 192.3
-     - 189.9, as in the base
+     - ``u_result.g_bank[4].g_entry[3].data_q[36]``, 177.4 and 207.3
+     - the same pin and arrivals as the base
 
-Each corner's session of ``make handoff`` measures the arrival in the routed database, with the parasitics that it hands off, at the 2,022 registers that take an input or drive an output (the scan ports aside). For each register it takes the midpoint of the early and the late arrival, with the 5% derates, and averages these. The ranges in brackets are the earliest and the latest register. The clock tree is the same in both modes, so the shift files use the same figure. Each SDC file also states its figure in its header, and ``make handoff-eco`` prints the ECO's. The sign-off figures are the mean over all registers in sign-off's own timer and extraction. They lie 2 to 12 ps after the hand-off figures, so each delay of the hand-off files sits that much off sign-off's view of the same budget.
+The rounds of the ECO revisions changed no clock-tree cell or clock net. At TT and FF the helper picks the base's pin; at SS it picks another, whose arrivals lie within 0.5 ps of the base's pin, because the extracted clock arrivals of the ECO layouts differ from the base's by fractions of a picosecond.
 
-Sign-off reads the project's own constraints in ``constraints/``, which take the arrival from a helper of the sign-off command at run time and count each budget from one register near the mean, at its early or late arrival, whichever is worse. Timed with the hand-off files, which count from the midpoint, port paths therefore show more slack than in sign-off. When the base revision's views were timed with both sets of constraints, the worst input and output paths gained 4 to 26 ps at SS and 4 to 18 ps at FF. At TT the worst output setup path lost 1 ps, because there the port registers' mean lies 2.4 ps after the mean over all registers.
+Each corner's SDC files are written in a session of their own, which loads that corner's libraries and the revision's hand-off parasitics and reads the project's constraints with their drivers, as sign-off does, so that the helper picks the same pin (``flow/handoff_constraints.tcl``, ``flow/handoff_sdc.tcl``). The clock tree is the same in both modes, so the shift files use the same arrivals, and each file names its pin and arrivals in its header.
+
+One credit of sign-off cannot be written as a plain delay. On an output path, the launching register and the reference pin share the first stages of the clock tree, and sign-off gives back the derate on that common path. The hand-off files leave it out, so an output path reads up to that much less slack with them than in sign-off, never more. ``make handoff-compare`` shows it: for each revision, mode and corner, one session times every port with the project's constraints and another with the hand-off file, on the same netlist, Liberty files and parasitics, and the comparison fails if any port has more setup or hold slack with the hand-off file (``scripts/compare_handoff_sdc.py``; ``make handoff-compare-bad`` shows it failing on its bad cases). The table gives each revision's range of differences, hand-off less sign-off, over the 1,599 ports.
+
+.. list-table:: Port slack with the hand-off SDC less that with the project's constraints, worst and least per corner (ps, modes func and shift, ``make handoff-compare``, run 019)
+   :header-rows: 1
+
+   * - Revision
+     - SS
+     - TT
+     - FF
+   * - Base
+     - -33.0 to 0.0
+     - -37.8 to 0.0
+     - -18.4 to 0.0
+   * - ECO
+     - -24.4 to -0.1
+     - -37.8 to 0.0
+     - -18.4 to 0.0
+   * - 1.20 ns
+     - -24.4 to -0.1
+     - -37.8 to 0.0
+     - -18.4 to 0.0
+
+The least differences are input ports (0.0 to -0.1 ps, the rounding), the worst are ``iss_data`` outputs, whose registers share the fewest tree stages with the reference pin. The release 1.0 files, counted from the port registers' midpoint, gave the worst input and output paths 4 to 26 ps more slack than sign-off at SS. A first version of the new files, written in the session that writes the timing model and so without the driver on ``clk``, took arrivals 4 to 6 ps early and failed the comparison with up to +13.2 ps on inputs at SS (run 019).
 
 The hand-off SDC also holds the neighbour's driver (``BUFx4_ASAP7_75t_R``) and a 4 fF load on every output, which model the abutment for timing the block alone. Replace them with your own drivers and loads when you time the block in the core.
 
-Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R`` and finds at least +14.7 ps of hold at FF in both revisions. The sessions that write the views leave the drivers out, as the Liberty views must, and with ideal input edges the worst hold at FF reads -0.9 ps on ``scan_in[13]`` into the first flop of its chain and +0.8 to +1.9 ps on ``res_value`` bits into their port registers (``make handoff-eco``, log of corner FF, layout extraction). A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores the sign-off margin, so time these ports with your own drivers and the FF view before you rely on them.
+Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R``. The sessions that write the timing views leave the drivers out, as the Liberty views must, so each input edge arrives there with no slew and no delay. With the sign-off parasitics, hold at FF there reads -0.4 ps on ``res_value[279]`` into ``u_result.slot_value[599]`` and -0.3 ps on ``scan_in[13]`` into the first flop of its chain in the base and ECO revisions, as released, against at least +14.7 ps behind the neighbour's buffer. A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores that margin, so time these ports of the released revisions with your own drivers and the FF view before you rely on them. The 1.20 ns revision's hold round padded the ten input ports that ideal edges left under 10 ps (run 016), and its views read at least +5.3 ps of hold at FF, +13.8 ps at TT and +18.5 ps at SS; ``make handoff-1200`` fails on a negative hold in any corner's views session (``make handoff-hold-1200``; ``make handoff-hold-eco`` fails on the ECO revision's -0.4 ps).
 
 Neighbour rules
 ---------------
@@ -214,7 +257,7 @@ Port              Width  Use
 ``scan_out``      16     Chain outputs
 ================= ====== ======================================================
 
-The 16 chains are stitched by location during layout, so the chain order is in the routed netlist and not in the RTL. The ECO keeps the chains of the base revision. The block is timed in two modes. In mode func ``clk`` is ``core_clk`` and ``scan_en`` is held at 0. In mode shift ``clk`` is ``scan_clk`` at 10 ns and ``scan_en`` is held at 1. The block has no asynchronous clocks and no clock crossings.
+The 16 chains are stitched by location during layout, so the chain order is in the routed netlist and not in the RTL. The ECO revisions keep the chains of the base revision. The block is timed in two modes. In mode func ``clk`` is ``core_clk`` and ``scan_en`` is held at 0. In mode shift ``clk`` is ``scan_clk`` at 10 ns and ``scan_en`` is held at 1. The block has no asynchronous clocks and no clock crossings.
 
 Power
 -----
@@ -238,21 +281,21 @@ File                                              Contents
 ``doq_pin_order.txt``                             The file that the pins were placed from
 ================================================= =====================================================================
 
-Each corner's timing model, parasitics and SDC files are written in a session that has only that corner loaded, because a session with several corners loaded can mix the clock latency of one corner with the data delays of another. The models are timed with the functional constraints less their ``set_driving_cell`` line, so your own drivers set the input slews at the top. ``flow/handoff_sdc.tcl`` writes the SDC files in the same session, and ``make handoff`` stops if any of them holds anything but standard SDC commands and plain numbers (``scripts/check_handoff_sdc.py``, which ``make handoff-sdc-bad`` shows failing on a bad case).
+Each corner's timing model, parasitics and SDC files are written in sessions that have only that corner loaded, because a session with several corners loaded can mix the clock latency of one corner with the data delays of another. The models are timed with the functional constraints less their ``set_driving_cell`` line, so your own drivers set the input slews at the top. The SDC files are written in a second session of the corner that reads the constraints with their drivers (section Timing at the ports), and ``make handoff`` stops if any of them holds anything but standard SDC commands and plain numbers (``scripts/check_handoff_sdc.py``, which ``make handoff-sdc-bad`` shows failing on a bad case).
 
-The parasitics come from the layout tool's own extraction. The ASAP7 platform has a single set of extraction rules, so the three SPEF files hold the same parasitics. Sign-off extracts its own, with via resistances set, so the two differ slightly. To hand off the sign-off run's parasitics instead, name its ``parasitics`` folder in ``HANDOFF_PARASITICS_base`` or ``HANDOFF_PARASITICS_eco``. Each session stops if the parasitics leave more than ten drivers without wires, which catches a SPEF of an earlier layout.
+The parasitics are those of the revision's whole sign-off run (``build/signoff/doq*/parasitics``), so the views are timed on the wires that sign-off timed, so ``make handoff`` follows ``make signoff``. The ASAP7 platform has a single set of extraction rules, so the three SPEF files hold the same parasitics. Give ``HANDOFF_PARASITICS_base=`` (or ``_eco``, ``_1200``) empty to have each session extract the routed wires itself, with the layout tool's rules and no via resistance. Each session stops if the parasitics leave more than ten drivers without wires, which catches a SPEF of an earlier layout.
 
 Estimates
 ---------
 
 The memory macros have a typical Liberty view only, and their instances carry a 10% timing derate at the slow and fast corners instead of 5%. Every figure that rests on macro timing is therefore an estimate. This covers the block's internal slack on paths into and out of the macros, at both periods, and the hold buffers at the macro inputs, which were sized against the typical view's 50 ps hold time at the fast corner. Every port is registered, so no arc of the block's Liberty views passes through a macro, and the port budgets do not rest on the macro view.
 
-Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 154.5 mW for the base revision at 1.30 ns and 159.6 mW for the ECO revision at 1.25 ns, and the static IR drop of 1.49% and 1.54% on the worse rail, rest on it (run 012). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
+Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 154.5 mW for the base revision at 1.30 ns, 159.6 mW for the ECO revision at 1.25 ns and 165.1 mW for the 1.20 ns revision at 1.20 ns, and the static IR drop on the worse rail, 1.49%, 1.54% and 1.59%, rest on it (run 018). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
 
 ECO rounds
 ----------
 
-The ECO revision is made by scripted rounds on the routed database of the base revision (``make eco``). A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds together may touch at most 3% of the base's 102,813 instances (fill and decap left out, ``make eco-share``). Each round's netlist is proved equal to the frozen RTL with ``scan_en`` held at 0, each round is timed by the sign-off command at 1.25 ns, and the layout of the last round is the ECO revision, which the whole sign-off run judges. The records are in ``runs/``.
+The ECO revision is made by scripted rounds on the routed database of the base revision (``make eco``), and the 1.20 ns revision by rounds on that of the ECO revision (``make eco1200``). A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds of a revision together, those of the revisions before it included, may touch at most 3% of the base's 102,813 instances (fill and decap left out, ``make eco-share``, ``make eco-share-1200``). Each round's netlist is proved equal to the frozen RTL with ``scan_en`` held at 0, each round is timed by the sign-off command at its revision's period, and the layout of the last round is the revision, which the whole sign-off run judges. The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -276,4 +319,32 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - +26.1 and +10.1 (run 011)
      - run 010
 
-No cell moved, no macro, pin, power-grid wire or scan connection changed, and the clock tree is the base's. The sign-off command's frozen check compares the revision with the base's routed layout on all of these.
+.. list-table:: Rounds of the 1.20 ns revision
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Instances touched
+     - Share of instances
+     - Setup at SS and hold at FF after the round, 1.20 ns (ps)
+     - Record
+   * - Start
+     - The ECO revision timed at 1.20 ns
+     - 16 (the ECO revision's)
+     - 0.02%
+     - -23.9 and +10.1
+     - run 014
+   * - 1
+     - Setup margin by threshold swaps, worst path first, port paths with a guard of 6 ps
+     - 597 re-mastered
+     - 0.59% with the ECO revision's 16 (3 cells are in both)
+     - +25.6 and +10.1
+     - run 015
+   * - 2
+     - Hold margin at the input ports with ideal input edges, by delay buffers
+     - 14 added
+     - 0.61% in all, 624 instances (``make eco-share-1200``)
+     - +25.6 and +10.5 (run 018)
+     - run 016
+
+No start cell moved in either revision, and no macro, pin, power-grid wire, clock-tree cell or scan connection changed. The sign-off command's frozen check compares the ECO revision with the base's routed layout and the 1.20 ns revision with the ECO revision's on all of these. Setup on the port paths is read by the rounds with both corners loaded, where the helper of the constraints picks another reference pin than sign-off, one corner at a time; round 1 of the 1.20 ns revision therefore takes those paths 6 ps past the margin (run 015).

@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in two revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, and the ECO revision at 1.25 ns (800 MHz) for the next one.
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it.
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -64,7 +64,7 @@ The block has one clock pin, ``clk``, and no asynchronous clocks. All inputs and
 ===== ========== ====================================== ===========
 Mode  Clock      Period                                 ``scan_en``
 ===== ========== ====================================== ===========
-func  core_clk   1.30 ns (base), 1.25 ns (ECO)          0
+func  core_clk   1.30 ns (base), 1.25 ns (ECO), 1.20 ns 0
 shift scan_clk   10 ns (100 MHz)                        1
 ===== ========== ====================================== ===========
 
@@ -75,31 +75,32 @@ The design has full scan. After the floorplan every flop is replaced by a scan f
 Targets
 -------
 
-The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base and ECO columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 012 in ``runs/``), and a dash means that the figure has no measurement of its own.
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base, ECO and 1.20 ns columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 018 in ``runs/``), and a dash means that the figure has no measurement of its own.
 
-============================== ========================================= ============ ========= =========
-Target                         Requirement                               Planned      Base      ECO
-============================== ========================================= ============ ========= =========
-Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps  \-
-Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +10.8 ps  +26.1 ps
-Hold check corners             SS and FF                                              +3.6 ps   +10.1 ps
-Scan shift clock               10 ns                                                  +4,407 ps +4,406 ps
-Clock uncertainty              40 ps setup, 10 ps hold                                \-        \-
-Port budgets                   As in the table below                                  met       met
-Utilization                    52%, cells and macros over the core                    52.10%    52.10%
-Routing layers                 Signals M1 to M7, power M8 and M9                      met       met
-SLVT share, both revisions     At most 32% of cells                      Base < 29%   1.97%     1.97%
-Static IR drop                 3% per rail, the block's own share                     1.49%     1.54%
-Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.534%    0.534%
-Result accepted to captured    At most 5 cycles                          3            3         3
-Decision to operands at port   At most 5 cycles                          3            3         3
-Size                           About 50,000 cells (estimate)             48,000       96,727    96,733
-Signal pins                    About 1,520 (estimate)                    1,600        1,600     1,600
-============================== ========================================= ============ ========= =========
+============================== ========================================= ============ ========= ========= =========
+Target                         Requirement                               Planned      Base      ECO       1.20 ns
+============================== ========================================= ============ ========= ========= =========
+Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps  \-        \-
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +10.8 ps  +26.1 ps  \-
+Core clock, 1.20 ns revision   1.20 ns at SS, 0.63 V, 100 C                           \-        -23.9 ps  +25.6 ps
+Hold check corners             SS and FF                                              +3.6 ps   +10.1 ps  +10.5 ps
+Scan shift clock               10 ns                                                  +4,407 ps +4,406 ps +4,427 ps
+Clock uncertainty              40 ps setup, 10 ps hold                                \-        \-        \-
+Port budgets                   As in the table below                                  met       met       met
+Utilization                    52%, cells and macros over the core                    52.10%    52.10%    52.11%
+Routing layers                 Signals M1 to M7, power M8 and M9                      met       met       met
+SLVT share, every revision     At most 32% of cells                      Base < 29%   1.97%     1.97%     2.06%
+Static IR drop                 3% per rail, the block's own share                     1.49%     1.54%     1.59%
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.534%    0.534%    0.534%
+Result accepted to captured    At most 5 cycles                          3            3         3         3
+Decision to operands at port   At most 5 cycles                          3            3         3         3
+Size                           About 50,000 cells (estimate)             48,000       96,727    96,733    96,747
+Signal pins                    About 1,520 (estimate)                    1,600        1,600     1,600     1,600
+============================== ========================================= ============ ========= ========= =========
 
-The base revision's slack at 1.25 ns is that of its routed layout timed at the ECO's period (run 008). The stall and the two latencies come from the testbench on the RTL, which both revisions share.
+The base revision's slack at 1.25 ns is that of its routed layout timed at the ECO's period (run 008), and the ECO revision's slack at 1.20 ns that of its layout timed at 1.20 ns (run 014). The stall and the two latencies come from the testbench on the RTL, which all revisions share.
 
-Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the average clock arrival at the port registers.
+Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the clock arrival at the register nearest the mean arrival, at its late or early arrival as each check takes it.
 
 =========== ========================================= ==========================================
 Interface   Inputs                                    Outputs
@@ -114,7 +115,7 @@ Events                                                ``evt_bank_stall`` 40% (se
 Reset       ``rst_n`` 50% (set here)
 =========== ========================================= ==========================================
 
-The SLVT limit holds in both revisions. An ECO round can touch at most 3% of the instances, so it can raise the SLVT share by 3 points at most, and the base revision aims under 29% to leave the ECO that room. The IR drop limit is the block's own share. The chip's grid feeds the block through its M9 straps, and the drops of the two levels add, so the block's figure is measured from those straps.
+The SLVT limit holds in every revision. An ECO round can touch at most 3% of the instances, so it can raise the SLVT share by 3 points at most, and the base revision aims under 29% to leave the ECO that room. The IR drop limit is the block's own share. The chip's grid feeds the block through its M9 straps, and the drops of the two levels add, so the block's figure is measured from those straps.
 
 Sizes and margins
 -----------------
@@ -195,6 +196,13 @@ At netlist freeze the RTL, the pins, the outline, the macros, the power grid and
 Each round is a script that runs on the routed database (``flow/eco/``, ``make eco``). It reads the parasitics that the sign-off command extracts from the layout before it, an equivalence check against the frozen RTL proves its netlist, and it is recorded with its figures. The last round's layout is the ECO revision, which ``signoff/doq_eco.toml`` signs off at 1.25 ns within the same limits as the base revision, with a frozen table that compares it with the base's routed layout.
 
 Timed at 1.25 ns, the base revision already meets every check, with +10.8 ps of setup at SS and +3.6 ps of hold at FF (run 008). The ECO therefore repairs margins, not failures. Round 1 swaps ten cells on the five register paths under 25 ps of setup at SS to faster threshold flavours (run 009). Round 2 adds a delay buffer at each of the six endpoints under 10 ps of hold at FF, four scan links and two register-file data pins (run 010). The 25 ps keeps 2% of the period for the register files' typical-only view, and the 10 ps covers the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top. Together the rounds touch 16 instances (0.02%).
+
+1.20 ns revision
+----------------
+
+The 1.20 ns revision is made by the same rules, in rounds on the routed database of the ECO revision (``make eco1200``), and ``signoff/doq_1200.toml`` signs it off at 1.20 ns with a frozen table that compares it with the ECO revision's routed layout. The 3% budget counts every instance touched since the base, the ECO revision's 16 included. The testbench files are kept as released; a new test goes into a file of its own.
+
+Timed at 1.20 ns, the ECO revision misses setup at SS by 23.9 ps on 77 endpoints, and 327 endpoints (292 register paths, 35 port paths) lie under the 25 ps margin, every one bound by cell delay, with at most 50 ps of wire on a path of about 1 ns (run 014). Round 1 swaps 597 cells one threshold step faster, worst path first, each on a stage whose cell delay outweighs its wire, and takes the port paths 6 ps past the margin because the rounds read them against another reference pin than sign-off (run 015). Round 2 adds a delay buffer in front of each of the 14 register pins that ten input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off timing sees them (run 016). Together with the ECO revision's, the rounds touch 624 instances (0.61%), and the SLVT share rises from 1.97% to 2.06%.
 
 Verification
 ------------

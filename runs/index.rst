@@ -118,3 +118,51 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613
+   * - `ECO revision timed at 1.20 ns <014-eco1200-survey.rst>`_
+     - timing at 1.20 ns, endpoints sorted by class, estimate of the rounds
+     - -23.9 (sign-off)
+     - -697
+     - +10.1 (sign-off)
+     - not routed again
+     - not run
+     - 12,613
+   * - `1.20 ns round 1 <015-eco1200-round1.rst>`_
+     - 597 threshold swaps, two tries
+     - +20.0 first try, +25.6 second (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - not routed again
+     - not run
+     - 12,613
+   * - `1.20 ns round 2 <016-eco1200-round2.rst>`_
+     - 14 hold buffers at input ports, incremental route
+     - +25.6 (sign-off, run 018)
+     - 0
+     - +10.5 (sign-off, run 018)
+     - no overflow reported
+     - 0 router violations
+     - 12,791 (flow)
+   * - `First whole sign-off of the 1.20 ns revision <017-eco1200-first-signoff.rst>`_
+     - whole sign-off of the first layout, killed at the mutant check for memory
+     - slack check passed (+20.0 in run 015)
+     - 0
+     - slack check passed
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - not recorded
+   * - `Three revisions from a clean checkout <018-make-signoff-three.rst>`_
+     - make signoff: synthesis to GDS, both ECO revisions, three whole sign-off runs, own checks
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns
+   * - `Hand-off of the three revisions <019-handoff-budgets.rst>`_
+     - hand-off views, port slack with both sets of constraints, hold in the views
+     - port paths never kinder with the hand-off SDC
+     - 0
+     - +5.3 in the 1.20 ns views, -0.4 in the released ones
+     - 
+     - 
+     - 

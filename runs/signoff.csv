@@ -17,6 +17,24 @@ doq,setup_slack_ns,0.05676
 doq,synth_cells,70061
 doq,timed_endpoints,56112
 doq,wire_length_um,947317
+doq_1200,bench_capture_latency,3
+doq_1200,bench_cycles,50000
+doq_1200,bench_insert_stall_pct,0.534
+doq_1200,bench_issue_latency,3
+doq_1200,bench_issue_rate,1.949
+doq_1200,bench_result_rate,3.954
+doq_1200,cell_area_um2,12614.5
+doq_1200,core_area_um2,35329
+doq_1200,die_area_um2,37105.7
+doq_1200,excepted_endpoints,0
+doq_1200,exceptions,2
+doq_1200,hold_slack_ns,0.010457
+doq_1200,period_ns,1.2
+doq_1200,power_mw,165.117
+doq_1200,setup_slack_ns,0.025562
+doq_1200,synth_cells,70061
+doq_1200,timed_endpoints,56112
+doq_1200,wire_length_um,947373
 doq_eco,bench_capture_latency,3
 doq_eco,bench_cycles,50000
 doq_eco,bench_insert_stall_pct,0.534
