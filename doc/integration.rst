@@ -56,6 +56,8 @@ Each revision is built from its own routed layout, and ``make handoff`` writes t
 
 All revisions use the same pin order file, because the ECO rounds keep the pins.
 
+The worst hold slack inside the block at FF is +3.6 ps in the base revision, on a scan path into the result store, and +10.1 and +10.5 ps in the ECO and 1.20 ns revisions (run 018). Hold inside a block can read a few picoseconds worse in flat timing at the top than in the block's own sign-off, through the top's parasitics and clock latency at the block's edge. If your top is timed flat, check the base revision's internal hold at FF there; the later revisions keep a 10 ps margin for it.
+
 Abutment and pins
 -----------------
 
@@ -288,7 +290,7 @@ The parasitics are those of the revision's whole sign-off run (``build/signoff/d
 Estimates
 ---------
 
-The memory macros have a typical Liberty view only, and their instances carry a 10% timing derate at the slow and fast corners instead of 5%. Every figure that rests on macro timing is therefore an estimate. This covers the block's internal slack on paths into and out of the macros, at both periods, and the hold buffers at the macro inputs, which were sized against the typical view's 50 ps hold time at the fast corner. Every port is registered, so no arc of the block's Liberty views passes through a macro, and the port budgets do not rest on the macro view.
+The memory macros have a typical Liberty view only, and their instances carry a 10% timing derate at the slow and fast corners instead of 5%. Every figure that rests on macro timing is therefore an estimate. This covers the block's internal slack on paths into and out of the macros, at every period, and the hold buffers at the macro inputs, which were sized against the typical view's 50 ps hold time at the fast corner. Every port is registered, so no arc of the block's Liberty views passes through a macro, and the port budgets do not rest on the macro view.
 
 Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 154.5 mW for the base revision at 1.30 ns, 159.6 mW for the ECO revision at 1.25 ns and 165.1 mW for the 1.20 ns revision at 1.20 ns, and the static IR drop on the worse rail, 1.49%, 1.54% and 1.59%, rest on it (run 018). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
 

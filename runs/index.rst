@@ -166,3 +166,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 
      - 
      - 
+   * - `Release 1.1 <020-release-1.1.rst>`_
+     - make signoff again from a clean checkout (figures equal to run 018), hand-off, release bars on the three revisions
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns
