@@ -1,6 +1,9 @@
 # Layout through ORFS with laypnr
 
+NEEDED_COMMANDS += laypnr
+
 PNR_DIR     ?= $(CURDIR)/build/pnr
+PNR_CONFIG  ?= flow/config.mk
 PNR_NETLIST ?= build/synth/doq.v
 PNR_SDC     ?= constraints/doq_func.sdc
 PNR_RESULTS := $(PNR_DIR)/results/asap7/doq/base
@@ -24,7 +27,7 @@ PNR_PARTS_TCL := $(CURDIR)/tools/pnr_parts.tcl
 # Hand ORFS the synthesized netlist
 # -o marks the netlist and constraints as current, so that ORFS runs no synthesis of its own.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(PNR_CONFIG) \
   WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
@@ -42,7 +45,9 @@ $(PNR_DIR)/pin_order.txt: rtl/doq.sv scripts/pin_order.py
 # Start the layout again on a new netlist, constraints or setting
 # Under -o, ORFS sees no change of its inputs, so the first database of the stage is
 # removed when the checksum of what the stage reads has changed. Each stage reads its own
-# section of flow/config.mk, from its heading to the next stage's.
+# section of flow/config.mk, from its heading to the next stage's. A variant's settings file
+# (PNR_CONFIG) has the same headings, and the files that it takes its settings from
+# (PNR_CONFIG_BASE) count for its first stage whole.
 PNR_PLACE_HOOKS = flow/scan_stitch.tcl flow/place_checks.tcl
 PNR_CTS_HOOKS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl
 PNR_ROUTE_HOOKS = flow/grt_post.tcl flow/route_pre.tcl flow/figures.tcl
@@ -51,12 +56,12 @@ PNR_FLOORPLAN_HOOKS = flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/p
   flow/tapcell.tcl
 
 pnr_settings = awk -v first='$(1)' -v last='$(2)' \
-  'BEGIN { on = first == "" } $$0 == "\# " first { on = 1 } $$0 == "\# " last { exit } on' flow/config.mk
+  'BEGIN { on = first == "" } $$0 == "\# " first { on = 1 } $$0 == "\# " last { exit } on' $(PNR_CONFIG)
 
 $(PNR_DIR)/floorplan.stamp: $(PNR_DIR)/pin_order.txt $(PNR_NETLIST) $(PNR_SDC) FORCE
 	mkdir -p $(PNR_RESULTS)
 	{ cat $(PNR_NETLIST) $(PNR_SDC) $<; $(call pnr_settings,,Clock tree); \
-	  echo "$(PNR_DONT_USE)"; cat $(PNR_FLOORPLAN_HOOKS) $(PNR_PARTS_TCL); } | sha1sum > $@.new
+	  echo "$(PNR_DONT_USE)"; cat $(PNR_FLOORPLAN_HOOKS) $(PNR_PARTS_TCL) $(PNR_CONFIG_BASE); } | sha1sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else \
 	  cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
 	  cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; \
@@ -154,7 +159,7 @@ place-picture: $(PNR_RESULTS)/3_place.def
 
 check-floorplan: $(PNR_RESULTS)/3_place.def $(PNR_DIR)/pin_order.txt
 	python3 scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def \
-	  --pin-order $(PNR_DIR)/pin_order.txt --config flow/config.mk --pdn flow/pdn.tcl
+	  --pin-order $(PNR_DIR)/pin_order.txt $(addprefix --config ,$(PNR_CONFIG_BASE) $(PNR_CONFIG)) --pdn flow/pdn.tcl $(PNR_CHECK_FLAGS)
 
 # Show that the check fails on a floorplan that breaks its rules
 # The bad case puts pins off the north edge and out of order, macros facing away from each
