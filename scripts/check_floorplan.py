@@ -33,13 +33,38 @@ class Report:
             self.failures += 1
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None, variables=None):
+    """Read the assignments of a settings file over those given
+
+    A block of ifeq ($(NAME),value) ... else ... endif is read on the side that the
+    variables select; a name that is not given reads as empty.
+    """
+    settings = dict(settings or {})
+    variables = variables or {}
+    taking = [True]
     with open(path) as config:
-        for line in config:
+        for number, line in enumerate(config, 1):
+            condition = re.match(r"\s*ifeq\s*\(\$\((\w+)\)\s*,\s*(.*?)\s*\)\s*$", line)
+            if condition:
+                taking.append(taking[-1] and variables.get(condition.group(1), "") == condition.group(2))
+                continue
+            if re.match(r"\s*else\s*$", line):
+                if len(taking) < 2:
+                    raise ValueError(f"{path}: line {number}: else without ifeq")
+                taking[-1] = taking[-2] and not taking[-1]
+                continue
+            if re.match(r"\s*endif\s*$", line):
+                if len(taking) < 2:
+                    raise ValueError(f"{path}: line {number}: endif without ifeq")
+                taking.pop()
+                continue
+            if re.match(r"\s*(ifneq|ifdef|ifndef)\b", line):
+                raise ValueError(f"{path}: line {number}: cannot read {line.strip()!r}")
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if match:
+            if match and taking[-1]:
                 settings[match.group(1)] = match.group(2)
+    if len(taking) != 1:
+        raise ValueError(f"{path}: ifeq without endif")
     return settings
 
 
@@ -140,7 +165,7 @@ def check_outline(report, design, settings):
     return core
 
 
-def check_utilization(report, design, sizes, core):
+def check_utilization(report, design, sizes, core, band):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
     for master, *_ in design["components"].values():
@@ -150,10 +175,11 @@ def check_utilization(report, design, sizes, core):
         else:
             cells += width * height
     utilization = 100 * (cells + macros) / core_area if core_area else 0.0
-    within = UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE
+    low, high = band
+    within = low <= utilization <= high
     report.check("utilization", within,
                  f"{utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
-                 f"target {UTILIZATION_PCT}%, from {UTILIZATION_BELOW} below to {UTILIZATION_ABOVE} above")
+                 f"band {low:g}% to {high:g}%")
 
 
 def check_pins(report, design, order_path):
@@ -404,20 +430,33 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="settings file; a later one overrides an earlier one")
+    parser.add_argument("--variable", action="append", default=[], metavar="NAME=VALUE",
+                        help="make variable that selects the side of an ifeq block")
+    parser.add_argument("--utilization-band", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=(UTILIZATION_PCT - UTILIZATION_BELOW, UTILIZATION_PCT + UTILIZATION_ABOVE),
+                        help="placed utilization band in percent")
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
     args = parser.parse_args()
 
-    for path in (args.def_file, args.pin_order, args.config, args.pdn, args.lef_dir):
+    for path in (args.def_file, args.pin_order, *args.config, args.pdn, args.lef_dir):
         if not os.path.exists(path):
             print(f"FAIL inputs: {path} is missing")
             return 1
 
     report = Report()
     print(f"reading {args.def_file}", flush=True)
-    settings = read_config(args.config)
+    variables = dict(item.split("=", 1) for item in args.variable)
+    settings = {}
+    try:
+        for path in args.config:
+            settings = read_config(path, settings, variables)
+    except ValueError as error:
+        print(f"FAIL inputs: {error}")
+        return 1
     lefs = [os.path.join(args.lef_dir, name) for name in
             ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", f"{MACRO}.lef")]
@@ -425,7 +464,7 @@ def main():
     design = read_def(args.def_file)
 
     core = check_outline(report, design, settings)
-    check_utilization(report, design, sizes, core)
+    check_utilization(report, design, sizes, core, args.utilization_band)
     check_pins(report, design, args.pin_order)
     boxes, positions = check_macros(report, design, sizes, macro_pins, core)
     check_keepouts(report, design, sizes, macro_pins, settings, boxes, positions)
