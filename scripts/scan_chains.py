@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
 BUFFER = re.compile(r"^(BUF|HB[0-9])")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class NetlistError(Exception):
@@ -198,6 +199,27 @@ class Netlist:
         for chain in range(CHAINS):
             self.scan_outputs[self.find(f"scan_out[{chain}]")] = chain
 
+        # Index the input port bits and the outputs of buffers, inverters and clock gates
+        self.input_bits = {}
+        for name, (direction, width) in self.ports.items():
+            if direction != "input":
+                continue
+            if width is None:
+                self.input_bits[self.find(name)] = name
+            else:
+                for bit in range(min(width), max(width) + 1):
+                    self.input_bits[self.find(f"{name}[{bit}]")] = f"{name}[{bit}]"
+        self.drivers = {}
+        for name, (master, pins) in self.instances.items():
+            if CLOCK_GATE.match(master):
+                output = "GCLK"
+            elif BUFFER.match(master) or INVERTER.match(master):
+                output = "Y"
+            else:
+                continue
+            if output in pins and pins[output][0] is not None and pins[output][0][0] == "net":
+                self.drivers[self.find(pins[output][0][1])] = name
+
     def find(self, net):
         root = net
         while root in self.parent:
@@ -238,6 +260,30 @@ class Netlist:
                     pending.append((self.pin_net(instance, "Y"), inverters + 1))
         return found
 
+    # Follow a net back through buffers and inverters to an input port or a clock gate
+    def source(self, net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net in self.input_bits:
+                return "port", self.input_bits[net]
+            instance = self.drivers.get(net)
+            if instance is None:
+                return "net", net
+            if CLOCK_GATE.match(self.instances[instance][0]):
+                return "gate", instance
+            net = self.pin_net(instance, "A")
+        return "loop", net
+
+    # Name the clock group of a flop: its clock gate, or the port that clocks it
+    def clock_group(self, flop):
+        kind, name = self.source(self.pin_net(flop, "CLK"))
+        if kind == "gate":
+            return name
+        if kind == "port":
+            return f"port {name}"
+        raise NetlistError(f"the clock of {flop} comes from {kind} {name}, neither a clock gate nor a port")
+
     def trace(self, chain):
         net = self.find(f"scan_in[{chain}]")
         flops = []
@@ -267,6 +313,8 @@ def main():
     arguments.add_argument("netlist")
     arguments.add_argument("--chains", required=True, help="chain table to write")
     arguments.add_argument("--swap", help="netlist copy with two chain links swapped")
+    arguments.add_argument("--port-ends", choices=("fail", "report"), default="report",
+                           help="fail on, or only report, a chain whose last flop samples an input port")
     options = arguments.parse_args()
 
     print(f"scan chains: reading {options.netlist}", flush=True)
@@ -299,6 +347,35 @@ def main():
               f"{len(other_flops)} flops without scan, {len(chained) - len(set(chained))} in two chains", flush=True)
         for name in sorted(missing)[:5] + other_flops[:5]:
             print(f"scan chains:   {name}")
+        return 1
+
+    # Find each flop's clock group, and the input port that each chain's last flop samples
+    try:
+        groups = {flop: netlist.clock_group(flop) for flop in chained}
+        end_sources = [netlist.source(netlist.pin_net(order[-1], "D")) for order in orders]
+    except NetlistError as error:
+        print(f"scan chains: FAIL {error}", flush=True)
+        return 1
+
+    # Count the clock-gate group changes along each chain
+    total_changes = 0
+    for chain, order in enumerate(orders):
+        changes = sum(1 for first, second in zip(order, order[1:]) if groups[first] != groups[second])
+        total_changes += changes
+        print(f"scan chains: chain {chain:2d} group changes {changes}, clock groups "
+              f"{len({groups[flop] for flop in order})}", flush=True)
+    print(f"scan chains: group changes {total_changes} in {CHAINS} chains, clock groups "
+          f"{len(set(groups.values()))}", flush=True)
+
+    # Report or fail the chains that end on a port register
+    port_ends = []
+    for chain, (order, (kind, name)) in enumerate(zip(orders, end_sources)):
+        if kind == "port":
+            port_ends.append(f"chain {chain} ends on {order[-1]}, which samples port {name}")
+    for line in port_ends:
+        print(f"scan chains: {'FAIL ' if options.port_ends == 'fail' else ''}{line}", flush=True)
+    print(f"scan chains: chains ending on a port register {len(port_ends)}", flush=True)
+    if port_ends and options.port_ends == "fail":
         return 1
 
     with open(options.chains, "w") as handle:
