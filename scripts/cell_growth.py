@@ -19,7 +19,7 @@ by the stage in which that name first appears:
   Scan output buffers     scan_out_buffer_*
   Clock tree              clkbuf_*, clkload*
   Repair in placement     rebuffer*, split* first seen before --timing-repair-from
-  Slew and cap repair     load_slew*, wire*, max_cap*, max_length*
+  Slew, cap and fanout    load_slew*, wire*, max_cap*, max_length*, fanout*
   Setup repair, buffers   rebuffer*, split* first seen from --timing-repair-from on
   Setup repair, logic     remap*, clone*
   Hold                    hold*, by what they drive or where they start
@@ -35,7 +35,7 @@ the figures report.
 """
 
 MACRO_MASTERS = {"fakeregfile_64x64"}
-ADDED_BY_FLOW = re.compile(r"^(hold|rebuffer|split|load_slew|wire|max_cap|max_length)\d+$")
+ADDED_BY_FLOW = re.compile(r"^(hold|rebuffer|split|load_slew|wire|max_cap|max_length|fanout)\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -48,7 +48,7 @@ CLASSES = [
     ("scan_out", "Scan output buffers"),
     ("clock", "Clock tree"),
     ("placement_repair", "Repair in placement"),
-    ("design_repair", "Slew and cap repair"),
+    ("design_repair", "Slew, cap and fanout"),
     ("setup_buffers", "Setup repair, buffers"),
     ("setup_logic", "Setup repair, logic"),
     ("hold_macro", "Hold, macro inputs"),
@@ -67,7 +67,7 @@ NAME_RULES = [
     (re.compile(r"^scan_en_(root_buffer|branch_buffer_\d+|leaf_buffer_\d+_\d+)$"), "scan_enable"),
     (re.compile(r"^scan_out_buffer_\d+$"), "scan_out"),
     (re.compile(r"^(clkbuf_\w+|clkload\d+)$"), "clock"),
-    (re.compile(r"^(load_slew|wire|max_cap|max_length)\d+$"), "design_repair"),
+    (re.compile(r"^(load_slew|wire|max_cap|max_length|fanout)\d+$"), "design_repair"),
     (re.compile(r"^(remap|clone)\d+$"), "setup_logic"),
 ]
 
