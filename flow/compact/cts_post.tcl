@@ -1,10 +1,13 @@
-# Timing repair after the tree, and hold at the input ports with ideal edges
+# Scan order by tree leaf, timing repair after the tree, and hold at the input ports with ideal edges
 #
-# The base's repair runs first, as in the base flow. The sessions that write the hand-off
-# timing views leave the input drivers out, so each input edge arrives there with no slew and
-# no driver delay, and the released base read -0.4 ps of hold at FF on two ports that way.
+# The scan links are first put in order of the tree's leaves within each clock-gate group, so
+# that fewer of them need hold buffers. The base's repair then runs, as in the base flow. The
+# sessions that write the hand-off timing views leave the input drivers out, so each input edge
+# arrives there with no slew and no driver delay, and the released base read -0.4 ps of hold
+# at FF on two ports that way.
 # The derivative therefore repairs hold once more against the constraints without their
 # set_driving_cell lines, to IDEAL_EDGE_HOLD_MARGIN (ps), and then reads the constraints again.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. cts_post.tcl]
 
 set sdc_file $::env(FUNC_SDC_FILE)
