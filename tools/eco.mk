@@ -4,6 +4,8 @@
 # eco1200, at 1.20 ns from the eco revision's. Each has its own folder, rounds, period, margins
 # and sign-off configuration. The eco revision's variables keep their earlier names.
 
+NEEDED_COMMANDS += laypnr signoff
+
 ECO_REVISIONS := eco eco1200
 
 ECO_DIR     := $(BUILD)/eco

@@ -1,5 +1,7 @@
 # Equivalence by eqcheck
 
+NEEDED_COMMANDS += eqcheck gatesyn
+
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_BUDGET ?= 1800

@@ -1,5 +1,7 @@
 # Simulation by Poppy
 
+NEEDED_COMMANDS += poppy laypnr
+
 XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SCAN_DIR ?= $(BUILD)/scan

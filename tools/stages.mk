@@ -1,5 +1,7 @@
 # Stage databases as DEF
 
+NEEDED_COMMANDS += laypnr
+
 GROWTH_DIR ?= $(BUILD)/growth
 
 # Write one stage's database as DEF

@@ -1,5 +1,7 @@
 # Synthesis by gatesyn
 
+NEEDED_COMMANDS += gatesyn
+
 SYNTH_VT ?= RVT LVT
 SYNTH_EFFORT ?= high
 SYNTH_UNITS ?= doq_insert doq_queue doq_scoreboard doq_result doq_capture doq_issue doq_config
