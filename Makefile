@@ -14,6 +14,35 @@ all: synth
 
 -include tools/*.mk
 
+# Commands and settings that the flow needs
+# Each tools/*.mk adds the commands of its tools to NEEDED_COMMANDS. Every goal needs python3,
+# which reads design.json above. The goals of NEEDS_PYTHON run on committed or built files
+# with Python alone, those of NEEDS_PLATFORM also read the kit, and every other goal needs
+# the kit and every command of the list. A goal stops here, before any recipe, when one is missing.
+NEEDED_COMMANDS += signoff
+NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
+  eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
+  release-sums release-sums-bad outline-figures-bad needs-bad
+NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200
+NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
+NEEDS_COMMANDS := python3 $(if $(filter-out $(NEEDS_PYTHON) $(NEEDS_PLATFORM),$(NEEDS_GOALS)),$(sort $(NEEDED_COMMANDS)))
+NEEDS_MISSING :=
+ifneq ($(filter-out $(NEEDS_PYTHON),$(NEEDS_GOALS)),)
+  ifeq ($(FLOW_HOME),)
+    NEEDS_MISSING := FLOW_HOME
+    $(info make: FLOW_HOME is not set. Set it to the flow folder of OpenROAD-flow-scripts, whose platforms/asap7 holds the kit.)
+  else ifeq ($(shell test -d '$(KIT_DIR)' && echo found),)
+    NEEDS_MISSING := $(KIT_DIR)
+    $(info make: $(KIT_DIR) is not a folder, so FLOW_HOME ($(FLOW_HOME)) holds no ASAP7 platform.)
+  endif
+endif
+NEEDS_ABSENT := $(foreach command,$(NEEDS_COMMANDS),$(if $(shell command -v $(command) 2>/dev/null),,$(command)))
+$(foreach command,$(NEEDS_ABSENT),$(info make: $(command) is not on PATH.))
+NEEDS_MISSING += $(NEEDS_ABSENT)
+ifneq ($(strip $(NEEDS_MISSING)),)
+  $(error nothing was run, because $(NEEDS_GOALS) needs $(strip $(NEEDS_MISSING)))
+endif
+
 # Function
 .PHONY: bench model
 bench:
@@ -38,7 +67,8 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad equivalence-placed early
+ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
+  outline-figures-bad equivalence-placed early
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -101,7 +131,7 @@ growth_def = $(GROWTH_DIR)/$(lastword $(subst :, ,$(1))).def
 growth: $(foreach stage,$(GROWTH_STAGES),$(call growth_def,$(stage)))
 	python3 scripts/cell_growth.py \
 	  $(foreach stage,$(GROWTH_STAGES),--stage $(firstword $(subst :, ,$(stage)))=$(call growth_def,$(stage))) \
-	  --stage final=$(BUILD)/pnr/final/$(TOP).def --figures $(PNR_REPORTS)/6_final_checks.rpt \
+	  --stage final=$(PNR_FINAL)/$(TOP).def --figures $(PNR_REPORTS)/6_final_checks.rpt \
 	  $(addprefix --lef ,$(GROWTH_LEFS)) --output $(GROWTH_DIR)/growth.txt
 
 # Show that the count fails on a cell that no class takes
@@ -203,6 +233,121 @@ handoff-compare-bad:
 	done
 	@echo "port slack comparison failed on each bad case as expected"
 
+# Results against the SHA-1 sums of release 1.1
+# The sums file holds the sums of the record of run 020, with paths from the build folder.
+RELEASE_SUMS := runs/release-1.1.sha1
+RELEASE_ROOT = $(BUILD)
+RELEASE_SUMS_BAD := tests/cases/release_sums_bad
+
+.PHONY: release-sums release-sums-bad
+release-sums:
+	@test -s $(RELEASE_SUMS) || { echo "release sums: $(RELEASE_SUMS) is missing"; exit 1; }
+	@checked=0; failed=0; number=0; \
+	while read -r sum path rest; do \
+	  number=$$((number + 1)); \
+	  case "$$sum" in ''|'#'*) continue ;; esac; \
+	  checked=$$((checked + 1)); \
+	  if ! printf '%s\n' "$$sum" | grep -qx '[0-9a-f]\{40\}' || test -z "$$path" || test -n "$$rest"; then \
+	    echo "release sums: line $$number of $(RELEASE_SUMS) is not a sum and a path"; failed=$$((failed + 1)); \
+	  elif test ! -f "$(RELEASE_ROOT)/$$path"; then \
+	    echo "release sums: $(RELEASE_ROOT)/$$path is missing"; failed=$$((failed + 1)); \
+	  elif test "$$(sha1sum < "$(RELEASE_ROOT)/$$path" | cut -c1-40)" = "$$sum"; then \
+	    echo "release sums: $(RELEASE_ROOT)/$$path equals the record"; \
+	  else \
+	    echo "release sums: $(RELEASE_ROOT)/$$path differs from the record"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(RELEASE_SUMS); \
+	test $$checked -gt 0 || { echo "release sums: $(RELEASE_SUMS) holds no sums"; exit 1; }; \
+	test $$failed -eq 0 || { echo "release sums: FAIL, $$failed of $$checked files differ or are missing"; exit 1; }; \
+	echo "release sums: pass, $$checked files equal the record"
+
+# Show that the comparison fails on a changed and on a missing file
+# Of the three stand-ins of the bad case, the first still has its sum, the second was changed
+# after its sum was taken, and the third is missing.
+release-sums-bad:
+	mkdir -p $(BUILD)/release_sums
+	! $(MAKE) --no-print-directory release-sums RELEASE_SUMS=$(RELEASE_SUMS_BAD)/sums.sha1 RELEASE_ROOT=$(RELEASE_SUMS_BAD) \
+	  > $(BUILD)/release_sums/bad.log 2>&1
+	cat $(BUILD)/release_sums/bad.log
+	for line in "$(RELEASE_SUMS_BAD)/netlist.txt equals the record" "$(RELEASE_SUMS_BAD)/base.txt differs from the record" \
+	  "$(RELEASE_SUMS_BAD)/eco.txt is missing" "FAIL, 2 of 3 files differ or are missing"; do \
+	  grep -qxF "release sums: $$line" $(BUILD)/release_sums/bad.log || { echo "missed: $$line"; exit 1; }; \
+	done
+	@echo "release sums failed on the bad case as expected"
+
+# Outline figures of the documents against the layouts
+# The placed base must be there, and the routed DEF of each revision is compared when it has
+# been built. The ECO rounds move no pin and no macro, so every revision has the base's figures.
+OUTLINE_TABLE := doc/outline_figures.txt
+OUTLINE_LEF = $(KIT_DIR)/lef/fakeregfile_64x64.lef
+OUTLINE_DEFS = base=$(PNR_RESULTS)/3_place.def
+OUTLINE_DEFS_IF_BUILT = base=$(PNR_FINAL)/$(TOP).def eco=$(ECO_FINAL)/$(TOP).def 1200=$(ECO1200_FINAL)/$(TOP).def
+OUTLINE_BAD := tests/cases/outline_figures_bad
+
+.PHONY: outline-figures outline-figures-bad
+outline-figures: $(PNR_DIR)/pin_order.txt
+	python3 scripts/outline_figures.py --table $(OUTLINE_TABLE) --lef $(OUTLINE_LEF) --pin-order $< \
+	  $(addprefix --def ,$(OUTLINE_DEFS)) $(addprefix --def-if-present ,$(OUTLINE_DEFS_IF_BUILT))
+
+# Show that the comparison fails on the trial outline's pin pitch
+# The pins of the small DEF stand 0.1724 um apart, and its own table passes. The table with the
+# old pitch of 0.1672 um must fail on the pitch, the gap of four pitches and the three pin
+# positions that move with it, the last pin among them. A word in place of a length and a
+# missing DEF must fail too.
+outline-figures-bad:
+	mkdir -p $(BUILD)/outline_figures
+	python3 scripts/outline_figures.py --table $(OUTLINE_BAD)/good.txt --lef $(OUTLINE_BAD)/macro.lef \
+	  --def small=$(OUTLINE_BAD)/small.def
+	! python3 scripts/outline_figures.py --table $(OUTLINE_BAD)/old.txt --lef $(OUTLINE_BAD)/macro.lef \
+	  --def small=$(OUTLINE_BAD)/small.def > $(BUILD)/outline_figures/old.log 2>&1
+	! python3 scripts/outline_figures.py --table $(OUTLINE_BAD)/unparsed.txt --lef $(OUTLINE_BAD)/macro.lef \
+	  --def small=$(OUTLINE_BAD)/small.def --def small=$(OUTLINE_BAD)/missing.def > $(BUILD)/outline_figures/unparsed.log 2>&1
+	cat $(BUILD)/outline_figures/old.log $(BUILD)/outline_figures/unparsed.log
+	for fault in "small pin_pitch: table 0.1672 um, DEF 0.17240 um" "small pin_gap_1: table 0.669 um, DEF 0.69000 um" \
+	  "small pin_last_x: table 6.341 um, DEF 6.41400 um"; do \
+	  grep -qF "outline figures: FAIL $$fault" $(BUILD)/outline_figures/old.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep -qx "outline figures: FAIL, 6 faults" $(BUILD)/outline_figures/old.log
+	for fault in "small macro_channel_1: the table's value 'ten' is not a number" \
+	  "small: $(OUTLINE_BAD)/missing.def: no such file"; do \
+	  grep -qF "outline figures: FAIL $$fault" $(BUILD)/outline_figures/unparsed.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep -qx "outline figures: FAIL, 2 faults" $(BUILD)/outline_figures/unparsed.log
+	@echo "outline figures failed on the bad cases as expected"
+
+# Needs of the flow, checked on their own
+.PHONY: needs needs-bad
+needs:
+	@echo "needs: FLOW_HOME $(FLOW_HOME), platform $(KIT_DIR), commands $(sort python3 $(NEEDED_COMMANDS)) found"
+
+# Show that the flow stops at once without FLOW_HOME and without a command
+# Both runs get a PATH of links to the needed commands, then /usr/bin and /bin. With every
+# command linked, make needs passes. Without FLOW_HOME and the link to signoff, make signoff
+# must stop before its first step and name both; -n and a build folder of its own keep that run
+# from building anything, should the check let it through.
+NEEDS_BAD_DIR := $(BUILD)/needs_bad
+NEEDS_BAD_PATH = $(abspath $(NEEDS_BAD_DIR))/$(1):/usr/bin:/bin
+
+needs-bad:
+	rm -rf $(NEEDS_BAD_DIR)
+	mkdir -p $(NEEDS_BAD_DIR)/all $(NEEDS_BAD_DIR)/short
+	for command in $(MAKE) python3 $(sort $(NEEDED_COMMANDS)); do \
+	  path=$$(command -v $$command) || { echo "needs-bad: $$command is not on PATH"; exit 1; }; \
+	  ln -s $$path $(NEEDS_BAD_DIR)/all/$$(basename $$command); \
+	  test $$command = signoff || ln -s $$path $(NEEDS_BAD_DIR)/short/$$(basename $$command); \
+	done
+	! env PATH=$(call NEEDS_BAD_PATH,short) sh -c 'command -v signoff'
+	env PATH=$(call NEEDS_BAD_PATH,all) $(notdir $(MAKE)) --no-print-directory needs
+	! env -u FLOW_HOME PATH=$(call NEEDS_BAD_PATH,short) $(notdir $(MAKE)) --no-print-directory -n signoff \
+	  BUILD=$(abspath $(NEEDS_BAD_DIR))/build > $(NEEDS_BAD_DIR)/bad.log 2>&1
+	cat $(NEEDS_BAD_DIR)/bad.log
+	for line in "make: FLOW_HOME is not set." "make: signoff is not on PATH." \
+	  "nothing was run, because signoff needs FLOW_HOME signoff."; do \
+	  grep -qF "$$line" $(NEEDS_BAD_DIR)/bad.log || { echo "missed: $$line"; exit 1; }; \
+	done
+	! grep -q "^signoff: " $(NEEDS_BAD_DIR)/bad.log
+	@echo "make stopped without FLOW_HOME and signoff as expected"
+
 # Sign-off
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
@@ -213,7 +358,7 @@ handoff-compare-bad:
 SIGNOFF_BUILDS := synth final eco eco1200 bench
 SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 eco-share eco-share-1200 \
-  xcheck scan-sim measure measure-eco measure-1200 check-floorplan
+  xcheck scan-sim measure measure-eco measure-1200 check-floorplan release-sums
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 SIGNOFF_JOBS ?= 2
@@ -282,3 +427,21 @@ equivalence-eco1200: $(foreach round,$(ECO1200_ROUNDS),equivalence-eco1200-$(rou
 
 equivalence-eco1200-%:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1200_DIR)/$*/$(TOP).v EQ_DIR=$(BUILD)/eq_eco1200_$*
+
+# Compact derivative
+# The derivative runs the base's flow with the settings of flow/compact/config.mk in a folder
+# of its own: make compact-place, compact-final and so on run that stage there. The
+# measuring pass (compact-measure-*) routes it once in the base outline, in another folder,
+# to count its content; it has a placed-utilization band of its own and stays out of CI.
+COMPACT_HOOKS := PNR_CONFIG=flow/compact/config.mk PNR_CONFIG_BASE=flow/config.mk \
+  PNR_PLACE_HOOKS="flow/compact/scan_stitch.tcl flow/place_checks.tcl flow/compact/tie_merge.tcl" \
+  PNR_CTS_HOOKS="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl"
+COMPACT_MEASURE_BAND := 40 54
+
+.PHONY: compact-measure-%
+compact-measure-%:
+	$(MAKE) --no-print-directory $(COMPACT_HOOKS) PNR_DIR=$(CURDIR)/$(BUILD)/compact_measure COMPACT_OUTLINE=base \
+	  GROWTH_DIR=$(BUILD)/compact_measure/growth PNR_CHECK_FLAGS="--utilization-band $(COMPACT_MEASURE_BAND) --variable COMPACT_OUTLINE=base" $*
+
+compact-%:
+	$(MAKE) --no-print-directory $(COMPACT_HOOKS) PNR_DIR=$(CURDIR)/$(BUILD)/compact GROWTH_DIR=$(BUILD)/compact/growth $*

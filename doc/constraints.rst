@@ -14,7 +14,7 @@ Timing constraints
    * - Functional
      - ``doq_func.sdc``
      - ``core_clk``
-     - 1300 ps (1250 ps in the ECO revision)
+     - 1300 ps (1250 ps in the ECO revision, 1200 ps in the 1.20 ns revision)
      - held at 0 in sign-off, free in the layout flow
    * - Scan shift
      - ``doq_shift.sdc``
@@ -27,16 +27,18 @@ Both modes carry a clock uncertainty of 40 ps for setup and 10 ps for hold, and 
 Changing the period
 -------------------
 
-Set the environment variable ``PERIOD`` to the functional period in ps before the file is read, for example ``PERIOD=1250`` for the ECO revision and its reports. Every port budget of the functional mode is a share of this period and follows it. Without the variable the period is 1300 ps.
+Set the environment variable ``PERIOD`` to the functional period in ps before the file is read, for example ``PERIOD=1250`` for the ECO revision and ``PERIOD=1200`` for the 1.20 ns revision and their reports. Every port budget of the functional mode is a share of this period and follows it. Without the variable the period is 1300 ps.
 
 Port budgets
 ------------
 
-A budget is the share of the period that the neighbour spends outside the block. It is set as the ``-max`` input or output delay and counts from the mean clock arrival at the block's registers, through ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``. Before the clock tree is built this is the ideal clock edge. The layout flow must read the file again after clock tree synthesis, with ``clock_tree_built`` set, so that the budgets move to the built tree.
+A budget is the share of the period that the neighbour spends outside the block. It is set as the ``-max`` input or output delay and counts from the clock arrival at a reference pin, the register or register-file clock pin nearest the mean clock arrival at the corner timed, which ``at_mean_arrival`` of the sign-off command's ``sdc.tcl`` picks. Before the clock tree is built this is the ideal clock edge. The layout flow must read the file again after clock tree synthesis, with ``clock_tree_built`` set, so that the budgets move to the built tree.
 
 Every ``-min`` delay is 0. Hold at a port is then the block's own task, and no credit is taken for the neighbour's clock-to-output or wire delay.
 
-The hand-off views carry the same budgets in files of plain SDC, one for each mode and corner, with the mean arrival of that corner added in as a number. The *Integration notes*, section Timing at the ports, say how.
+The hand-off views carry the same budgets in files of plain SDC, one for each mode and corner. Each port delay there holds the reference pin's own arrival at that corner as a number, because a plain SDC reader has no helper to find the pin. An input delay gains the arrival and an output delay loses it. Maximum input and minimum output delays take the late arrival, and minimum input and maximum output delays the early one, as sign-off launches and captures them. Each value is rounded to 0.1 ps on the side that leaves the block less slack. The files are written in a session of their own for each corner that reads these constraints with their drivers, so that the helper picks the pin that sign-off picks (``flow/handoff_constraints.tcl``, ``flow/handoff_sdc.tcl``). At SS the base revision's reference pin arrives 312.1 ps early and 367.1 ps late, and that of the ECO and 1.20 ns revisions 311.6 and 367.6 ps (run 019). The *Integration notes*, section Timing at the ports, give the pin and its arrivals at every corner.
+
+The budgets follow ``PERIOD``, so each revision has its own column below. Sign-off timed every port of each revision against them at its own period in run 018, and the hand-off SDC files of run 019 carry them.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -46,66 +48,79 @@ The hand-off views carry the same budgets in files of plain SDC, one for each mo
      - Share
      - At 1300 ps
      - At 1250 ps
+     - At 1200 ps
    * - ``dsp_valid``, ``dsp_uop``
      - in
      - 55%
      - 715
      - 687.5
+     - 660
    * - ``dsp_ready``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``res_valid``, ``res_tag``, ``res_value``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``res_ready``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``iss_valid``, ``iss_data``
      - out
      - 45%
      - 585
      - 562.5
+     - 540
    * - ``iss_ready``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``rel_req_valid``, ``rel_req_tag``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``rel_req_ready``, ``rel_valid``, ``rel_tag``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``evt_bank_stall``
      - out
      - 40%
      - 520
      - 500
+     - 480
    * - ``rst_n``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``scan_en``, ``scan_in``
      - in
      - 50%
      - 650
      - 625
+     - 600
    * - ``scan_out``
      - out
      - 40%
      - 520
      - 500
+     - 480
 
 The dispatch, result, late-issue and release output shares are the specification's limits. The other shares were chosen as follows.
 

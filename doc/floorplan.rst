@@ -52,7 +52,7 @@ A placed design fills about 49% of this core, and the tree and the hold buffers 
 Macro columns
 -------------
 
-Each column holds two macros, one on the south core edge and one directly above it. The upper macro starts at y = 30.240 um, on an M4 track and 72 nm above the lower one, because the two rows' wide M4 shapes need that spacing. The macros' pins are all on their west edge on M4. Columns face each other in pairs across a 10 um channel: the west column of a pair is mirrored (MY) so that its pins face east, and the east column is not turned (R0). The six pairs, 26.72 um wide each, span the core with gaps of 22.55 um between them.
+Each column holds two macros, one on the south core edge and one directly above it. The upper macro starts at y = 30.240 um, on an M4 track and 72 nm above the lower one, because the two rows' wide M4 shapes need that spacing. The macros' pins are all on their west edge on M4. Columns face each other in pairs across a 10 um channel: the west column of a pair is mirrored (MY) so that its pins face east, and the east column is not turned (R0). The six pairs, 26.72 um wide each, span the core with equal gaps, 24.215 um in ``flow/macro_place.tcl``. Each pair then starts on the 0.054 um site grid, so the gaps in the layout are 24.202 um, and 24.256 um between pairs 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -61,30 +61,37 @@ Each column holds two macros, one on the south core edge and one directly above 
      - West column (MY)
      - East column (R0)
      - West column x (um)
+     - East column x (um)
    * - 0
      - Queue way 0
      - Queue way 1
      - 2.160
+     - 20.520
    * - 1
      - Queue way 2
      - Queue way 3
-     - 51.408
+     - 53.082
+     - 71.442
    * - 2
      - Capture bank 0
      - Capture bank 1
-     - 100.710
+     - 104.004
+     - 122.364
    * - 3
      - Capture bank 2
      - Capture bank 3
-     - 149.958
+     - 154.980
+     - 173.340
    * - 4
      - Capture bank 4
      - Capture bank 5
-     - 199.260
+     - 205.902
+     - 224.262
    * - 5
      - Capture bank 6
      - Capture bank 7
-     - 248.508
+     - 256.824
+     - 275.184
 
 A queue column holds the high half of its way above the low half. A capture column holds copy 1 of its bank above copy 0. The queue lies under the dispatch pins, and the capture store under the result and issue pins.
 
@@ -93,7 +100,7 @@ Rows stop 1 um short of every macro. Each channel carries a partial placement bl
 Pin order
 ---------
 
-``scripts/pin_order.py`` writes the order from the port list of ``rtl/doq.sv`` into ``build/pnr/pin_order.txt``, and stops if a bit is missing or repeated. ``flow/pins.tcl`` places the 1,600 pins from west to east at a pitch of 0.1672 um, alternately on M5 and M7, which both run north to south. Groups are set apart by four pitches.
+``scripts/pin_order.py`` writes the order from the port list of ``rtl/doq.sv`` into ``build/pnr/pin_order.txt``, and stops if a bit is missing or repeated. ``flow/pins.tcl`` places the 1,600 pins from west to east, alternately on M5 and M7, which both run north to south. Groups are set apart by four pitches. The pins span the north edge less 4 um at each end, 277.714 um, which holds 1,599 pitches within the groups and 12 more in the four gaps, so the pitch is 277.714 / 1,611 = 0.1724 um. Each pin is then moved onto a track of its layer, every 0.048 um on M5 and every 0.064 um on M7, so neighbours stand 0.124 to 0.220 um apart, and every pin lies within 0.036 um of its slot on the even pitch. The first pin, ``dsp_valid[0]``, is at x = 3.996 um and the last, ``scan_out[15]``, at 281.744 um. The gaps between groups measure 0.684 to 0.708 um from pin to pin.
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +108,34 @@ Pin order
    * - Group
      - Pins
      - Order within the group
+     - First and last pin x (um)
    * - Dispatch
      - 517
      - Lanes 0 to 3, each ``dsp_valid[k]`` then ``dsp_uop`` bits 128k to 128k+127, then ``dsp_ready``
+     - 3.996 to 92.940
    * - Clock
      - 1
      - ``clk``, alone in the gap between dispatch and results
+     - 93.648
    * - Results
      - 450
      - ``res_valid[p]`` and ``res_ready[p]`` of ports 0 to 5, then for each bit i the bit i of ports 0 to 5 side by side, tags before values
+     - 94.332 to 171.728
    * - Late issue
      - 516
      - Lanes 0 and 1, each ``iss_valid[k]``, ``iss_ready[k]`` then ``iss_data`` bits 256k to 256k+255
+     - 172.428 to 261.200
    * - Control
      - 116
      - ``rel_req_valid``, ``rel_req_tag``, ``rel_req_ready``, ``rel_valid``, ``rel_tag``, ``evt_bank_stall``, ``rst_n``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
+     - 261.900 to 281.744
+
+Figures from the layout
+-----------------------
+
+The outline, the pin positions and pitch, the macro columns, the channels and the gaps on this page are read from the layout, at the centre of each pin and the lower left corner of each macro. ``make outline-figures`` runs ``scripts/outline_figures.py`` on the placed DEF of the base revision (``build/pnr/results/asap7/doq/base/3_place.def``) and on the routed DEF of each revision that has been built (``build/pnr/final/doq.def``, ``build/eco/final/doq.def``, ``build/eco1200/final/doq.def``). It compares each of them with that revision's column of ``doc/outline_figures.txt``, lengths within 0.0005 um and counts and orientations exactly, and checks that the pins stand in the order of the pin order file. ``make outline-figures-bad`` shows it failing on a table that gives the trial outline's pitch of 0.1672 um.
+
+The figures here were compared on the placed and the routed DEF of the base revision, rebuilt from release 1.1 with the routed DEF's SHA-1 sum equal to that of run 020, and all 68 agreed on both. The ECO revisions were not built for that comparison. Their rounds move no pin and no macro, and the sign-off command's frozen check holds the pins and macros of each to those of the layout that it was made from (runs 018 and 020), so the table gives them the base's figures.
 
 Power grid
 ----------

@@ -63,7 +63,9 @@ Abutment and pins
 
 Only the north edge abuts the core, and every signal pin lies on that edge, on M5 and M7. The other three edges carry no pins. Inside the block M1 to M7 carry signals, and M8 and M9 carry power only.
 
-``scripts/pin_order.py`` writes the pin order file from the port list, and the floorplan places the pins from that file, from west to east at a pitch of 0.1672 um, with four pitches between groups. The file that you receive with the hand-off views (``doq_pin_order.txt``) is therefore the one that the layout was built from. It has one line for each pin bit, west to east, with the group and the bit name, and you can order the neighbour's pins at the abutment from it.
+``scripts/pin_order.py`` writes the pin order file from the port list, and the floorplan places the pins from that file, from west to east at a pitch of 0.1724 um, with four pitches between groups. The file that you receive with the hand-off views (``doq_pin_order.txt``) is therefore the one that the layout was built from. It has one line for each pin bit, west to east, with the group and the bit name, and you can order the neighbour's pins at the abutment from it.
+
+Each pin sits on a track of its layer, so neighbours stand 0.124 to 0.220 um apart, and every pin lies within 0.036 um of the even pitch. The table gives the x of the first and last pin centre of each group, measured from the block's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +73,29 @@ Only the north edge abuts the core, and every signal pin lies on that edge, on M
    * - Group
      - Pins
      - Order within the group, west to east
+     - First and last pin x (um)
    * - ``dispatch``
      - 517
      - Lanes 0 to 3, each ``dsp_valid[k]`` then ``dsp_uop`` bits 128k to 128k+127, then ``dsp_ready``
+     - 3.996 to 92.940
    * - ``clock``
      - 1
      - ``clk``, alone in the gap between dispatch and results
+     - 93.648
    * - ``results``
      - 450
      - ``res_valid[p]`` and ``res_ready[p]`` of ports 0 to 5, then for each bit i the bit i of ports 0 to 5 side by side, tags before values
+     - 94.332 to 171.728
    * - ``issue``
      - 516
      - Lanes 0 and 1, each ``iss_valid[k]``, ``iss_ready[k]``, then ``iss_data`` bits 256k to 256k+255
+     - 172.428 to 261.200
    * - ``control``
      - 116
      - ``rel_req_valid``, ``rel_req_tag``, ``rel_req_ready``, ``rel_valid``, ``rel_tag``, ``evt_bank_stall``, ``rst_n``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
+     - 261.900 to 281.744
+
+The positions come from the placed and the routed DEF of the base revision, rebuilt from release 1.1 with the routed DEF's SHA-1 sum equal to that of run 020, where ``make outline-figures`` compared them with ``doc/outline_figures.txt`` (the *Floorplan* page, section Figures from the layout, says how). The ECO revisions keep every pin of the base. The integration notes of releases 1.0 and 1.1 gave a pitch of 0.1672 um, the pitch of a trial outline before RTL freeze. Pins placed at that pitch from the first one would end 8.4 um west of the block's last pin, so take the positions from this table or from the pins of ``doq.lef``.
 
 The clock pin sits near the centre of the edge, so that it splits no interface. Bring the core's clock to that point. The block's own clock tree starts at the pin.
 

@@ -25,8 +25,12 @@ parser.add_argument("--clock", default=os.path.join(REPORTS, "6_final_clock.rpt"
 parser.add_argument("--bench", default=os.path.join(ROOT, "build", "bench", "test=workload,seed=1.log"),
                     help="sustained workload log")
 parser.add_argument("--output", default=os.path.join(ROOT, "build", "measure", "figures.txt"))
-parser.add_argument("--revision", choices=("base", "eco", "1200"), default="base",
-                    help="the ECO revisions (eco at 1.25 ns, 1200 at 1.20 ns) have no aim below the SLVT limit")
+parser.add_argument("--revision", choices=("base", "eco", "1200", "compact"), default="base",
+                    help="the ECO revisions (eco at 1.25 ns, 1200 at 1.20 ns) have no aim below the SLVT limit; "
+                         "the compact derivative keeps the base's")
+parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE,
+                    help="points around the target; the compact derivative, whose outline is derived from its "
+                         "content, is held to 0.3")
 args = parser.parse_args()
 
 lines = []
@@ -60,11 +64,11 @@ def measure(name, path, pattern, limit, test, value=lambda match: float(match[1]
 
 # Read the routed layout
 measure("utilization_pct", args.layout, rf"^utilization_pct {NUMBER}$",
-        f"{UTILIZATION_PCT:g}+-{UTILIZATION_TOLERANCE:g}",
-        lambda figure: abs(figure - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE)
+        f"{UTILIZATION_PCT:g}+-{args.utilization_tolerance:g}",
+        lambda figure: abs(figure - UTILIZATION_PCT) <= args.utilization_tolerance + 1e-9)
 measure("slvt_pct", args.layout, rf"^slvt_pct {NUMBER}$", f"<={SLVT_MAX_PCT:g}",
         lambda figure: figure <= SLVT_MAX_PCT)
-if args.revision == "base":
+if args.revision in ("base", "compact"):
     measure("slvt_base_pct", args.layout, rf"^slvt_pct {NUMBER}$", f"<{SLVT_BASE_PCT:g}",
             lambda figure: figure < SLVT_BASE_PCT)
 else:

@@ -62,6 +62,12 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 | `make handoff-compare` | Every port path of each revision timed with the project's constraints and with the hand-off SDC, per mode and corner; fails where the hand-off SDC is kinder |
 | `make growth`, `make eco-share`, `make eco-share-1200` | Cell growth from synthesis to routing by class, and each ECO revision's share of touched instances |
 | `make picture-base`, `make picture-eco`, `make picture-1200` | The layout picture of a revision, `doc/doq_base.png`, `doc/doq_eco.png` or `doc/doq_1200.png` |
+| `make release-sums` | Compares the synthesized netlist and the three routed DEFs with the SHA-1 sums of release 1.1 in `runs/release-1.1.sha1`, and fails on each file that differs or is missing (a step of `make signoff`) |
+| `make release-sums-bad` | The same comparison on `tests/cases/release_sums_bad`, which must fail on a changed and on a missing file |
+| `make outline-figures` | The die, core, pin pitch, pin gaps, macro columns, channels and pair gaps of the placed base and of each routed revision that is built, against the documented figures in `doc/outline_figures.txt` |
+| `make outline-figures-bad` | The same comparison on `tests/cases/outline_figures_bad`, which must fail on the trial outline's pin pitch of 0.1672 um |
+| `make needs` | Checks that `$FLOW_HOME`, its ASAP7 platform and every command of the flow are there, as every flow target does before it starts |
+| `make needs-bad` | Runs make without `$FLOW_HOME` and with `signoff` left off the PATH, which must stop before the first step and name both |
 
 `build/` may be a link to a folder elsewhere. `make` rebuilds every result from the committed files.
 
