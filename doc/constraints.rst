@@ -128,7 +128,7 @@ The dispatch, result, late-issue and release output shares are the specification
 - ``rel_req_valid`` and ``rel_req_tag`` go straight into pin registers, so any share would do. They take the 50% of the result ports, which come from the same cluster.
 - ``rst_n`` feeds the first reset register and also clears the ready and valid port registers in the same cycle. With 50% outside, the remaining 610 ps cover a buffer tree along the north edge to those registers.
 - ``evt_bank_stall`` comes from a register, like the ready outputs, and takes their 40%.
-- The scan ports are timed in this mode only while the layout flow leaves ``scan_en`` free. They take the shares of the other control ports. In sign-off ``scan_in`` is unread in this mode and ``scan_out`` carries no functional value.
+- The scan ports are timed in this mode only while the layout flow leaves ``scan_en`` free. They take the shares of the other control ports. In sign-off ``scan_in`` is unread in this mode, and ``scan_out`` carries no value that the block's function needs, but it follows the last register of its chain in every mode. In the released revisions chains 0, 1 and 13 end on registers that sample ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]``, so those three outputs follow the inputs a cycle later in this mode (the *Integration notes*, section Scan and modes); the compact derivative ends no chain on such a register.
 
 In the shift mode every input and every output, scan ports included, takes 50% of the 10 ns period. Shift paths are short against that period, so the even split costs nothing on either side of the port, and hold, not setup, decides these ports.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, and R25 from the first round of the 1.20 ns revision.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, and R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - Round 1 of the 1.20 ns revision takes the port paths 6 ps past the margin, the largest gap measured between the picks with a picosecond to spare; every round is judged by sign-off's own timing of its layout.
      - ``make eco1200-round1`` (run 015)
+   * - R26
+     - A die bound set for the compact derivative before its outline is derived is met only at its edge and does not hold the 52%. With the base's routed content (12,613.0 um2 of cells, 176.8 um2 of taps and end caps, 5,617.9 um2 of macros), 460 rows and a die of 36,338 um2 hold it at 52% only after at least 426 um2 is recovered. At 425 um2 the derivation takes 461 rows and a die of 36,491 um2, which fails a bound of 36,350 um2. With 400 um2 more recovered, 455 rows (35,579 um2) give 52%, yet a die of 36,338 um2 at 50.8% would still pass the bound.
+     - Medium
+     - The outline is derived once from the routed content of the measuring pass with the final settings (``make compact-outline``) and then locked as a window on ``die_area_um2`` in the derivative's limits. Until then the limits hold no die bound.
+     - The derivation's record, run [[FIGURE: run of the outline derivation]], and the ``die_area_um2`` window in the derivative's limits, both still to come
+   * - R27
+     - The scan stitch swapped the last two flops of a chain only where the last flop's D net carried a port. The 1,004 input buffers are in place before the stitch, so no register's D net carries a port and the rule never fired. Chains 0, 1 and 13 of the released revisions end on registers that sample ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]``, and the *Floorplan* page said that no chain does.
+     - Medium
+     - The derivative's stitch traces D back through buffers and inverters to a port, ends each chain on the last register of its last group that samples none, and stops with an error otherwise. The scan trace reports such a chain and fails on it with ``--port-ends fail``. The released chains stay, and the *Deferred-operation queue* specification, the *Floorplan* page and the *Integration notes* say what they do.
+     - ``make scan-end-bad`` (CI), ``make scan-sim-compact`` on the derivative's routed netlist
+   * - R28
+     - The *Floorplan* page and the *Integration notes* gave a pin pitch of 0.1672 um and gaps of 22.55 um between macro pairs, figures of the trial outline. On the frozen die the pitch is 277.714 / 1,611 = 0.1724 um and the gaps are 24.202 um (pair 1 at x = 53.082 um, not 51.408 um), so pins placed at 0.1672 um from the first one would end 8.4 um west of the block's last pin.
+     - Low
+     - Pitch, pin positions, macro columns and gaps are read from each revision's placed or routed DEF and compared with the table behind both documents (``doc/outline_figures.txt``).
+     - ``make outline-figures``, ``make outline-figures-bad`` (CI)
+   * - R29
+     - The placed-utilization check holds a placed design between 47% and 54%. The base placed 48.95% of its core (run 004). The measuring pass places the derivative in that core without the placement repair's buffers and most of the tie cells, so recovering more than about 620 um2 of the 808 um2 of placement repair drops it under 47%.
+     - Low
+     - The measuring pass has a band of its own, 40 to 54% (``make compact-measure-*``), and stays out of CI. CI places the derivative on its own outline and holds it to the base's band.
+     - The measuring pass's record (run 021)
+   * - R30
+     - The *Timing constraints* page still said that the hand-off SDC adds the mean clock arrival of each corner to the budgets, while the files carry the late or early arrival of sign-off's reference pin, and its table of budgets had no column for 1.20 ns.
+     - Low
+     - The *Timing constraints* page gives the reference pin's late and early arrival as each check takes it, and the budgets at 1.20 ns.
+     - Run 019, whose reference pins and arrivals the page gives
+   * - R31
+     - With ``FLOW_HOME`` unset, ``make signoff`` stopped at synthesis without saying why.
+     - Low
+     - ``make`` checks ``FLOW_HOME``, its ASAP7 platform and every command of the flow before any recipe runs, and stops with a message that names what is missing.
+     - ``make needs-bad`` (CI)

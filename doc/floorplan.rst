@@ -181,7 +181,9 @@ Taps are placed every 40 um along each row, which leaves every cell within 20 um
 Scan
 ----
 
-After the floorplan, ``flow/scan_swap.tcl`` turns every DFFHQN flop into the SDFH flop of the same drive and Vt, under the same name and with the same connections. The netlist must not hold DFFHQx4, which has no scan twin. After the first global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 chains of equal length. It sorts the flops into 16 strips of equal count from west to east, and each chain runs south along the west half of its strip and back north along the east half, so that both ends lie near the scan pins. The stitch connects ``scan_in[i]`` to the first flop's SI and the last flop's QN to ``scan_out[i]``, and removes the tie that drove the output in the RTL. SDFH has only QN, so every stage of a chain inverts. No chain ends on a flop that samples a port.
+After the floorplan, ``flow/scan_swap.tcl`` turns every DFFHQN flop into the SDFH flop of the same drive and Vt, under the same name and with the same connections. The netlist must not hold DFFHQx4, which has no scan twin. After the first global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 chains of equal length. It sorts the flops into 16 strips of equal count from west to east, and each chain runs south along the west half of its strip and back north along the east half, so that both ends lie near the scan pins. The stitch connects ``scan_in[i]`` to the first flop's SI and the last flop's QN to ``scan_out[i]``, and removes the tie that drove the output in the RTL. SDFH has only QN, so every stage of a chain inverts.
+
+The stitch was meant to keep a chain from ending on a flop that samples a port, by swapping the last two flops where the last one's D net carries a port. The input ports are buffered before the stitch, so no flop's D net carries a port and the swap never took place. In the released revisions chains 0, 1 and 13 end on port registers, ``u_insert.lane_uop[329]`` (from ``dsp_uop[329]``), ``u_insert.lane_uop[469]`` (from ``dsp_uop[469]``) and ``u_scoreboard.request1_tag[8]`` (from ``rel_req_tag[8]``), although earlier versions of this page said that no chain does. The *Deferred-operation queue* specification, section Clocks, resets and modes, says what the rule protects, and the *Integration notes*, section Scan and modes, say how to treat those three ``scan_out`` pins. ``make scan-sim`` traces the chains with ``scripts/scan_chains.py`` and reports every chain that ends on a port register. The compact derivative keeps the rule (section Compact derivative).
 
 ``scan_en`` reaches every SE through a tree of its own: a BUFx16f root by the pin, a BUFx12f branch for each chain and a BUFx4 leaf for every 40 flops along it. The clock gates' SE pins are tied to ``scan_en`` in the RTL.
 
@@ -189,3 +191,94 @@ Results
 -------
 
 On the frozen outline the flow placed 48.95% of the core and routed 51.76%, with 94,471 cells, 0.88% of them SLVT, and no router violation. The run records in ``runs/`` give every figure with the run that made it.
+
+Compact derivative
+------------------
+
+The compact derivative, which the *Deferred-operation queue* specification describes in its section Compact derivative, runs the floorplan, grid and tap scripts of this page on an outline of its own. Its settings are those of ``flow/compact/config.mk`` over ``flow/config.mk``, and its databases go to ``build/compact`` (``make compact-floorplan``, ``make compact-place`` and so on). ``make compact-check-floorplan`` holds its placed DEF to the rules of this page.
+
+Measuring pass
+~~~~~~~~~~~~~~
+
+The outline follows from what the derivative holds once it is routed, so the derivative is first routed in the base outline (``make compact-measure-final``, into ``build/compact_measure``). Without the placement repair's buffers and most of the tie cells, a placed design in that outline can fall under the 47% at which the base's band starts. The measuring pass is therefore held to a band of its own, 40 to 54%, and it stays out of CI. CI places the derivative on its own outline and holds it to the band of 47 to 54%. Run 021 records the measuring passes.
+
+Outline
+~~~~~~~
+
+``make compact-outline`` runs ``scripts/derive_outline.py`` on the routed DEF of the measuring pass and writes the derived outline into ``build/compact_measure/outline.txt``. The content is what the DEF holds besides fill and decap: cells, well taps, end caps and macros, each at the area of its abstract. The cells and macros are taken as measured. Taps stand every 40 um along each row, so their area is scaled with the core area. End caps stand at both ends of each row piece, and the macros are flush with the south edge, so each row fewer removes a row above the macro band and its two end caps. For each row count n near the measured one, the script computes the core of 0.594n + 5.184 by 0.27n um and its utilization, and it takes the n whose utilization lies nearest 52%. On the base's routed DEF it gives the frozen outline again, 465 rows at 52.10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - 0, 0
+     - [[FIGURE: derivative die upper right]]
+   * - Core
+     - 2.160, 2.160
+     - [[FIGURE: derivative core upper right]]
+
+The core holds [[FIGURE: derivative row count]] rows, and the content of the measuring pass fills [[FIGURE: derivative utilization by estimate]] of it by the script's estimate (run [[FIGURE: run of the outline derivation]]).
+
+Macros, pins and grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts find the core, the macros and the pins by query and take every length from the outline, so the derivative runs them unchanged. The six column pairs keep their order from west to east and their 10 um channels with the partial blockage, the macros stay flush with the south core edge, and the gaps between the pairs, equal as before, are narrower on the smaller core. Each channel must still leave about 114 um2 for the macro-input hold buffers. The pins keep their order and the gaps of four pitches between groups. Their pitch follows the shorter north edge, 1,611 pitches over the die width less 8 um. The grid keeps its layers, widths and pitches, and the taps stand every 40 um. The north band, where the result buses and the scoreboard decodes set the congestion, shrinks with the core, so global route must still leave no overflow before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Derivative
+   * - Pin pitch (um)
+     - 0.1724
+     - [[FIGURE: derivative pin pitch]]
+   * - First and last pin x (um)
+     - 3.996 and 281.744
+     - [[FIGURE: derivative first and last pin x]]
+   * - Gaps between macro pairs (um)
+     - 24.202, 24.256 between pairs 2 and 3
+     - [[FIGURE: derivative pair gaps]]
+   * - West column x of pairs 0 to 5 (um)
+     - 2.160, 53.082, 104.004, 154.980, 205.902, 256.824
+     - [[FIGURE: derivative west column x of each pair]]
+   * - Free area in each channel after placement (um2)
+     - 411 to 422
+     - [[FIGURE: derivative free channel area]]
+
+The derivative's figures are to be read from its placed DEF by ``make outline-figures``, against a column of its own in ``doc/outline_figures.txt``.
+
+Scan chains
+~~~~~~~~~~~
+
+After the first global placement, ``flow/compact/scan_stitch.tcl`` stitches the 12,781 flops by clock-gate group. It traces each flop's clock pin back to its clock gate or to ``clk``, which gives 56 groups: the ungated tree with 6,905 flops and 55 clock gates. Of the 12,781 flops, 549 sample an input port (run 021). Each flop's angle and distance are taken around the centre of the scan pins. The stitch sweeps the groups by angle, each gated group as one unit at its median angle and the ungated flops one by one, and cuts the sweep into 16 chains of 798 and 799 flops. A gated group that does not fit the rest of a chain waits for the next one, while ungated flops fill the chain. Within a chain the groups go out from ``scan_in`` by rising mean distance and come back by falling distance, and each group is walked by the shortest serpentine that the script finds. The links to the two pins weigh four times as much as the others, so that both ends of a chain stay near the pins. The gated groups lie at least about 55 um from the pins, so a chain that starts in one has a long first link, and the stitch puts it on the ``scan_in`` side, which the port drives.
+
+Each chain ends in the group that holds the flop nearest the pins among those that sample no port. The stitch traces each flop's D input back through buffers and inverters, and a flop that a port reaches that way is a port register. The chain ends on the last flop of its last group that samples no port, and the port registers behind it move ahead of it within the group. If every flop of that group samples a port, or a chain would still end on a port register, the stitch stops with an error. ``scan_out`` is driven from the last flop's QN through a BUFx4 that is kept from removal, and ``scan_en`` reaches the flops through a tree like the base's.
+
+Once the clock tree is built, and before the timing repair, ``flow/compact/scan_reorder.tcl`` puts the flops of each tree leaf together within each run of one group in a chain. The leaves follow the order of their mean position in the run, and the flops of a leaf keep the stitch's order. The first and last flop of every chain stay, so the chain ends keep their rule, and no flop changes chain. The reorder is needed because two neighbours on different leaves differ in clock arrival by the part of the tree that they do not share, and at FF even a short link between them then misses the hold margin of 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stitch by location
+     - Stitch by group
+   * - Group changes along the chains
+     - [[FIGURE: group changes with the base's stitch, and the run that counted them]]
+     - 55 (run 021)
+   * - Links between clock-tree leaves, before and after the reorder
+     - no reorder
+     - 2,731 and 774 (run 021)
+   * - Hold buffers on scan paths
+     - 5,151 in the base (run 007)
+     - 1,016 without the reorder, 175 with it (run 021)
+
+The derivative's scan trace (``make scan-sim-compact``) reads the routed netlist, because the leaf order is made after placement, and fails on a chain that ends on a port register (``--port-ends fail``). ``make scan-end-bad`` shows the trace failing on such a chain in CI.
+
+Tie cells
+~~~~~~~~~
+
+The write-mask pins of every macro are held high. Buffer removal at the start of timing-driven placement gives each of the 1,536 pins a tie cell of its own. After the repair that follows placement, ``flow/compact/tie_merge.tcl`` takes each macro's mask pins in order along its edge in groups of at most 32, the fanout limit (``TIE_MAX_FANOUT``), keeps the tie cell of each group nearest the middle of its pins and removes the others. The kept nets are marked ``dont_touch``, so that later repair leaves them whole. In the measuring pass 48 tie cells hold the masks of the 24 macros, and 1,488 were removed (run 021).

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification.
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision, with a smaller outline of its own, is not yet signed off (section Compact derivative).
 
 .. image:: doq_base.png
    :width: 32%
@@ -20,7 +20,7 @@ The pictures show the base revision (``make picture-base``), the ECO revision at
 Revisions
 ---------
 
-Each revision is built from its own routed layout, and ``make handoff`` writes the views of all three into a folder named after the revision. ``make handoff-base``, ``make handoff-eco`` and ``make handoff-1200`` build one revision each, and each stops with a message while its database or its sign-off parasitics are missing.
+Each revision is built from its own routed layout, and ``make handoff`` writes the views of all three, and those of the compact derivative (section Compact derivative), into a folder named after each. ``make handoff-base``, ``make handoff-eco`` and ``make handoff-1200`` build one revision each, and each stops with a message while its database or its sign-off parasitics are missing.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +271,8 @@ Port              Width  Use
 
 The 16 chains are stitched by location during layout, so the chain order is in the routed netlist and not in the RTL. The ECO revisions keep the chains of the base revision. The block is timed in two modes. In mode func ``clk`` is ``core_clk`` and ``scan_en`` is held at 0. In mode shift ``clk`` is ``scan_clk`` at 10 ns and ``scan_en`` is held at 1. The block has no asynchronous clocks and no clock crossings.
 
+In the base, ECO and 1.20 ns revisions, chains 0, 1 and 13 end on registers that sample input ports. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` therefore toggle with ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]`` of the previous cycle, inverted. Leave these three pins unloaded in functional operation, or time them at the top as registered outputs of mode func, with the budget of ``scan_out``. Nothing changes in mode shift, and the scan shift simulation of run 018 passes through every chain of the base. The *Deferred-operation queue* specification, section Clocks, resets and modes, gives the rule that these chains break and what it protects.
+
 Power
 -----
 
@@ -360,3 +362,85 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - run 016
 
 No start cell moved in either revision, and no macro, pin, power-grid wire, clock-tree cell or scan connection changed. The sign-off command's frozen check compares the ECO revision with the base's routed layout and the 1.20 ns revision with the ECO revision's on all of these. Setup on the port paths is read by the rounds with both corners loaded, where the helper of the constraints picks another reference pin than sign-off, one corner at a time; round 1 of the 1.20 ns revision therefore takes those paths 6 ps past the margin (run 015).
+
+Compact derivative
+------------------
+
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is not signed off yet, and the figures of this section come once its whole sign-off run has been made. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - Functional period
+     - 1.30 ns
+   * - Routed database
+     - ``build/compact/results/asap7/doq/base/6_final.odb``, from ``make compact-final``
+   * - GDS
+     - ``build/compact/final/doq.gds``
+   * - Hand-off views
+     - ``build/handoff/compact/``, from ``make handoff-compact``
+   * - Sign-off configuration
+     - ``signoff/doq_compact.toml``
+   * - Layout picture
+     - ``build/pictures/doq_compact.png``, from ``make picture-compact``
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is [[FIGURE: derivative die, um]], 2.2 to 1 with the long side north, so the derivative does not fit the spot of the released revisions. Every signal pin is on the north edge, on M5 and M7, in the order of the same pin order file, with four pitches between groups. The pins span the north edge less 4 um at each end, so the pitch follows the shorter edge and is [[FIGURE: derivative pin pitch]]. Each pin sits on a track of its layer, as in the released revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First and last pin x (um)
+   * - ``dispatch``
+     - 517
+     - [[FIGURE: derivative dispatch first and last pin x]]
+   * - ``clock``
+     - 1
+     - [[FIGURE: derivative clk pin x]]
+   * - ``results``
+     - 450
+     - [[FIGURE: derivative results first and last pin x]]
+   * - ``issue``
+     - 516
+     - [[FIGURE: derivative issue first and last pin x]]
+   * - ``control``
+     - 116
+     - [[FIGURE: derivative control first and last pin x]]
+
+The positions are to be read from the derivative's placed DEF by ``make outline-figures``, against a column of its own in ``doc/outline_figures.txt``. Take them from this table or from the pins of the derivative's ``doq.lef``, not from the tables of the released revisions.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The derivative's clock tree reaches the registers [[FIGURE: derivative clock latency and skew at SS]] after the edge at ``clk``, every port register lies within [[FIGURE: derivative port skew]] of the mean, and the clock-pin slew at TT is [[FIGURE: derivative clock-pin slew at TT]].
+
+The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group. Their order differs from that of the released revisions and is in the derivative's routed netlist. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-compact`` writes the files of section Hand-off views into ``build/handoff/compact/``, from the derivative's routed database at 1.30 ns and the parasitics of its whole sign-off run (``build/signoff/doq_compact/parasitics``), so it follows ``make signoff``. The SDC files carry the budgets of the base revision at 1.30 ns, counted from the derivative's own reference pin:
+
+.. list-table:: Reference clock pin and its arrival in the derivative's hand-off SDC (ps, early and late)
+   :header-rows: 1
+
+   * - Corner
+     - Compact derivative
+   * - SS
+     - [[FIGURE: derivative reference pin and arrivals at SS]]
+   * - TT
+     - [[FIGURE: derivative reference pin and arrivals at TT]]
+   * - FF
+     - [[FIGURE: derivative reference pin and arrivals at FF]]
+
+``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by [[FIGURE: derivative port-slack differences at SS, TT and FF]].
+
+The derivative's flow repairs hold at the input ports a second time after the clock tree, with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least [[FIGURE: derivative worst hold in the views at FF, TT and SS]]. The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
+
+The derivative's power under the sustained workload at 1.30 ns is [[FIGURE: derivative power]], within its limit of 154.4 mW, and its static IR drop on the worse rail is [[FIGURE: derivative IR drop]] (estimates, as in section Estimates).

@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it.
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision, with a smaller outline of its own, is not yet signed off (section Compact derivative).
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -71,6 +71,10 @@ shift scan_clk   10 ns (100 MHz)                        1
 In mode shift, ``scan_en`` is held at 1 by case analysis. ``rst_n`` is a synchronous, active-low input that passes through two registers inside the block, and its first low sample at the pin already clears the ready and valid outputs. Only control state is reset, and data registers are not. The reset sequence, its minimum length and the rules for a reset of the block alone are in the *Interface specification*, section Reset. Every reset in the block is synchronous, because no scan flop of the kit has an asynchronous reset.
 
 The design has full scan. After the floorplan every flop is replaced by a scan flop, and after the first global placement the flops are joined in location order into 16 equal-length chains between ``scan_in[15:0]`` and ``scan_out[15:0]``. Until then ``scan_out`` is tied low. Clock gates are the kit's integrated clock gate behind the wrapper ``doq_clock_gate``, whose test enable is ``scan_en``, so gated registers shift too. The gated registers are those of the head window, the write buffers, the issue pipeline and the three later output-queue entries. Each enable includes the reset, so gated state is cleared. Port registers are never gated, because a gated register is clocked later than the mean and can fall outside the port skew window.
+
+No chain may end on a register that samples an input port, which is a register whose D input a port reaches through buffers and inverters alone. The last register of a chain drives ``scan_out`` through a buffer in every mode, and ``scan_out`` is an output of the block with a budget of 40% of the period in mode func (*Timing constraints*). A last register that samples an input port would make a path through a single register from an input port to an output port in mode func. A value from the neighbour would reach ``scan_out`` one cycle later and toggle the scan-out wire at the data rate. The port register also sits at its own pin, with its clock arrival inside the port skew window, and the scan-out wire and its load would tie its placement and its input path to a second pin far away. Chains that end on internal registers keep the fanout of every input-port register inside the block, so that a change of the scan wiring at the top cannot touch a port path. The rule protects no function of the block, and the scan shift works without it.
+
+The released revisions break the rule on three chains. Their stitch looked for a port only on the last register's own D net, and the input ports are buffered before the stitch, so it never found one. Traced with ``scripts/scan_chains.py`` on the base's placed and routed netlist, chain 0 ends on ``u_insert.lane_uop[329]``, which samples ``dsp_uop[329]``, chain 1 on ``u_insert.lane_uop[469]`` (``dsp_uop[469]``) and chain 13 on ``u_scoreboard.request1_tag[8]`` (``rel_req_tag[8]``). The ECO revisions keep these chains. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` of the three revisions therefore follow those three inputs of the previous cycle, inverted. Scan shift is not affected, and the scan shift simulation of run 018 passes through every chain of the base, which the ECO revisions keep. The *Integration notes*, section Scan and modes, say how to treat these three pins at the top. The compact derivative keeps the rule (section Compact derivative).
 
 Targets
 -------
@@ -203,6 +207,53 @@ Timed at 1.25 ns, the base revision already meets every check, with +10.8 ps of 
 The 1.20 ns revision is made by the same rules, in rounds on the routed database of the ECO revision (``make eco1200``), and ``signoff/doq_1200.toml`` signs it off at 1.20 ns with a frozen table that compares it with the ECO revision's routed layout. The 3% budget counts every instance touched since the base, the ECO revision's 16 included. The testbench files are kept as released; a new test goes into a file of its own.
 
 Timed at 1.20 ns, the ECO revision misses setup at SS by 23.9 ps on 77 endpoints, and 327 endpoints (292 register paths, 35 port paths) lie under the 25 ps margin, every one bound by cell delay, with at most 50 ps of wire on a path of about 1 ns (run 014). Round 1 swaps 597 cells one threshold step faster, worst path first, each on a stage whose cell delay outweighs its wire, and takes the port paths 6 ps past the margin because the rounds read them against another reference pin than sign-off (run 015). Round 2 adds a delay buffer in front of each of the 14 register pins that ten input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off timing sees them (run 016). Together with the ECO revision's, the rounds touch 624 instances (0.61%), and the SLVT share rises from 1.97% to 2.06%.
+
+Compact derivative
+------------------
+
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1.
+
+The routed base holds 12,613.0 um2 of cells (run 007), and part of that area serves no function. The derivative removes it at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in the base (run 007)
+     - Cause
+     - Change in the derivative
+   * - 11,831 buffers and inverters from the repair inside timing-driven placement (808.0 um2)
+     - That repair works on rough cell positions, and the base keeps what it builds there.
+     - The repair stays virtual (``GPL_KEEP_OVERFLOW = 0``). The repair after placement and the timing repair after the clock tree fix what the placed design breaks.
+   * - 5,151 hold buffers on scan paths (414.3 um2)
+     - Chains stitched by location join flops behind different clock gates and tree leaves, and at FF such a link sees the skew between their branches of the tree.
+     - Each chain is stitched by clock-gate group. Once the tree is built, the flops of each group in a chain are put together by tree leaf.
+   * - 1,548 tie cells (67.7 um2), 1,536 of them on the macros' write-mask pins
+     - Buffer removal at the start of timing-driven placement gives every mask pin a tie cell of its own.
+     - Two tie cells hold the 64 mask pins of each macro, within the fanout limit of 32, and their nets are kept whole.
+
+The hold buffers behind the input ports and at the macro inputs stay, because they follow from the specified minimum input delay of 0 and from the macros' hold time. After the clock tree the derivative also repairs hold at the input ports a second time, to a margin of 8 ps with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. Its chains end on registers that sample no port, and its stitch stops where it cannot end a chain that way.
+
+The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The outline is derived once, from the measuring pass with the final settings, and recorded. The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
+
+The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with one change. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The limits hold no die window yet. A window on ``die_area_um2`` joins them once the outline is derived, and before the derivative is released, as the base's outline joined its limits at RTL freeze.
+
+The derivative is not signed off. Its whole sign-off run (``signoff/doq_compact.toml``, in ``make signoff``) is still to come.
+
+=================================== ====================== =========================== =============================================
+Figure                              Limit                  Base (run 018)              Derivative
+=================================== ====================== =========================== =============================================
+Die                                 window still to come   37,106 um2                  [[FIGURE: derivative die, um and um2]]
+Utilization                         52%                    52.10%                      [[FIGURE: derivative utilization]]
+Cells                               at most 100,000        96,727                      [[FIGURE: derivative cells]]
+Cell area                           none                   12,613.0 um2 (run 007)      [[FIGURE: derivative cell area]]
+Setup at SS, 1.30 ns                met                    +56.8 ps                    [[FIGURE: derivative setup slack at SS]]
+Hold, SS and FF                     met                    +3.6 ps                     [[FIGURE: derivative hold slack]]
+Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    [[FIGURE: derivative power]]
+Static IR drop                      3% per rail            1.49%                       [[FIGURE: derivative IR drop]]
+SLVT share                          at most 32% of cells   1.97%                       [[FIGURE: derivative SLVT share]]
+=================================== ====================== =========================== =============================================
+
+The figures of the derivative will come from its whole sign-off run, run [[FIGURE: run of the derivative's whole sign-off]].
 
 Verification
 ------------
