@@ -79,8 +79,11 @@ $(SCAN_DIR)/$(TOP)_placed.v: $(SCAN_DB) scripts/write_placed_netlist.tcl
 	@test -s $@
 
 # Trace the chains, and make a copy with two links swapped
+# SCAN_TRACE_FLAGS=--port-ends fail has the trace fail on a chain that ends on a port register.
+SCAN_TRACE_FLAGS ?=
+
 $(SCAN_DIR)/chains.txt: $(SCAN_DIR)/$(TOP)_placed.v scripts/scan_chains.py
-	python3 scripts/scan_chains.py $< --chains $@ --swap $(SCAN_DIR)/$(TOP)_swapped.v
+	python3 scripts/scan_chains.py $< --chains $@ --swap $(SCAN_DIR)/$(TOP)_swapped.v $(SCAN_TRACE_FLAGS)
 
 $(SCAN_DIR)/placed.f: $(SCAN_DIR)/cells/models.f $(SCAN_DIR)/chains.txt
 	@cat $< > $@
