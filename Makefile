@@ -22,8 +22,8 @@ all: synth
 NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
-  release-sums release-sums-bad outline-figures-bad needs-bad
-NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200
+  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact
+NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact compact-outline
 NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
 NEEDS_COMMANDS := python3 $(if $(filter-out $(NEEDS_PYTHON) $(NEEDS_PLATFORM),$(NEEDS_GOALS)),$(sort $(NEEDED_COMMANDS)))
 NEEDS_MISSING :=
@@ -68,7 +68,7 @@ ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
-  outline-figures-bad equivalence-placed early
+  outline-figures-bad scan-end-bad equivalence-placed early compact-place compact-check-floorplan compact-early
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -185,10 +185,11 @@ eco-share-bad:
 PICTURE_DEF_base = $(PNR_FINAL)/$(TOP).def
 PICTURE_DEF_eco = $(BUILD)/eco/final/$(TOP).def
 PICTURE_DEF_1200 = $(BUILD)/eco1200/final/$(TOP).def
+PICTURE_DEF_compact = $(BUILD)/compact/final/$(TOP).def
 PICTURE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: picture-base picture-eco picture-1200
-picture-base picture-eco picture-1200: picture-%: scripts/layout_picture.py
+.PHONY: picture-base picture-eco picture-1200 picture-compact
+picture-base picture-eco picture-1200 picture-compact: picture-%: scripts/layout_picture.py
 	@test -s $(PICTURE_DEF_$*) || { echo "picture-$*: $(PICTURE_DEF_$*) is missing, so revision $* has no routed layout to draw"; exit 1; }
 	mkdir -p $(BUILD)/pictures
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF_$*) --lef $(PICTURE_LEFS) --output $(BUILD)/pictures/$(TOP)_$*.png
@@ -351,14 +352,16 @@ needs-bad:
 # Sign-off
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
-# each revision's sign-off run is SIGNOFF PASS. The builds and the bench, whose workload log
-# the measurement steps read, run one after another; then the
-# three sign-off runs and the own checks run side by side, SIGNOFF_JOBS at a time, the sign-off
-# runs first (each takes four threads, and two at once fit this machine's memory).
-SIGNOFF_BUILDS := synth final eco eco1200 bench
-SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200
-SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 eco-share eco-share-1200 \
-  xcheck scan-sim measure measure-eco measure-1200 check-floorplan release-sums
+# each configuration's sign-off run is SIGNOFF PASS. The builds and the bench, whose workload log
+# the measurement steps read, run one after another; then the four sign-off runs (three
+# revisions and the compact derivative) and the own checks run side by side, SIGNOFF_JOBS at a
+# time, the sign-off runs first (each takes four threads, and two at once fit this machine's
+# memory).
+SIGNOFF_BUILDS := synth final eco eco1200 compact-final bench
+SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact
+SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact eco-share eco-share-1200 \
+  xcheck scan-sim scan-sim-compact measure measure-eco measure-1200 measure-compact check-floorplan \
+  compact-check-floorplan release-sums
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 SIGNOFF_JOBS ?= 2
@@ -376,6 +379,9 @@ signoff-run-eco:
 signoff-run-1200:
 	signoff run signoff/doq_1200.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_1200
 
+signoff-run-compact:
+	signoff run signoff/doq_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_compact
+
 # Hold the three revisions to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
 # same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
@@ -390,6 +396,11 @@ release-eco:
 
 release-1200:
 	signoff run signoff/doq_1200.toml -j 4 --release --out $(BUILD)/signoff/release_doq_1200
+
+# The compact derivative's release bars, once its die window is among its limits
+.PHONY: release-compact
+release-compact:
+	signoff run signoff/doq_compact.toml -j 4 --release --out $(BUILD)/signoff/release_doq_compact
 
 # One step of make signoff, with its log and its line in the summary
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
@@ -433,6 +444,9 @@ equivalence-eco1200-%:
 # of its own: make compact-place, compact-final and so on run that stage there. The
 # measuring pass (compact-measure-*) routes it once in the base outline, in another folder,
 # to count its content; it has a placed-utilization band of its own and stays out of CI.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_RESULTS := $(COMPACT_DIR)/results/asap7/$(TOP)/base
+COMPACT_REPORTS := $(COMPACT_DIR)/reports/asap7/$(TOP)/base
 COMPACT_HOOKS := PNR_CONFIG=flow/compact/config.mk PNR_CONFIG_BASE=flow/config.mk \
   PNR_PLACE_HOOKS="flow/compact/scan_stitch.tcl flow/place_checks.tcl flow/compact/tie_merge.tcl" \
   PNR_CTS_HOOKS="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl"
@@ -444,4 +458,51 @@ compact-measure-%:
 	  GROWTH_DIR=$(BUILD)/compact_measure/growth PNR_CHECK_FLAGS="--utilization-band $(COMPACT_MEASURE_BAND) --variable COMPACT_OUTLINE=base" $*
 
 compact-%:
-	$(MAKE) --no-print-directory $(COMPACT_HOOKS) PNR_DIR=$(CURDIR)/$(BUILD)/compact GROWTH_DIR=$(BUILD)/compact/growth $*
+	$(MAKE) --no-print-directory $(COMPACT_HOOKS) PNR_DIR=$(CURDIR)/$(COMPACT_DIR) GROWTH_DIR=$(COMPACT_DIR)/growth $*
+
+# Derive the outline from the measuring pass's routed content
+OUTLINE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: compact-outline
+compact-outline:
+	python3 scripts/derive_outline.py --def $(BUILD)/compact_measure/final/$(TOP).def --lef $(OUTLINE_LEFS) \
+	  --output $(BUILD)/compact_measure/outline.txt
+
+# Sign-off's early check on the derivative's placed design
+.PHONY: compact-early
+compact-early: compact-place
+	signoff run signoff/doq_compact.toml --early $(COMPACT_RESULTS)/3_place.def --out $(BUILD)/signoff_early_compact
+
+# Own checks of the derivative: equivalence of the routed netlist, scan shift through the
+# routed chains (the tree-leaf order comes after placement) with a trace that fails on a
+# chain ending on a port register, and its measurements, held to 52% within 0.3 points
+.PHONY: equivalence-compact scan-sim-compact measure-compact
+equivalence-compact:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(COMPACT_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_compact
+
+scan-sim-compact:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(COMPACT_DIR)/scan SCAN_DB=$(COMPACT_RESULTS)/6_final.odb \
+	  SCAN_TRACE_FLAGS="--port-ends fail"
+
+measure-compact:
+	test -s '$(BENCH_LOG)' || python3 scripts/run_bench.py || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --revision compact --utilization-tolerance 0.3 --layout $(COMPACT_REPORTS)/6_final_checks.rpt \
+	  --clock $(COMPACT_REPORTS)/6_final_clock.rpt --bench '$(BENCH_LOG)' --output $(MEASURE_DIR)/figures_compact.txt
+
+# Show that the scan trace fails on a chain that ends on a port register
+# Chain 5 of the case ends on a flop whose D comes from din[3] through an input buffer. The
+# trace only reports it by default, as the released revisions need, and fails with --port-ends fail.
+SCAN_END_BAD := tests/cases/scan_end_bad
+
+.PHONY: scan-end-bad
+scan-end-bad:
+	mkdir -p $(BUILD)/scan_end_bad
+	python3 scripts/scan_chains.py $(SCAN_END_BAD)/scan_end_bad.v --chains $(BUILD)/scan_end_bad/chains.txt \
+	  > $(BUILD)/scan_end_bad/report.log 2>&1
+	grep -qxF "scan chains: chain 5 ends on u_port.capture_reg, which samples port din[3]" $(BUILD)/scan_end_bad/report.log
+	python3 scripts/scan_chains.py $(SCAN_END_BAD)/scan_end_bad.v --chains $(BUILD)/scan_end_bad/chains.txt --port-ends fail \
+	  > $(BUILD)/scan_end_bad/fail.log 2>&1; test $$? = 1
+	cat $(BUILD)/scan_end_bad/fail.log
+	grep -qxF "scan chains: FAIL chain 5 ends on u_port.capture_reg, which samples port din[3]" $(BUILD)/scan_end_bad/fail.log
+	test $$(grep -c "FAIL" $(BUILD)/scan_end_bad/fail.log) = 1
+	@echo "scan trace failed on the chain that ends on a port register, as expected"
