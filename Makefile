@@ -23,7 +23,8 @@ NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
   release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact
-NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact compact-outline
+NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact compact-outline \
+  repair-classes-bad
 NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
 NEEDS_COMMANDS := python3 $(if $(filter-out $(NEEDS_PYTHON) $(NEEDS_PLATFORM),$(NEEDS_GOALS)),$(sort $(NEEDED_COMMANDS)))
 NEEDS_MISSING :=
@@ -68,7 +69,7 @@ ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
-  outline-figures-bad scan-end-bad equivalence-placed early compact-place compact-check-floorplan compact-early
+  outline-figures-bad scan-end-bad repair-classes-bad equivalence-placed early compact-place compact-check-floorplan compact-early
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -143,6 +144,32 @@ growth-bad:
 	cat $(GROWTH_DIR)/growth_bad.log
 	grep -q "^cell growth: FAIL no class fits 1 of the cells: final spare_buffer_4 " $(GROWTH_DIR)/growth_bad.log
 	@echo "cell growth failed on the bad case as expected"
+
+# Classes of the buffers that placement repair keeps
+# Each tree of repair buffers is traced to its root driver and its leaves, in global placement
+# and in the routed layout, and classed by the design rule that the net broke before repair.
+REPAIR_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+REPAIR_RULES = --sdc $(FUNC_SDC) --layer-rc flow/layer_rc.tcl --platform-dir $(KIT_DIR)
+REPAIR_BAD := tests/cases/repair_classes_bad
+
+.PHONY: repair-classes repair-classes-bad
+repair-classes: $(GROWTH_DIR)/3_3_place_gp.def $(PNR_FINAL)/$(TOP).def
+	python3 scripts/repair_classes.py --def $< $(addprefix --lef ,$(GROWTH_LEFS)) \
+	  $(addprefix --liberty ,$(REPAIR_LIBS)) $(REPAIR_RULES) --output $(GROWTH_DIR)/repair_classes_gplace.txt
+	python3 scripts/repair_classes.py --def $(PNR_FINAL)/$(TOP).def --repair-names $< $(addprefix --lef ,$(GROWTH_LEFS)) \
+	  $(addprefix --liberty ,$(REPAIR_LIBS)) $(REPAIR_RULES) --output $(GROWTH_DIR)/repair_classes_final.txt
+
+# Show that the classes fail on a repair buffer whose input net has no driver
+repair-classes-bad:
+	mkdir -p $(GROWTH_DIR)
+	! python3 scripts/repair_classes.py --def $(REPAIR_BAD)/bad.def --lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --liberty $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  --liberty $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  $(REPAIR_RULES) > $(GROWTH_DIR)/repair_classes_bad.log 2>&1
+	cat $(GROWTH_DIR)/repair_classes_bad.log
+	grep -q "^repair classes: FAIL cannot class rebuffer2: its input net net2 has 0 drivers" $(GROWTH_DIR)/repair_classes_bad.log
+	@echo "repair classes failed on the bad case as expected"
 
 # Share of the base's instances that the ECO rounds touch
 # Compare the base with the DEF of the last round, so that the share covers every round. The
