@@ -309,7 +309,8 @@ release-sums-bad:
 OUTLINE_TABLE := doc/outline_figures.txt
 OUTLINE_LEF = $(KIT_DIR)/lef/fakeregfile_64x64.lef
 OUTLINE_DEFS = base=$(PNR_RESULTS)/3_place.def
-OUTLINE_DEFS_IF_BUILT = base=$(PNR_FINAL)/$(TOP).def eco=$(ECO_FINAL)/$(TOP).def 1200=$(ECO1200_FINAL)/$(TOP).def
+OUTLINE_DEFS_IF_BUILT = base=$(PNR_FINAL)/$(TOP).def eco=$(ECO_FINAL)/$(TOP).def 1200=$(ECO1200_FINAL)/$(TOP).def \
+  compact=$(COMPACT_RESULTS)/3_place.def compact=$(COMPACT_DIR)/final/$(TOP).def
 OUTLINE_BAD := tests/cases/outline_figures_bad
 
 .PHONY: outline-figures outline-figures-bad
@@ -388,7 +389,7 @@ SIGNOFF_BUILDS := synth final eco eco1200 compact-final bench
 SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact eco-share eco-share-1200 \
   xcheck scan-sim scan-sim-compact measure measure-eco measure-1200 measure-compact check-floorplan \
-  compact-check-floorplan release-sums
+  compact-check-floorplan outline-figures release-sums
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 SIGNOFF_JOBS ?= 2

@@ -9,21 +9,23 @@ include $(COMPACT_DIR)../config.mk
 
 # Floorplan
 # The measuring pass (COMPACT_OUTLINE=base) routes the derivative once in the base outline,
-# to count what it holds. The derived outline follows from that count at 52% utilization,
-# as the floorplan guide shows.
+# to count what it holds. The outline follows from that count at 52% utilization, as the
+# floorplan guide shows: with n rows the core is 0.27n by 0.594n + 5.184 um.
 ifeq ($(COMPACT_OUTLINE),base)
 export DIE_AREA  = 0 0 285.714 129.87
 export CORE_AREA = 2.16 2.16 283.554 127.71
 else
-export DIE_AREA  = 0 0 285.714 129.87
-export CORE_AREA = 2.16 2.16 283.554 127.71
+# 459 rows: the row count nearest 52% for the mean routed content of the three routed
+# derived outlines of run 022 (460, 458 and 459 rows)
+export DIE_AREA  = 0 0 282.15 128.25
+export CORE_AREA = 2.16 2.16 279.99 126.09
 endif
 
 # Placement
-# Repair inside timing-driven placement works on rough places, and the base kept what it
-# put in there: 11,858 buffers and inverters. Here it stays virtual, and the repair after
-# placement fixes what the placed design really breaks.
-export GPL_KEEP_OVERFLOW = 0
+# The base spread its cells to a target density of 0.60 in a core used to 48% at placement,
+# which lengthens nets: repair then buffers slow flop outputs and long nets (run 021). A
+# target of 0.70 keeps them closer.
+export PLACE_DENSITY = 0.70
 
 # Scan chains by clock-gate group, with both ends by the scan pins
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)scan_stitch.tcl
