@@ -200,12 +200,14 @@ The compact derivative, which the *Deferred-operation queue* specification descr
 Measuring pass
 ~~~~~~~~~~~~~~
 
-The outline follows from what the derivative holds once it is routed, so the derivative is first routed in the base outline (``make compact-measure-final``, into ``build/compact_measure``). Without the placement repair's buffers and most of the tie cells, a placed design in that outline can fall under the 47% at which the base's band starts. The measuring pass is therefore held to a band of its own, 40 to 54%, and it stays out of CI. CI places the derivative on its own outline and holds it to the band of 47 to 54%. Run 021 records the measuring passes.
+The outline follows from what the derivative holds once it is routed, so the derivative is first routed in the base outline (``make compact-measure-final``, into ``build/compact_measure``). Without most of the tie cells, and in the tries that also left out the placement repair's buffers, a placed design in that outline can fall under the 47% at which the base's band starts. The measuring pass is therefore held to a band of its own, 40 to 54%, and it stays out of CI. CI places the derivative on its own outline and holds it to the band of 47 to 54%. Run 021 records the measuring passes.
 
 Outline
 ~~~~~~~
 
 ``make compact-outline`` runs ``scripts/derive_outline.py`` on the routed DEF of the measuring pass and writes the derived outline into ``build/compact_measure/outline.txt``. The content is what the DEF holds besides fill and decap: cells, well taps, end caps and macros, each at the area of its abstract. The cells and macros are taken as measured. Taps stand every 40 um along each row, so their area is scaled with the core area. End caps stand at both ends of each row piece, and the macros are flush with the south edge, so each row fewer removes a row above the macro band and its two end caps. For each row count n near the measured one, the script computes the core of 0.594n + 5.184 by 0.27n um and its utilization, and it takes the n whose utilization lies nearest 52%. On the base's routed DEF it gives the frozen outline again, 465 rows at 52.10%.
+
+The routed content moves with the outline, mostly in hold buffers at the input ports, which follow the clock tree's mean latency. The measuring pass gave 460 rows (52.01% by the script's estimate, run 021), which routed at 51.57%, and the 460-row layout's content gave 458 rows, which routed at 52.52%. The derivative therefore takes the row count nearest 52% for the mean routed content of the derived outlines routed before it, 456, 460 and 458 rows (run 022). ``flow/compact/config.mk`` sets that outline:
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +217,12 @@ Outline
      - Upper right (um)
    * - Die
      - 0, 0
-     - [[FIGURE: derivative die upper right]]
+     - 282.150, 128.250
    * - Core
      - 2.160, 2.160
-     - [[FIGURE: derivative core upper right]]
+     - 279.990, 126.090
 
-The core holds [[FIGURE: derivative row count]] rows, and the content of the measuring pass fills [[FIGURE: derivative utilization by estimate]] of it by the script's estimate (run [[FIGURE: run of the outline derivation]]).
+The core holds 459 rows, 277.830 x 123.930 um, and the die measures 36,186 um2. The mean content of the three routed layouts fills 51.97% of that core, and the 459-row layout itself routes at 52.41%, 0.11 points over 52% within 0.3 (run 022).
 
 Macros, pins and grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -235,21 +237,21 @@ The floorplan scripts find the core, the macros and the pins by query and take e
      - Derivative
    * - Pin pitch (um)
      - 0.1724
-     - [[FIGURE: derivative pin pitch]]
+     - 0.1701
    * - First and last pin x (um)
      - 3.996 and 281.744
-     - [[FIGURE: derivative first and last pin x]]
+     - 3.996 and 278.160
    * - Gaps between macro pairs (um)
      - 24.202, 24.256 between pairs 2 and 3
-     - [[FIGURE: derivative pair gaps]]
+     - 23.500
    * - West column x of pairs 0 to 5 (um)
      - 2.160, 53.082, 104.004, 154.980, 205.902, 256.824
-     - [[FIGURE: derivative west column x of each pair]]
+     - 2.160, 52.380, 102.600, 152.820, 203.040, 253.260
    * - Free area in each channel after placement (um2)
      - 411 to 422
-     - [[FIGURE: derivative free channel area]]
+     - 417 to 435
 
-The derivative's figures are to be read from its placed DEF by ``make outline-figures``, against a column of its own in ``doc/outline_figures.txt``.
+The derivative's figures were read from its placed DEF by ``make outline-figures`` and stand in its own column of ``doc/outline_figures.txt``, and its floorplan check reads the free channel area (run 022). The pins span 274.164 um from the first to the last, 1,611 pitches, and neighbours stand 0.116 to 0.220 um apart. The macros keep their rows at y = 2.160 and 30.240 um, and the east column of each pair stands 18.360 um east of its west column, so the channels stay 10.000 um wide.
 
 Scan chains
 ~~~~~~~~~~~
@@ -267,18 +269,18 @@ Once the clock tree is built, and before the timing repair, ``flow/compact/scan_
      - Stitch by location
      - Stitch by group
    * - Group changes along the chains
-     - [[FIGURE: group changes with the base's stitch, and the run that counted them]]
-     - 55 (run 021)
+     - 3,677 on a trial placement made outside the flow (run 021)
+     - 55 on the same placement (run 021), 55 on the derived outline (run 022)
    * - Links between clock-tree leaves, before and after the reorder
      - no reorder
      - 2,731 and 774 (run 021)
    * - Hold buffers on scan paths
      - 5,151 in the base (run 007)
-     - 1,016 without the reorder, 175 with it (run 021)
+     - 1,016 without the reorder, 175 with it (run 021), 152 on the derived outline (run 022)
 
 The derivative's scan trace (``make scan-sim-compact``) reads the routed netlist, because the leaf order is made after placement, and fails on a chain that ends on a port register (``--port-ends fail``). ``make scan-end-bad`` shows the trace failing on such a chain in CI.
 
 Tie cells
 ~~~~~~~~~
 
-The write-mask pins of every macro are held high. Buffer removal at the start of timing-driven placement gives each of the 1,536 pins a tie cell of its own. After the repair that follows placement, ``flow/compact/tie_merge.tcl`` takes each macro's mask pins in order along its edge in groups of at most 32, the fanout limit (``TIE_MAX_FANOUT``), keeps the tie cell of each group nearest the middle of its pins and removes the others. The kept nets are marked ``dont_touch``, so that later repair leaves them whole. In the measuring pass 48 tie cells hold the masks of the 24 macros, and 1,488 were removed (run 021).
+The write-mask pins of every macro are held high. Buffer removal at the start of timing-driven placement gives each of the 1,536 pins a tie cell of its own. After the repair that follows placement, ``flow/compact/tie_merge.tcl`` takes each macro's mask pins in order along its edge in groups of at most 32, the fanout limit (``TIE_MAX_FANOUT``), keeps the tie cell of each group nearest the middle of its pins and removes the others. The kept nets are marked ``dont_touch``, so that later repair leaves them whole. In the measuring pass and on the derived outline, 48 tie cells hold the masks of the 24 macros, 1,488 were removed, and 60 tie cells remain in all (runs 021 and 022).

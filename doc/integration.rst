@@ -366,7 +366,7 @@ No start cell moved in either revision, and no macro, pin, power-grid wire, cloc
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is not signed off yet, and the figures of this section come once its whole sign-off run has been made. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is not signed off yet. Its outline and pin positions are those of its placed and routed layout (run 022), and its clock, hand-off, power and IR figures come from its whole sign-off run. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smal
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is [[FIGURE: derivative die, um]], 2.2 to 1 with the long side north, so the derivative does not fit the spot of the released revisions. Every signal pin is on the north edge, on M5 and M7, in the order of the same pin order file, with four pitches between groups. The pins span the north edge less 4 um at each end, so the pitch follows the shorter edge and is [[FIGURE: derivative pin pitch]]. Each pin sits on a track of its layer, as in the released revisions.
+The die is 282.150 x 128.250 um (36,186 um2), 2.2 to 1 with the long side north, so the derivative does not fit the spot of the released revisions. Every signal pin is on the north edge, on M5 and M7, in the order of the same pin order file, with four pitches between groups. The pins span the north edge less 4 um at each end, so the pitch follows the shorter edge and is 0.1701 um. Each pin sits on a track of its layer, as in the released revisions.
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +399,21 @@ The die is [[FIGURE: derivative die, um]], 2.2 to 1 with the long side north, so
      - First and last pin x (um)
    * - ``dispatch``
      - 517
-     - [[FIGURE: derivative dispatch first and last pin x]]
+     - 3.996 to 91.788
    * - ``clock``
      - 1
-     - [[FIGURE: derivative clk pin x]]
+     - 92.496
    * - ``results``
      - 450
-     - [[FIGURE: derivative results first and last pin x]]
+     - 93.180 to 169.552
    * - ``issue``
      - 516
-     - [[FIGURE: derivative issue first and last pin x]]
+     - 170.268 to 257.872
    * - ``control``
      - 116
-     - [[FIGURE: derivative control first and last pin x]]
+     - 258.588 to 278.160
 
-The positions are to be read from the derivative's placed DEF by ``make outline-figures``, against a column of its own in ``doc/outline_figures.txt``. Take them from this table or from the pins of the derivative's ``doq.lef``, not from the tables of the released revisions.
+The positions were read from the derivative's placed and routed DEF by ``make outline-figures``, which compares them with the derivative's column in ``doc/outline_figures.txt``. Take them from this table or from the pins of the derivative's ``doq.lef``, not from the tables of the released revisions.
 
 Clock and scan
 ~~~~~~~~~~~~~~
@@ -443,4 +443,4 @@ Hand-off views
 
 The derivative's flow repairs hold at the input ports a second time after the clock tree, with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least [[FIGURE: derivative worst hold in the views at FF, TT and SS]]. The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
 
-The derivative's power under the sustained workload at 1.30 ns is [[FIGURE: derivative power]], within its limit of 154.4 mW, and its static IR drop on the worse rail is [[FIGURE: derivative IR drop]] (estimates, as in section Estimates).
+The derivative's power under the sustained workload at 1.30 ns is [[FIGURE: derivative power]], against its limit of 154.4 mW, and its static IR drop on the worse rail is [[FIGURE: derivative IR drop]] (estimates, as in section Estimates).

@@ -222,8 +222,8 @@ The routed base holds 12,613.0 um2 of cells (run 007), and part of that area ser
      - Cause
      - Change in the derivative
    * - 11,831 buffers and inverters from the repair inside timing-driven placement (808.0 um2)
-     - That repair works on rough cell positions, and the base keeps what it builds there.
-     - The repair stays virtual (``GPL_KEEP_OVERFLOW = 0``). The repair after placement and the timing repair after the clock tree fix what the placed design breaks.
+     - Fanout trees on nets that have that fanout in the RTL (the reset, the issue unit's valid bits, the scoreboard's tag decodes, the queue pointers), slew on flop outputs whose loads placement spreads apart, and setup. Buffers from synthesis cannot take their place, because timing-driven placement first removes them.
+     - None yet. The repair is kept as in the base, at a placement density of 0.70 instead of 0.60, which keeps cells closer. Left virtual, the repair came back later in the flow as other repair, with less setup slack and more congestion (run 021).
    * - 5,151 hold buffers on scan paths (414.3 um2)
      - Chains stitched by location join flops behind different clock gates and tree leaves, and at FF such a link sees the skew between their branches of the tree.
      - Each chain is stitched by clock-gate group. Once the tree is built, the flops of each group in a chain are put together by tree leaf.
@@ -233,27 +233,29 @@ The routed base holds 12,613.0 um2 of cells (run 007), and part of that area ser
 
 The hold buffers behind the input ports and at the macro inputs stay, because they follow from the specified minimum input delay of 0 and from the macros' hold time. After the clock tree the derivative also repairs hold at the input ports a second time, to a margin of 8 ps with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. Its chains end on registers that sample no port, and its stitch stops where it cannot end a chain that way.
 
-The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The outline is derived once, from the measuring pass with the final settings, and recorded. The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
+The routed derivative holds 90,815 cells and 12,257.0 um2, 5,912 cells and 356.0 um2 less than the base (run 022). The scan-path hold buffers fall from 5,151 to 152 (12.2 um2) and the tie cells from 1,548 to 60 (2.6 um2), while setup repair grows by 162.6 um2 and the hold buffers behind the input ports by 69.5 um2. The repair inside placement keeps 11,252 cells (798.4 um2).
 
-The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with one change. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The limits hold no die window yet. A window on ``die_area_um2`` joins them once the outline is derived, and before the derivative is released, as the base's outline joined its limits at RTL freeze.
+The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The routed content moves with the outline, by up to 213 um2 between the outlines tried, mostly in hold buffers at the input ports, which follow the clock tree's mean latency. The measuring pass gave 460 rows, which routed at 51.57%, and the content of that layout gave 458 rows, which routed at 52.52%. The derivative takes 459 rows, the count nearest 52% for the mean routed content of the derived outlines routed before it, with a die of 282.150 x 128.250 um (36,186 um2), and routes at 52.41% (runs 021 and 022). The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
 
-The derivative is not signed off. Its whole sign-off run (``signoff/doq_compact.toml``, in ``make signoff``) is still to come.
+The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with one change. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The limits hold no die window yet. A window on ``die_area_um2`` joins them once the derivative's outline is accepted, and before the derivative is released, as the base's outline joined its limits at RTL freeze.
+
+The derivative is not signed off. Its routed utilization is 0.11 points over 52% within 0.3, which ``signoff/pending`` lists, and its whole sign-off run (``signoff/doq_compact.toml``) is part of ``make signoff`` from a clean checkout (run 023).
 
 =================================== ====================== =========================== =============================================
 Figure                              Limit                  Base (run 018)              Derivative
 =================================== ====================== =========================== =============================================
-Die                                 window still to come   37,106 um2                  [[FIGURE: derivative die, um and um2]]
-Utilization                         52%                    52.10%                      [[FIGURE: derivative utilization]]
-Cells                               at most 100,000        96,727                      [[FIGURE: derivative cells]]
-Cell area                           none                   12,613.0 um2 (run 007)      [[FIGURE: derivative cell area]]
+Die                                 window still to come   37,106 um2                  282.150 x 128.250 um, 36,186 um2
+Utilization                         52%                    52.10%                      52.41%, flow (run 022)
+Cells                               at most 100,000        96,727                      90,815 (run 022)
+Cell area                           none                   12,613.0 um2 (run 007)      12,257.0 um2 (run 022)
 Setup at SS, 1.30 ns                met                    +56.8 ps                    [[FIGURE: derivative setup slack at SS]]
 Hold, SS and FF                     met                    +3.6 ps                     [[FIGURE: derivative hold slack]]
 Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    [[FIGURE: derivative power]]
 Static IR drop                      3% per rail            1.49%                       [[FIGURE: derivative IR drop]]
-SLVT share                          at most 32% of cells   1.97%                       [[FIGURE: derivative SLVT share]]
+SLVT share                          at most 32% of cells   1.97%                       0.35%, flow (run 022)
 =================================== ====================== =========================== =============================================
 
-The figures of the derivative will come from its whole sign-off run, run [[FIGURE: run of the derivative's whole sign-off]].
+The derivative's die, cells, cell area, utilization and SLVT share are those of its routed layout in run 022, and its slack, power and IR drop will come from its whole sign-off run (run 023).
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is the worst at the slow corner for setup and at the fast corner for hold, in the tool named. Area is standard cells without fill, and the macros add 5,617.9 um2. The flow's figure counts the 177 um2 of taps and end caps in, the sign-off command's leaves them out.
+Each row is a run that decided something. Slack is the worst at the slow corner for setup and at the fast corner for hold, in the tool named. Area is standard cells without fill, and the macros add 5,617.9 um2. The flow's figure counts the taps and end caps in (177 um2 in the base outline, 172 um2 in the compact derivative's), the sign-off command's leaves them out.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613; 12,614 at 1.20 ns
+   * - `Compact derivative, measuring pass <021-compact-measuring-pass.rst>`_
+     - routed in the base outline: three tries, four placement variants on three seeds, final pass
+     - +60.7 (flow, final pass)
+     - 0
+     - +11.9 (flow, final pass)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,366 (flow, final pass)
+   * - `Compact derivative, derived outlines <022-compact-outline.rst>`_
+     - routed on 456, 460, 458 and 459 rows, 461 rows stopped at the route gate
+     - +38.0 (flow, 459 rows)
+     - 0
+     - +11.2 (flow, 459 rows)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,429 (flow, 459 rows)

@@ -15,8 +15,8 @@ ifeq ($(COMPACT_OUTLINE),base)
 export DIE_AREA  = 0 0 285.714 129.87
 export CORE_AREA = 2.16 2.16 283.554 127.71
 else
-# 459 rows: the row count nearest 52% for the mean routed content of the three routed
-# derived outlines of run 022 (460, 458 and 459 rows)
+# 459 rows: the row count nearest 52% for the mean routed content of the derived outlines
+# routed before it in run 022 (456, 460 and 458 rows)
 export DIE_AREA  = 0 0 282.15 128.25
 export CORE_AREA = 2.16 2.16 279.99 126.09
 endif
