@@ -7,10 +7,14 @@ include = "signoff/doq_compact.limits.toml"
 design = "design.json"
 patience = 3
 
+# The measuring pass in the base outline is timed and priced with -D layout=build/compact_measure/final
+[vars]
+layout = "build/compact/final"
+
 [files]
 synth = "build/synth/doq.v"
-def = "build/compact/final/doq.def"
-gds = "build/compact/final/doq.gds"
+def = "$layout/doq.def"
+gds = "$layout/doq.gds"
 
 [[mode]]
 name = "func"

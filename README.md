@@ -49,19 +49,24 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check and of the port-slack comparison, equivalence of the placed netlist with the RTL, and sign-off's early check on the placed design |
+| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, and the compact derivative's placement with its checks, its floorplan check on its own outline and sign-off's early check on it |
 | `make bench` | The twelve testbench runs |
 | `make workload` | The sustained workload for 50,000 cycles at eight seeds, at write-buffer depths 4, 5 and 6 |
 | `make model` | The reference model's self-test and buffer-stall figures |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, base revision to GDS |
 | `make eco`, `make eco1200` | The ECO rounds on the base's routed layout into `build/eco/final`, and the 1.20 ns rounds on that layout into `build/eco1200/final` |
 | `make eco1200-survey`, `make eco1200-clocks` | The ECO revision's endpoints at 1.20 ns sorted by class before any round, and the sign-off clock figures of each 1.20 ns round's layout |
-| `make signoff` | The three revisions from the RTL: synthesis, the base layout to GDS, the rounds of both ECO revisions, the bench, then side by side the three whole sign-off runs and the project's own checks (equivalence of every routed netlist, four-state reset check, scan shift through every chain, measurements of each revision, floorplan check, instance share of each ECO revision) |
+| `make signoff` | The three revisions and the compact derivative from the RTL: synthesis, the base layout to GDS, the rounds of both ECO revisions, the derivative's layout, the bench, then, two at a time, the four whole sign-off runs and the project's own checks (equivalence of every routed netlist, four-state reset check, scan shift through every chain, measurements of each configuration, floorplan checks, outline figures, instance share of each ECO revision, and the release 1.1 sums of the netlist and the three released DEFs) |
 | `make release` | The release bars of the sign-off command on the three configurations, after a `make signoff SIGNOFF_FLAGS=--record` |
-| `make handoff` | GDS, LEF, Liberty, SPEF and SDC at SS, TT and FF, netlist and pin order of the three revisions, into `build/handoff/base`, `build/handoff/eco` and `build/handoff/1200` (`make handoff-base` and so on for one), after `make signoff`, whose parasitics it hands off |
+| `make handoff` | GDS, LEF, Liberty, SPEF and SDC at SS, TT and FF, netlist and pin order of the three revisions and the compact derivative, into `build/handoff/base`, `build/handoff/eco`, `build/handoff/1200` and `build/handoff/compact` (`make handoff-base` and so on for one), after `make signoff`, whose parasitics it hands off; the 1.20 ns revision's and the derivative's fail on a negative hold in the views |
 | `make handoff-compare` | Every port path of each revision timed with the project's constraints and with the hand-off SDC, per mode and corner; fails where the hand-off SDC is kinder |
 | `make growth`, `make eco-share`, `make eco-share-1200` | Cell growth from synthesis to routing by class, and each ECO revision's share of touched instances |
-| `make picture-base`, `make picture-eco`, `make picture-1200` | The layout picture of a revision, `doc/doq_base.png`, `doc/doq_eco.png` or `doc/doq_1200.png` |
+| `make picture-base`, `make picture-eco`, `make picture-1200`, `make picture-compact` | The layout picture of a configuration, `doc/doq_base.png`, `doc/doq_eco.png`, `doc/doq_1200.png` or `doc/doq_compact.png` |
+| `make compact-final`, `make compact-<stage>` | The compact derivative's layout into `build/compact/final`, or one stage of it, with the flow settings of `flow/compact/` |
+| `make compact-measure-final`, `make compact-measure-growth`, `make compact-outline` | The derivative's measuring pass in the base outline (`build/compact_measure`, outside CI), its cell growth by class, and the outline that 52% gives for its routed content |
+| `make compact-growth`, `make compact-repair-classes`, `make repair-classes` | Cell growth of the derivative by class, and the buffers that placement repair keeps, classed by the rule that each tree fixed, for the derivative and the base |
+| `make scan-sim-compact`, `make equivalence-compact`, `make measure-compact`, `make compact-check-floorplan` | The derivative's own checks, as `make signoff` runs them |
+| `make scan-end-bad`, `make repair-classes-bad` | The scan trace on a chain that ends on a port register, and the repair classes on a buffer whose input has no driver, which must fail |
 | `make release-sums` | Compares the synthesized netlist and the three routed DEFs with the SHA-1 sums of release 1.1 in `runs/release-1.1.sha1`, and fails on each file that differs or is missing (a step of `make signoff`) |
 | `make release-sums-bad` | The same comparison on `tests/cases/release_sums_bad`, which must fail on a changed and on a missing file |
 | `make outline-figures` | The die, core, pin pitch, pin gaps, macro columns, channels and pair gaps of the placed base and of each routed revision that is built, against the documented figures in `doc/outline_figures.txt` |
@@ -76,7 +81,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 - [doc/specification.rst](doc/specification.rst): the specification, with targets, sizes, clocking, verification and RTL freeze
 - [doc/interface.rst](doc/interface.rst): every port, register and rule that you can see from outside
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): units, stages and the signals between them
-- [doc/integration.rst](doc/integration.rst): the hand-off of the three revisions, port budgets in ps and how the hand-off SDC counts them, clock figures, reset, ECO rounds
+- [doc/integration.rst](doc/integration.rst): the hand-off of the three revisions and the compact derivative, port budgets in ps and how the hand-off SDC counts them, clock figures, reset, scan chains, ECO rounds
 - [doc/constraints.rst](doc/constraints.rst), [doc/floorplan.rst](doc/floorplan.rst), [doc/design_review.rst](doc/design_review.rst)
 - [runs/index.rst](runs/index.rst): every run that decided something, with its record
 
