@@ -1,7 +1,7 @@
 Compact derivative: measuring pass
 ==================================
 
-The compact derivative takes its outline from its own routed content, so it is first routed once in the base outline. ``make compact-measure-final`` runs the derivative's flow variant (``flow/compact/``) into ``build/compact_measure``, with a placed-utilization band of 40 to 54% of its own (design review R29), and ``make compact-measure-growth`` classes its cells by stage as run 007 did for the base. Three tries set the scan stitch and the tie merge. A survey of the placement repair then set the placement settings, and a final pass with those settings gave the content from which the outline was first derived. The figures are the flow's and the growth script's, and no sign-off run was made on any of them.
+The compact derivative takes its outline from its own routed content, so it is first routed once in the base outline. ``make compact-measure-final`` runs the derivative's flow variant (``flow/compact/``) into ``build/compact_measure``, with a placed-utilization band of 40 to 54% of its own (design review R29), and ``make compact-measure-growth`` classes its cells by stage as run 007 did for the base. Three tries set the scan stitch and the tie merge. A survey of the placement repair then set the placement settings, and a final pass with those settings gave the content from which the outline was first derived. The figures are the flow's and the growth script's; the sign-off command priced only the final pass's power.
 
 Tries 1 to 3 leave the repair inside timing-driven placement virtual (``GPL_KEEP_OVERFLOW = 0``) at the base's placement density of 0.60. Every pass merges the tie cells of the write masks after the repair that follows placement:
 
@@ -251,12 +251,14 @@ The final pass holds 7,636 cells and 423.3 um2 less than the base. The scan-path
    outline:   total 17984.4 um2, utilization 50.91%
    outline: derived 460 rows, die 282.744 x 128.520 um (36338 um2), core 278.424 x 124.200 um, utilization 52.01% by estimate
 
+The sign-off command then priced the final pass with the derivative's own limits: ``signoff run signoff/doq_compact.toml -D layout=build/compact_measure/final --only power`` gave 153.77 mW for the sustained workload at 1.30 ns (estimate: macro power), against the base's 154.5 mW and the derivative's limit of 154.4 mW.
+
 An earlier derivation, from the measuring pass of variant C on seed 1 (82,320 cells, 11,909.9 um2 of counted cells), gave 456 rows. Both outlines were routed, and run 022 records them and the outline that the derivative takes.
 
 Not checked
 -----------
 
-- No sign-off run was made on any pass. Timing is the flow's own.
+- No whole sign-off run was made on any pass, only the power check on the final pass. Timing is the flow's own.
 - The scan trace, the scan shift simulation and the equivalence check were not run on the measuring passes. The scan trace and the scan shift simulation ran on the derived outline (run 022).
 - On variant A the flow's hold at FF read +6.2, +0.8 and +0.5 ps on the three seeds, under the other variants. Its cause was not looked at.
 - The ideal-edge hold pass after the clock tree found no path under its margin of 8 ps on try 3 and on the final pass, where the worst read 15.0 ps, so it added no buffer there. The hand-off views of a measuring pass were not written.
