@@ -140,7 +140,7 @@ This table keeps the faults that were found in the plan by working concrete case
    * - R26
      - A die bound set for the compact derivative before its outline is derived is met only at its edge and does not hold the 52%. With the base's routed content (12,613.0 um2 of cells, 176.8 um2 of taps and end caps, 5,617.9 um2 of macros), 460 rows and a die of 36,338 um2 hold it at 52% only after at least 426 um2 is recovered. At 425 um2 the derivation takes 461 rows and a die of 36,491 um2, which fails a bound of 36,350 um2. With 400 um2 more recovered, 455 rows (35,579 um2) give 52%, yet a die of 36,338 um2 at 50.8% would still pass the bound.
      - Medium
-     - The outline is derived from routed content at 52% (``make compact-outline``), first from the measuring pass and then from the routed derived outlines, because the content moves with the outline. The derivative takes 459 rows, a die of 36,186 um2, and its outline is then locked as a window on ``die_area_um2`` in the derivative's limits. Until then the limits hold no die bound.
+     - The outline is derived from routed content at 52% (``make compact-outline``), first from the measuring pass and then from the routed derived outlines, because the content moves with the outline. The derivative takes 459 rows, a die of 36,186 um2, and that outline is to be locked as a window on ``die_area_um2`` in the derivative's limits; until then the limits hold no die bound.
      - The derivation's record (runs 021 and 022). The window on ``die_area_um2`` joins the limits once the derivative's outline is accepted, before its release, and is not yet in the limits.
    * - R27
      - The scan stitch swapped the last two flops of a chain only where the last flop's D net carried a port. The 1,004 input buffers are in place before the stitch, so no register's D net carries a port and the rule never fired. Chains 0, 1 and 13 of the released revisions end on registers that sample ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]``, and the *Floorplan* page said that no chain does.

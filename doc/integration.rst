@@ -418,7 +418,7 @@ The positions were read from the derivative's placed and routed DEF by ``make ou
 Clock and scan
 ~~~~~~~~~~~~~~
 
-The derivative's clock tree reaches the registers [[FIGURE: derivative clock latency and skew at SS]] after the edge at ``clk``, every port register lies within [[FIGURE: derivative port skew]] of the mean, and the clock-pin slew at TT is [[FIGURE: derivative clock-pin slew at TT]].
+The derivative's clock tree reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 47.0 ps of skew between registers (run 023), every port register lies within 15.1 ps of the mean, and the clock-pin slew at TT is 34.2 ps.
 
 The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group. Their order differs from that of the released revisions and is in the derivative's routed netlist. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
 
@@ -433,14 +433,14 @@ Hand-off views
    * - Corner
      - Compact derivative
    * - SS
-     - [[FIGURE: derivative reference pin and arrivals at SS]]
+     - ``u_scoreboard.block_q[889]``, 313.6 and 366.1 (run 023)
    * - TT
-     - [[FIGURE: derivative reference pin and arrivals at TT]]
+     - ``u_scoreboard.wanted_q[64]``, 227.7 and 265.0
    * - FF
-     - [[FIGURE: derivative reference pin and arrivals at FF]]
+     - ``u_scoreboard.wanted_q[324]``, 178.5 and 207.3
 
-``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by [[FIGURE: derivative port-slack differences at SS, TT and FF]].
+``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by -24.0 to 0 ps at SS, -23.7 to 0 ps at TT and -18.8 to 0 ps at FF, in both modes, the largest on ``iss_data`` and ``dsp_ready`` outputs, so no port has more slack with the hand-off files (run 023).
 
-The derivative's flow repairs hold at the input ports a second time after the clock tree, with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least [[FIGURE: derivative worst hold in the views at FF, TT and SS]]. The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
+The derivative's flow repairs hold at the input ports a second time after the clock tree, with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +1.9 ps at FF, +5.6 ps at TT and +13.6 ps at SS (run 023). The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
 
-The derivative's power under the sustained workload at 1.30 ns is [[FIGURE: derivative power]], against its limit of 154.4 mW, and its static IR drop on the worse rail is [[FIGURE: derivative IR drop]] (estimates, as in section Estimates).
+The derivative's power under the sustained workload at 1.30 ns is 154.06 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 023) (estimates, as in section Estimates).

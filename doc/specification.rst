@@ -239,7 +239,7 @@ The outline follows from the derivative's own routed content, as the base's did 
 
 The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with one change. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The limits hold no die window yet. A window on ``die_area_um2`` joins them once the derivative's outline is accepted, and before the derivative is released, as the base's outline joined its limits at RTL freeze.
 
-The derivative is not signed off. Its routed utilization is 0.11 points over 52% within 0.3, which ``signoff/pending`` lists, and its whole sign-off run (``signoff/doq_compact.toml``) is part of ``make signoff`` from a clean checkout (run 023).
+The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout (run 023). Its routed utilization is 0.11 points over 52% within 0.3, which ``signoff/pending`` lists and the project's measurement step fails on, and its die window is not yet among its limits, so it is not released.
 
 =================================== ====================== =========================== =============================================
 Figure                              Limit                  Base (run 018)              Derivative
@@ -248,14 +248,14 @@ Die                                 window still to come   37,106 um2           
 Utilization                         52%                    52.10%                      52.41%, flow (run 022)
 Cells                               at most 100,000        96,727                      90,815 (run 022)
 Cell area                           none                   12,613.0 um2 (run 007)      12,257.0 um2 (run 022)
-Setup at SS, 1.30 ns                met                    +56.8 ps                    [[FIGURE: derivative setup slack at SS]]
-Hold, SS and FF                     met                    +3.6 ps                     [[FIGURE: derivative hold slack]]
-Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    [[FIGURE: derivative power]]
-Static IR drop                      3% per rail            1.49%                       [[FIGURE: derivative IR drop]]
+Setup at SS, 1.30 ns                met                    +56.8 ps                    +47.0 ps (run 023)
+Hold, FF                            met                    +3.6 ps                     +8.7 ps (run 023)
+Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    154.06 mW, estimate (run 023)
+Static IR drop                      3% per rail            1.49%                       1.79%, estimate (run 023)
 SLVT share                          at most 32% of cells   1.97%                       0.35%, flow (run 022)
 =================================== ====================== =========================== =============================================
 
-The derivative's die, cells, cell area, utilization and SLVT share are those of its routed layout in run 022, and its slack, power and IR drop will come from its whole sign-off run (run 023).
+The derivative's die, cells, cell area, utilization and SLVT share are those of its routed layout in run 022, and its slack, power and IR drop those of its whole sign-off run (run 023).
 
 Verification
 ------------

@@ -190,3 +190,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0 edges short of tracks
      - 0 router violations
      - 12,429 (flow, 459 rows)
+   * - `Four configurations from a clean checkout <023-make-signoff-four.rst>`_
+     - make signoff: the three revisions and the compact derivative, four whole sign-off runs, own checks, release sums; the derivative's hand-off
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns, +47.0 compact (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns, +8.7 compact (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns; 12,257 compact
