@@ -366,7 +366,7 @@ No start cell moved in either revision, and no macro, pin, power-grid wire, cloc
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is not signed off yet. Its outline and pin positions are those of its placed and routed layout (run 022), and its clock, hand-off, power and IR figures come from its whole sign-off run. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. Its whole sign-off run ended SIGNOFF PASS (run 023), but it is not released: its routed utilization is 0.11 points over 52% within 0.3, and its die window is not yet among its limits. Its outline and pin positions are those of its placed and routed layout (run 022), and its clock, hand-off, power and IR figures come from its whole sign-off run and hand-off (run 023). The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,7 @@ The clone did not lie beside the folder that holds the locked limits, so the sig
    SIGNOFF PASS doq_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS doq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-All four sign-off runs ended SIGNOFF PASS, and every own check passed but one: ``measure-compact`` fails on the derivative's routed utilization, 52.41% against 52% within 0.3 points, the miss that ``signoff/pending`` lists (runs 022). ``make signoff`` therefore ended with a failure, as it must while that step fails:
+All four sign-off runs ended SIGNOFF PASS, and every own check passed but one: ``measure-compact`` fails on the derivative's routed utilization, 52.41% against 52% within 0.3 points, the miss that ``signoff/pending`` lists (run 022). ``make signoff`` therefore ended with a failure, as it must while that step fails:
 
 .. code-block:: text
 
