@@ -43,7 +43,7 @@ Closed: the three revisions at their periods, with every check of the sign-off c
 
 - The derivative's routed utilization is 52.41%, 0.11 points over 52% within 0.3 (`signoff/pending`, runs 022 and 023): three derived outlines of 460, 458 and 459 rows routed at 51.57, 52.52 and 52.41%, because hold buffers at the input ports follow the clock tree's latency, which moves from one outline to the next. `make signoff` fails on that step.
 - The derivative's die window is not yet among its limits, so it is not released; a window on `die_area_um2` joins the locked limits before its release.
-- The buffers that repair inside timing-driven placement keeps were classed by rule (fanout 296, slew 250, timing 247, capacitance 11 um2 in the base) and their causes found, but no setting that removed them held setup and congestion on the derived outline: the derivative keeps 798.4 um2 of them (runs 021 and 022).
+- The buffers that repair inside timing-driven placement keeps were classed by rule (fanout 296, slew 250, timing 247, capacitance 11 um2 in the base) and their causes found, but no setting that removed them held setup and congestion on the derived outline: the derivative keeps 798.4 um2 of them (runs 021 and 022, `signoff/pending`).
 - Four of the derivative's chains start 123 to 291 um from their `scan_in` pin, since gated groups lie at least about 55 um from the scan pins; the long wire is on the port's side.
 - Chains 0, 1 and 13 of the released revisions end on registers that sample `dsp_uop[329]`, `dsp_uop[469]` and `rel_req_tag[8]`; the *Integration notes* say what that means for `scan_out` in functional mode.
 - The register files have a typical-only timing view, so every path into or out of them is an estimate, and power and IR drop rest on the specification's 1.0 mW a macro.
