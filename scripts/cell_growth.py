@@ -76,6 +76,21 @@ class InputError(Exception):
     pass
 
 
+def read_net_line(nets, net, text, words):
+    """Add the pins on one line of a DEF NETS section to nets; return the net whose pins go on."""
+    # Take the pins up to the first option, and skip the routing
+    if words[0] == "-":
+        if len(words) < 2:
+            raise InputError(f"unparsed net: {text}")
+        net = nets.setdefault(words[1], [])
+        text = text.split(None, 2)[2] if len(words) > 2 else ""
+    elif words[0] in ("+", "NEW") or net is None:
+        return None
+    head = re.split(r"[+;]", text, maxsplit=1)
+    net.extend(CONNECTION.findall(head[0]))
+    return None if len(head) > 1 else net
+
+
 def read_def(path):
     """Return the components (name to master) and the pins on each net."""
     if not os.path.isfile(path):
@@ -106,17 +121,10 @@ def read_def(path):
                     raise InputError(f"{path}: unparsed component: {text}")
                 components[words[1]] = words[2]
             elif section == "NETS":
-                # Take the pins up to the first option, and skip the routing
-                if words[0] == "-":
-                    net = nets.setdefault(words[1], [])
-                    text = text.split(None, 2)[2] if len(words) > 2 else ""
-                elif words[0] in ("+", "NEW") or net is None:
-                    net = None
-                    continue
-                head = re.split(r"[+;]", text, maxsplit=1)
-                net.extend(CONNECTION.findall(head[0]))
-                if len(head) > 1:
-                    net = None
+                try:
+                    net = read_net_line(nets, net, text, words)
+                except InputError as error:
+                    raise InputError(f"{path}: {error}")
     if section is not None:
         raise InputError(f"{path}: the {section} section has no end")
     for section, count in (("COMPONENTS", len(components)), ("NETS", len(nets))):

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Derive an outline from a routed layout's content at a target utilization
-
-The content is what the routed DEF holds besides fill and decap: standard cells, well taps,
-end caps and macros. The outline keeps the base's rules: a margin of 2.16 um on every side,
-a die of 2.2 to 1 with the long side north, whole rows of 0.27 um and whole sites of
-0.054 um. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide. Taps and end
-caps follow the outline, so the script counts them per row and per unit of row length in
-the measured layout and scales them to each candidate; the cells and macros stay as
-measured. It prints a table of candidates around the target and picks the row count whose
-utilization lies nearest the target.
-"""
+"""Outline from a routed layout's content at a target utilization"""
 
 import argparse
 import re

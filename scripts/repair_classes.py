@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from cell_growth import InputError as GrowthInputError, read_net_line
+
 EPILOG = """\
 Placement repair names its buffers and inverters rebuffer* and split*. A repair tree is
 traced upstream from each of them through every buffer and inverter to its root driver
@@ -51,7 +53,6 @@ LEF or Liberty lacks, and on a driver without a transition table or a max_capaci
 
 REPAIR_NAME = re.compile(r"^(rebuffer|split)\d+$")
 UNIT_NAME = re.compile(r"^(u_[A-Za-z0-9]+)\.")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 LIBERTY_TOKEN = re.compile(r'"[^"]*"|[;{}]|[^";{}]+')
 RULES = ["fanout", "capacitance", "wire length", "slew", "timing", "no loads"]
 SMALL_INVERTER = "INVx1_ASAP7_75t_R"
@@ -112,19 +113,10 @@ class Layout:
                     net = None
                     continue
                 if section == "NETS":
-                    # Take the pins up to the first option, and skip the routing
-                    if words[0] == "-":
-                        if len(words) < 2:
-                            raise InputError(f"{path}: unparsed net: {text}")
-                        net = self.nets.setdefault(words[1], [])
-                        text = text.split(None, 2)[2] if len(words) > 2 else ""
-                    elif words[0] in ("+", "NEW") or net is None:
-                        net = None
-                        continue
-                    head = re.split(r"[+;]", text, maxsplit=1)
-                    net.extend(CONNECTION.findall(head[0]))
-                    if len(head) > 1:
-                        net = None
+                    try:
+                        net = read_net_line(self.nets, net, text, words)
+                    except GrowthInputError as error:
+                        raise InputError(f"{path}: {error}")
                     continue
                 statement = f"{statement} {text}" if statement else text
                 if not statement.endswith(";"):

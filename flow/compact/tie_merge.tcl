@@ -1,12 +1,4 @@
 # Tie cells of the macro write masks, merged
-#
-# Every macro's 64 write-mask pins are held high. Buffer removal at the start of placement
-# gives each pin a tie cell of its own, 1,536 in all. After the repair that follows
-# placement, this hook gives the pins of one macro as few tie cells as the fanout limit
-# allows: the pins are taken in order along the macro's edge, in groups of at most
-# TIE_MAX_FANOUT, and each group keeps the one of its tie cells that lies nearest the
-# middle of its pins. The other tie cells go, and the kept nets are marked dont_touch so that
-# later repair leaves them whole. Detailed placement legalizes what is left.
 
 set block [ord::get_db_block]
 set max_fanout [expr {[info exists ::env(TIE_MAX_FANOUT)] ? $::env(TIE_MAX_FANOUT) : 32}]
@@ -38,6 +30,10 @@ proc pin_centre {iterm} {
 }
 
 # Take the macros first, since tie cells go while they are worked on
+# Buffer removal at the start of placement gives each of a macro's 64 write-mask pins a tie
+# cell of its own. The pins of one macro are taken in order along its edge, in groups of at
+# most TIE_MAX_FANOUT, and each group keeps the tie cell nearest the middle of its pins.
+# Detailed placement legalizes what is left.
 set macro_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -111,7 +107,8 @@ foreach inst $macro_insts {
       }
     }
 
-    # A net under dont_touch stays whole, where later repair would give each pin a tie again
+    # dont_touch keeps the merged net whole: without it, later repair gives each pin a tie
+    # cell of its own again
     $net setDoNotTouch 1
     incr kept
   }
