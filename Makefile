@@ -477,7 +477,8 @@ COMPACT_RESULTS := $(COMPACT_DIR)/results/asap7/$(TOP)/base
 COMPACT_REPORTS := $(COMPACT_DIR)/reports/asap7/$(TOP)/base
 COMPACT_HOOKS := PNR_CONFIG=flow/compact/config.mk PNR_CONFIG_BASE=flow/config.mk \
   PNR_PLACE_HOOKS="flow/compact/scan_stitch.tcl flow/place_checks.tcl flow/compact/tie_merge.tcl" \
-  PNR_CTS_HOOKS="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl"
+  PNR_CTS_HOOKS="flow/cts_pre.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl \
+    flow/compact/port_hold.tcl"
 COMPACT_MEASURE_BAND := 40 54
 
 .PHONY: compact-measure-%

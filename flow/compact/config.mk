@@ -35,10 +35,18 @@ export POST_RESIZE_TCL = $(COMPACT_DIR)tie_merge.tcl
 export TIE_MAX_FANOUT  = 32
 
 # Clock tree
-# After the base's repair, hold is repaired again with ideal input edges, as the hand-off
-# views time the input ports.
+# The scan order follows the tree's leaves once the tree is built, along a short path between
+# leaves that prefers leaves of one parent (scan_reorder.tcl). Timing repair then runs as in
+# the base, and the input ports' hold is repaired again against near-ideal input edges, as the
+# hand-off views time them (port_hold.tcl).
 export POST_CTS_TCL           = $(COMPACT_DIR)cts_post.tcl
+export SCAN_PARENT_PENALTY    = 20
 export IDEAL_EDGE_HOLD_MARGIN = 8
+export PORT_HOLD_DRIVER       = BUFx24_ASAP7_75t_R
+# Setup repair keeps the logic's form, here and at global route. Where a few endpoints stayed
+# short of the slack that the repair keeps in hand after buffering, it rebuilt 959 to 1,175
+# cones of logic for them (run 024).
+export SKIP_PIN_SWAP          = 1
 
 # Global route
 
