@@ -261,9 +261,10 @@ handoff-compare-bad:
 	done
 	@echo "port slack comparison failed on each bad case as expected"
 
-# Results against the SHA-1 sums of release 1.1
-# The sums file holds the sums of the record of run 020, with paths from the build folder.
-RELEASE_SUMS := runs/release-1.1.sha1
+# Results against the SHA-1 sums of release 1.2
+# The sums file holds release 1.1's sums of the netlist and the three revisions' routed DEFs,
+# and the compact derivative's routed DEF, with paths from the build folder.
+RELEASE_SUMS := runs/release-1.2.sha1
 RELEASE_ROOT = $(BUILD)
 RELEASE_SUMS_BAD := tests/cases/release_sums_bad
 
