@@ -411,11 +411,11 @@ signoff-run-1200:
 signoff-run-compact:
 	signoff run signoff/doq_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_compact
 
-# Hold the three revisions to the release bars
+# Hold the three revisions and the compact derivative to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
 # same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
-.PHONY: release release-base release-eco release-1200
-release: release-base release-eco release-1200
+.PHONY: release release-base release-eco release-1200 release-compact
+release: release-base release-eco release-1200 release-compact
 
 release-base:
 	signoff run signoff/doq.toml -j 4 --release --out $(BUILD)/signoff/release_doq
@@ -426,8 +426,6 @@ release-eco:
 release-1200:
 	signoff run signoff/doq_1200.toml -j 4 --release --out $(BUILD)/signoff/release_doq_1200
 
-# The compact derivative's release bars, once its die window is among its limits
-.PHONY: release-compact
 release-compact:
 	signoff run signoff/doq_compact.toml -j 4 --release --out $(BUILD)/signoff/release_doq_compact
 
