@@ -222,7 +222,7 @@ The routed content moves with the outline, mostly in hold buffers at the input p
      - 2.160, 2.160
      - 279.990, 126.090
 
-The core holds 459 rows, 277.830 x 123.930 um, and the die measures 36,186 um2. The mean content of the three routed layouts fills 51.97% of that core, and the 459-row layout itself routes at 52.41%, 0.11 points over 52% within 0.3 (run 022).
+The core holds 459 rows, 277.830 x 123.930 um, and the die measures 36,186 um2, which the derivative's limits now hold in a window of 36,185.0 to 36,186.5 um2. The mean content of the three routed layouts fills 51.97% of that core, and the 459-row layout itself routed at 52.41%, 0.11 points over 52% within 0.3 (run 022). Most of the excess was setup repair after the clock tree, which the scan order had caused (section Scan chains); with that fixed the layout routes at 52.23% (runs 024 and 025).
 
 Macros, pins and grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +260,9 @@ After the first global placement, ``flow/compact/scan_stitch.tcl`` stitches the 
 
 Each chain ends in the group that holds the flop nearest the pins among those that sample no port. The stitch traces each flop's D input back through buffers and inverters, and a flop that a port reaches that way is a port register. The chain ends on the last flop of its last group that samples no port, and the port registers behind it move ahead of it within the group. If every flop of that group samples a port, or a chain would still end on a port register, the stitch stops with an error. ``scan_out`` is driven from the last flop's QN through a BUFx4 that is kept from removal, and ``scan_en`` reaches the flops through a tree like the base's.
 
-Once the clock tree is built, and before the timing repair, ``flow/compact/scan_reorder.tcl`` puts the flops of each tree leaf together within each run of one group in a chain. The leaves follow the order of their mean position in the run, and the flops of a leaf keep the stitch's order. The first and last flop of every chain stay, so the chain ends keep their rule, and no flop changes chain. The reorder is needed because two neighbours on different leaves differ in clock arrival by the part of the tree that they do not share, and at FF even a short link between them then misses the hold margin of 15 ps.
+Once the clock tree is built, and before the timing repair, ``flow/compact/scan_reorder.tcl`` puts the flops of each tree leaf together within each run of one group in a chain. The reorder is needed because two neighbours on different leaves differ in clock arrival by the part of the tree that they do not share, and at FF even a short link between them then misses the hold margin of 15 ps. The leaves of a run follow a short path between their middles, from the leaf of the run's first flop to the leaf of its last, each next leaf the cheapest left and the path then shortened by 2-opt; a step between leaves that hang from different cells of the tree costs 20 um more than its length (``SCAN_PARENT_PENALTY``), since their clock paths part earlier. Within a leaf each next flop is the nearest one left. The first and last flop of every chain stay, so the chain ends keep their rule, and no flop changes chain.
+
+The order matters for setup too. A scan link hangs on the launching flop's ``QN``, which also drives logic, and an SDFHx1 output over a long link is slow: in run 022 the leaves followed the mean position of their flops in the stitch, and where the stitch passed a leaf out and back the chain jumped across the group to reach it. That doubled the scan wiring and left 296 links of 30 um or more on nets that logic reads, and 59 register paths in ``u_result`` and ``u_scoreboard`` failed setup before the repair after the tree, which then rebuilt 1,175 cones of logic. The short path leaves 51 such links (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +275,13 @@ Once the clock tree is built, and before the timing repair, ``flow/compact/scan_
      - 55 on the same placement (run 021), 55 on the derived outline (run 022)
    * - Links between clock-tree leaves, before and after the reorder
      - no reorder
-     - 2,731 and 774 (run 021)
+     - 2,731 and 774 (run 021); 2,802 and 852 on the derived outline, 276 of them between leaves of different parents (run 024)
+   * - Scan links from pin to pin, and those of 30 um or more on nets that logic reads
+     - 20,340 um and 29 in the base
+     - 25,349 um and 57 after the stitch; 49,495 um and 296 after the reorder by mean position (run 022); 30,245 um and 51 after the reorder along a short path (run 024)
    * - Hold buffers on scan paths
      - 5,151 in the base (run 007)
-     - 1,016 without the reorder, 175 with it (run 021), 152 on the derived outline (run 022)
+     - 1,016 without the reorder, 175 with it (run 021), 152 on the derived outline (run 022), 213 with the leaves along a short path (runs 024 and 025)
 
 The derivative's scan trace (``make scan-sim-compact``) reads the routed netlist, because the leaf order is made after placement, and fails on a chain that ends on a port register (``--port-ends fail``). ``make scan-end-bad`` shows the trace failing on such a chain in CI.
 

@@ -198,3 +198,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613; 12,614 at 1.20 ns; 12,257 compact
+   * - `Compact derivative, setup repair after the tree <024-compact-setup-repair.rst>`_
+     - paths before the repair after the tree; scan links; layouts A to C routed on the locked outline
+     - +42.0 (flow, layout C)
+     - 0
+     - +10.2 (flow, layout C)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,332 (flow, layout C)
+   * - `Compact derivative, hold at the input ports <025-compact-port-hold.rst>`_
+     - layouts D to G routed on the locked outline; layout F kept
+     - +41.6 (flow, layout F)
+     - 0
+     - +9.7 (flow, layout F)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,365 (flow, layout F)
