@@ -141,7 +141,7 @@ This table keeps the faults that were found in the plan by working concrete case
      - A die bound set for the compact derivative before its outline is derived is met only at its edge and does not hold the 52%. With the base's routed content (12,613.0 um2 of cells, 176.8 um2 of taps and end caps, 5,617.9 um2 of macros), 460 rows and a die of 36,338 um2 hold it at 52% only after at least 426 um2 is recovered. At 425 um2 the derivation takes 461 rows and a die of 36,491 um2, which fails a bound of 36,350 um2. With 400 um2 more recovered, 455 rows (35,579 um2) give 52%, yet a die of 36,338 um2 at 50.8% would still pass the bound.
      - Medium
      - The outline is derived from routed content at 52% (``make compact-outline``), first from the measuring pass and then from the routed derived outlines, because the content moves with the outline. The derivative takes 459 rows, a die of 36,186 um2, and its limits now hold that outline as a window of 36,185.0 to 36,186.5 um2 on ``die_area_um2``.
-     - The derivation's record (runs 021 and 022); the sign-off command's goals check on the window in release 1.2
+     - The derivation's record (runs 021 and 022); the sign-off command's goals check on the window (run 026)
    * - R27
      - The scan stitch swapped the last two flops of a chain only where the last flop's D net carried a port. The 1,004 input buffers are in place before the stitch, so no register's D net carries a port and the rule never fired. Chains 0, 1 and 13 of the released revisions end on registers that sample ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]``, and the *Floorplan* page said that no chain does.
      - Medium
@@ -171,12 +171,12 @@ This table keeps the faults that were found in the plan by working concrete case
      - In the compact derivative the setup repair after the clock tree rebuilt 1,175 cones of logic (1,432 cells, 161.4 um2, against the base's 88 cells). The scan reorder put each run's tree leaves in the order of their flops' mean position in the stitch, and where the stitch passed a leaf out and back the chain jumped across the group: 49,495 um of scan links, 296 links of 30 um or more on nets that logic also reads. All 59 register paths that failed setup before the repair launched from a flop whose ``QN`` drove 19.8 to 34.5 fF. With short links the repair still rebuilt 959 cones for 2 endpoints 1.7 ps short of the slack that it keeps in hand.
      - Medium
      - The reorder orders the leaves of a run along a short path between them, preferring leaves of one parent (30,245 um, 51 long links), and the derivative's setup repair keeps the logic's form (``SKIP_PIN_SWAP = 1``): no rebuilt cell, 12,193.1 um2 of cells, 52.23% routed. Scan-path hold buffers are 213, against 152 in run 022.
-     - Run 024 (paths before the repair, scan links, layouts A to C, growth table before and after); the whole sign-off run of release 1.2
+     - Run 024 (paths before the repair, scan links, layouts A to C, growth table before and after); the whole sign-off run of run 026
    * - R33
      - The derivative's second hold repair of the input ports after the tree read the constraints again without ``set_driving_cell`` to time the ports with ideal edges, as the hand-off views do. A second read leaves the first read's driving cell in place, so that repair timed the ports with their drivers and changed nothing, and without it the views read -0.4 ps of hold at FF on run 024's layout C. The ports' hold buffers also move with each layout (869, 713, 91 and 92 added at global route in four layouts), because the ports all sit just above the margin after the tree and the repair pads ends that meet it narrowly.
      - Low
-     - The second repair drives every input with ``BUFx24_ASAP7_75t_R`` and an ideal edge, which read each port within 1.4 to 4.1 ps of a driverless session, to 8 ps: the views read +2.3 ps at FF with the flow's parasitics, for 33.7 um2. Repairing the ports to the views' need alone gave 4,185 port hold buffers instead of 2,893 and is not used. The count still moves with the layout; the derivative's utilization is inside its band.
-     - Run 025 (layouts D to G); ``make handoff-hold-compact`` in release 1.2
+     - The second repair drives every input with ``BUFx24_ASAP7_75t_R`` and an ideal edge, which read each port within 1.4 to 4.1 ps of a driverless session, to 8 ps: the views read +2.3 ps at FF with the flow's parasitics, for 33.7 um2, and +4.6 ps in the hand-off with sign-off's (run 026). Repairing the ports to the views' need alone gave 4,185 port hold buffers instead of 2,893 and is not used. The count still moves with the layout; the derivative's utilization is inside its band.
+     - Run 025 (layouts D to G); ``make handoff-hold-compact`` in run 026 (+4.6 ps at FF)
    * - R34
      - ``flow/compact/tie_merge.tcl`` and ``scripts/derive_outline.py`` opened with a paragraph where the project's files open with a title alone, and ``scripts/repair_classes.py`` repeated about ten lines of the DEF net reader of ``scripts/cell_growth.py``.
      - Low
@@ -186,4 +186,4 @@ This table keeps the faults that were found in the plan by working concrete case
      - ``make release-sums`` held the synthesized netlist and the three released routed DEFs to release 1.1's sums, and nothing held the compact derivative's routed DEF, so a changed derivative would pass ``make signoff`` unnoticed.
      - Low
      - ``runs/release-1.2.sha1`` keeps release 1.1's four sums and adds the derivative's routed DEF, and ``make release-sums`` compares all five.
-     - ``make release-sums`` as a step of ``make signoff`` (release 1.2), ``make release-sums-bad`` (CI)
+     - ``make release-sums`` as a step of ``make signoff`` (run 026, 5 files equal the record), ``make release-sums-bad`` (CI)

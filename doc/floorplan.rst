@@ -207,7 +207,7 @@ Outline
 
 ``make compact-outline`` runs ``scripts/derive_outline.py`` on the routed DEF of the measuring pass and writes the derived outline into ``build/compact_measure/outline.txt``. The content is what the DEF holds besides fill and decap: cells, well taps, end caps and macros, each at the area of its abstract. The cells and macros are taken as measured. Taps stand every 40 um along each row, so their area is scaled with the core area. End caps stand at both ends of each row piece, and the macros are flush with the south edge, so each row fewer removes a row above the macro band and its two end caps. For each row count n near the measured one, the script computes the core of 0.594n + 5.184 by 0.27n um and its utilization, and it takes the n whose utilization lies nearest 52%. On the base's routed DEF it gives the frozen outline again, 465 rows at 52.10%.
 
-The routed content moves with the outline, mostly in hold buffers at the input ports, which follow the clock tree's mean latency. The measuring pass gave 460 rows (52.01% by the script's estimate, run 021), which routed at 51.57%, and the 460-row layout's content gave 458 rows, which routed at 52.52%. The derivative therefore takes the row count nearest 52% for the mean routed content of the derived outlines routed before it, 456, 460 and 458 rows (run 022). ``flow/compact/config.mk`` sets that outline:
+The routed content moves with the outline, mostly in hold buffers at the input ports, which all sit just above the repair's margin after the clock tree, so that a small shift at global route moves hundreds of them across a step of one buffer (run 025). The measuring pass gave 460 rows (52.01% by the script's estimate, run 021), which routed at 51.57%, and the 460-row layout's content gave 458 rows, which routed at 52.52%. The derivative therefore takes the row count nearest 52% for the mean routed content of the derived outlines routed before it, 456, 460 and 458 rows (run 022). ``flow/compact/config.mk`` sets that outline:
 
 .. list-table::
    :header-rows: 1

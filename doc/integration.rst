@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision, with a smaller outline of its own, is not yet signed off (section Compact derivative).
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative).
 
 .. image:: doq_base.png
    :width: 32%
@@ -366,7 +366,7 @@ No start cell moved in either revision, and no macro, pin, power-grid wire, cloc
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. Its whole sign-off run ended SIGNOFF PASS (run 023), but it is not released: its routed utilization is 0.11 points over 52% within 0.3, and its die window is not yet among its limits. Its outline and pin positions are those of its placed and routed layout (run 022), and its clock, hand-off, power and IR figures come from its whole sign-off run and hand-off (run 023). The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is released in release 1.2: its whole sign-off run ended SIGNOFF PASS, it passed the release bars, and it routes at 52.23% on its locked outline of 36,186 um2 (run 026). Its outline and pin positions are those of its placed and routed layout (runs 022 and 025, the same in both), and its clock, hand-off, power and IR figures come from its whole sign-off run and hand-off (run 026). The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +418,9 @@ The positions were read from the derivative's placed and routed DEF by ``make ou
 Clock and scan
 ~~~~~~~~~~~~~~
 
-The derivative's clock tree reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 47.0 ps of skew between registers (run 023), every port register lies within 15.1 ps of the mean, and the clock-pin slew at TT is 34.2 ps.
+The derivative's clock tree reaches the registers 337 ps after the edge at ``clk`` on average at SS, with 42.4 ps of skew between registers (run 026), every port register lies within 12.2 ps of the mean, and the clock-pin slew at TT is 35.1 ps.
 
-The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group. Their order differs from that of the released revisions and is in the derivative's routed netlist. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
+The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group, the leaves along a short path. Their order differs from that of the released revisions and from run 023's layout, and is in the derivative's routed netlist. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -433,14 +433,14 @@ Hand-off views
    * - Corner
      - Compact derivative
    * - SS
-     - ``u_scoreboard.block_q[889]``, 313.6 and 366.1 (run 023)
+     - ``u_scoreboard.block_q[558]``, 311.2 and 363.2 (run 026)
    * - TT
-     - ``u_scoreboard.wanted_q[64]``, 227.7 and 265.0
+     - ``u_queue.g_entry[3].uop_q[111]``, 224.9 and 263.3
    * - FF
-     - ``u_scoreboard.wanted_q[324]``, 178.5 and 207.3
+     - ``u_scoreboard.wanted_q[350]``, 176.7 and 205.2
 
-``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by -24.0 to 0 ps at SS, -23.7 to 0 ps at TT and -18.8 to 0 ps at FF, in both modes, the largest on ``iss_data`` and ``dsp_ready`` outputs, so no port has more slack with the hand-off files (run 023).
+``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by -32.8 to 0 ps at SS, -17.0 to 0 ps at TT and -18.7 to 0 ps at FF, in both modes, the largest on ``iss_data`` outputs, so no port has more slack with the hand-off files (run 026).
 
-The derivative's flow repairs hold at the input ports a second time after the clock tree, with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +1.9 ps at FF, +5.6 ps at TT and +13.6 ps at SS (run 023). The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
+The derivative's flow repairs hold at the input ports a second time after the clock tree, with near-ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. In run 023's layout that second repair had left the constraints' drivers in place and changed nothing (design review R33). ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +4.6 ps at FF, +9.7 ps at TT and +17.6 ps at SS (run 026). The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
 
-The derivative's power under the sustained workload at 1.30 ns is 154.06 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 023) (estimates, as in section Estimates).
+The derivative's power under the sustained workload at 1.30 ns is 153.84 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 026) (estimates, as in section Estimates).

@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision, with a smaller outline of its own, is not yet signed off (section Compact derivative).
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative).
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -211,7 +211,7 @@ Timed at 1.20 ns, the ECO revision misses setup at SS by 23.9 ps on 77 endpoints
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1 and the derivative to that of release 1.2.
 
 The routed base holds 12,613.0 um2 of cells (run 007), and part of that area serves no function. The derivative removes it at its cause:
 
@@ -226,36 +226,36 @@ The routed base holds 12,613.0 um2 of cells (run 007), and part of that area ser
      - None yet. The repair is kept as in the base, at a placement density of 0.70 instead of 0.60, which keeps cells closer. Left virtual, the repair came back later in the flow as other repair, with less setup slack and more congestion (run 021).
    * - 5,151 hold buffers on scan paths (414.3 um2)
      - Chains stitched by location join flops behind different clock gates and tree leaves, and at FF such a link sees the skew between their branches of the tree.
-     - Each chain is stitched by clock-gate group. Once the tree is built, the flops of each group in a chain are put together by tree leaf.
+     - Each chain is stitched by clock-gate group. Once the tree is built, the flops of each group in a chain are put together by tree leaf, the leaves along a short path, so that no long scan link loads a flop output that logic reads.
    * - 1,548 tie cells (67.7 um2), 1,536 of them on the macros' write-mask pins
      - Buffer removal at the start of timing-driven placement gives every mask pin a tie cell of its own.
      - Two tie cells hold the 64 mask pins of each macro, within the fanout limit of 32, and their nets are kept whole.
 
-The hold buffers behind the input ports and at the macro inputs stay, because they follow from the specified minimum input delay of 0 and from the macros' hold time. After the clock tree the derivative also repairs hold at the input ports a second time, to a margin of 8 ps with ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. Its chains end on registers that sample no port, and its stitch stops where it cannot end a chain that way.
+The hold buffers behind the input ports and at the macro inputs stay, because they follow from the specified minimum input delay of 0 and from the macros' hold time. After the clock tree the derivative also repairs hold at the input ports a second time, to a margin of 8 ps with near-ideal input edges (each input driven by ``BUFx24_ASAP7_75t_R`` with an ideal edge, since a session cannot take a driving cell off a port), as the sessions that write the timing views time them, so that its views show no negative hold. Its setup repair keeps the logic's form and rebuilds no cones. Its chains end on registers that sample no port, and its stitch stops where it cannot end a chain that way.
 
-The routed derivative holds 90,815 cells and 12,257.0 um2, 5,912 cells and 356.0 um2 less than the base (run 022). The scan-path hold buffers fall from 5,151 to 152 (12.2 um2) and the tie cells from 1,548 to 60 (2.6 um2), while setup repair grows by 162.6 um2 and the hold buffers behind the input ports by 69.5 um2. The repair inside placement keeps 11,252 cells (798.4 um2).
+The routed derivative holds 90,208 cells and 12,193.1 um2, 6,519 cells and 419.9 um2 less than the base (runs 025 and 026). The scan-path hold buffers fall from 5,151 to 213 (17.3 um2) and the tie cells from 1,548 to 60 (2.6 um2). Setup repair takes 1,376 buffers (89.8 um2) and rebuilds no logic, against the base's 1,432 buffers and 88 rebuilt cells (95.5 um2), and the hold buffers behind the input ports are 2,893 (244.9 um2) against 2,854 (247.0 um2). The repair inside placement keeps 11,532 cells (804.9 um2). In run 022 the derivative held 12,257.0 um2: the scan order then left long scan links on flop outputs that logic reads, and setup repair rebuilt 1,432 cells of logic (161.4 um2) after the tree (run 024).
 
-The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The routed content moves with the outline, by up to 213 um2 between the outlines tried, mostly in hold buffers at the input ports, which follow the clock tree's mean latency. The measuring pass gave 460 rows, which routed at 51.57%, and the content of that layout gave 458 rows, which routed at 52.52%. The derivative takes 459 rows, the count nearest 52% for the mean routed content of the derived outlines routed before it, with a die of 282.150 x 128.250 um (36,186 um2), and routes at 52.41% (runs 021 and 022). The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
+The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The routed content moves with the outline, by up to 213 um2 between the outlines tried, mostly in hold buffers at the input ports: these all sit just above the repair's margin after the clock tree, so a small shift at global route moves hundreds of them across a step of one buffer (run 025). The measuring pass gave 460 rows, which routed at 51.57%, and the content of that layout gave 458 rows, which routed at 52.52%. The derivative takes 459 rows, the count nearest 52% for the mean routed content of the derived outlines routed before it, with a die of 282.150 x 128.250 um (36,186 um2). It routed there at 52.41% (runs 021 and 022), and at 52.23% once its scan order and setup repair were fixed (runs 024 to 026). The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
 
-The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with one change. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The limits hold no die window yet. A window on ``die_area_um2`` joins them once the derivative's outline is accepted, and before the derivative is released, as the base's outline joined its limits at RTL freeze.
+The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with two changes. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The die area must lie within 36,185.0 to 36,186.5 um2, the derived outline of 459 rows, fixed once the outline was accepted, as the base's outline was fixed at RTL freeze.
 
-The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout (run 023). Its routed utilization is 0.11 points over 52% within 0.3, which ``signoff/pending`` lists and the project's measurement step fails on, and its die window is not yet among its limits, so it is not released.
+The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, every project check passed, and it passed the release bars (run 026). It is released with the three revisions in release 1.2.
 
 =================================== ====================== =========================== =============================================
-Figure                              Limit                  Base (run 018)              Derivative
+Figure                              Limit                  Base (run 018)              Derivative (run 026)
 =================================== ====================== =========================== =============================================
-Die                                 window still to come   37,106 um2                  282.150 x 128.250 um, 36,186 um2
-Utilization                         52%                    52.10%                      52.41%, flow (run 022)
-Cells                               at most 100,000        96,727                      90,815 (run 022)
-Cell area                           none                   12,613.0 um2 (run 007)      12,257.0 um2 (run 022)
-Setup at SS, 1.30 ns                met                    +56.8 ps                    +47.0 ps (run 023)
-Hold, FF                            met                    +3.6 ps                     +8.7 ps (run 023)
-Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    154.06 mW, estimate (run 023)
-Static IR drop                      3% per rail            1.49%                       1.79%, estimate (run 023)
-SLVT share                          at most 32% of cells   1.97%                       0.35%, flow (run 022)
+Die                                 36,185.0-36,186.5 um2  37,106 um2                  282.150 x 128.250 um, 36,186 um2
+Utilization                         52% within 0.3 points  52.10%                      52.23%
+Cells                               at most 100,000        96,727                      90,208
+Cell area                           none                   12,613.0 um2 (run 007)      12,193.1 um2
+Setup at SS, 1.30 ns                met                    +56.8 ps                    +56.2 ps
+Hold, FF                            met                    +3.6 ps                     +6.8 ps
+Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    153.84 mW, estimate
+Static IR drop                      3% per rail            1.49%                       1.79%, estimate
+SLVT share                          at most 32% of cells   1.97%                       0.54%
 =================================== ====================== =========================== =============================================
 
-The derivative's die, cells, cell area, utilization and SLVT share are those of its routed layout in run 022, and its slack, power and IR drop those of its whole sign-off run (run 023).
+The derivative's figures are those of its whole sign-off run in run 026, its SLVT share that of the measurement script, and its cell area that of the sign-off command.
 
 Verification
 ------------

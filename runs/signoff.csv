@@ -41,18 +41,18 @@ doq_compact,bench_insert_stall_pct,0.534
 doq_compact,bench_issue_latency,3
 doq_compact,bench_issue_rate,1.949
 doq_compact,bench_result_rate,3.954
-doq_compact,cell_area_um2,12257
+doq_compact,cell_area_um2,12193.1
 doq_compact,core_area_um2,34431.5
 doq_compact,die_area_um2,36185.7
 doq_compact,excepted_endpoints,0
 doq_compact,exceptions,2
-doq_compact,hold_slack_ns,0.008709
+doq_compact,hold_slack_ns,0.006807
 doq_compact,period_ns,1.3
-doq_compact,power_mw,154.065
-doq_compact,setup_slack_ns,0.046975
+doq_compact,power_mw,153.843
+doq_compact,setup_slack_ns,0.056218
 doq_compact,synth_cells,70061
 doq_compact,timed_endpoints,56112
-doq_compact,wire_length_um,940222
+doq_compact,wire_length_um,914082
 doq_eco,bench_capture_latency,3
 doq_eco,bench_cycles,50000
 doq_eco,bench_insert_stall_pct,0.534
