@@ -214,3 +214,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0 edges short of tracks
      - 0 router violations
      - 12,365 (flow, layout F)
+   * - `Release 1.2 <026-release-1.2.rst>`_
+     - make signoff of the four configurations from a clean checkout, hand-off of all four, release bars on all four
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns, +56.2 compact (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns, +6.8 compact (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns; 12,193 compact
