@@ -534,3 +534,102 @@ scan-end-bad:
 	grep -qxF "scan chains: FAIL chain 5 ends on u_port.capture_reg, which samples port din[3]" $(BUILD)/scan_end_bad/fail.log
 	test $$(grep -c "FAIL" $(BUILD)/scan_end_bad/fail.log) = 1
 	@echo "scan trace failed on the chain that ends on a port register, as expected"
+
+# Low-power derivative
+# The derivative's RTL is the frozen RTL with the patch rtl/lp/clock_gates.patch applied to a
+# copy in $(LP_RTL_DIR); design_lp.json names that copy. A file of the copy is written only when
+# its content changes, so that a new checkout does not synthesize it again for a date alone.
+LP_DIR := $(BUILD)/lp
+LP_RTL_DIR := $(LP_DIR)/rtl
+LP_PATCH := rtl/lp/clock_gates.patch
+LP_RTL_FILES := $(addprefix $(LP_RTL_DIR)/,$(notdir $(RTL_FILES)))
+LP_SYNTH_DIR := $(LP_DIR)/synth
+
+.PHONY: lp-rtl lp-synth
+lp-rtl:
+	@mkdir -p $(LP_RTL_DIR)
+	@copy=$$(mktemp -d $(LP_DIR)/rtl.XXXXXX) && cp $(RTL_FILES) $$copy/ && \
+	  patch -d $$copy -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH) && \
+	  for file in $(notdir $(RTL_FILES)); do \
+	    cmp -s $$copy/$$file $(LP_RTL_DIR)/$$file || cp $$copy/$$file $(LP_RTL_DIR)/$$file; \
+	  done; status=$$?; rm -rf $$copy; exit $$status
+	@echo "lp-rtl: the derivative's RTL in $(LP_RTL_DIR)"
+
+lp-synth: lp-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)"
+
+# Comparison of the derivative's RTL with the frozen RTL
+# The twelve testbench runs go on both with the same seeds, and every output that the interface
+# specification defines is compared cycle by cycle from the end of reset, scan_out excepted.
+LP_COMPARE_DIR := $(LP_DIR)/compare
+LP_COMPARE_JOBS ?= 8
+LP_COMPARE_BAD := tests/cases/lp_compare_bad/read_gate_enable.patch
+LP_COMPARE_BAD_RTL := $(LP_COMPARE_DIR)/bad_rtl
+
+.PHONY: lp-compare lp-compare-bad
+lp-compare: lp-rtl
+	python3 scripts/compare_rtl.py --derivative $(LP_RTL_DIR) --out $(LP_COMPARE_DIR)/lp --jobs $(LP_COMPARE_JOBS)
+
+# Show that the comparison fails on a read gate that takes another port's enable
+# The read gate of copy 1 bank 2 opens on copy 0's enable, so lane 1 gets a stale operand.
+lp-compare-bad: lp-rtl
+	rm -rf $(LP_COMPARE_BAD_RTL)
+	mkdir -p $(LP_COMPARE_BAD_RTL)
+	cp $(LP_RTL_FILES) $(LP_COMPARE_BAD_RTL)/
+	patch -d $(LP_COMPARE_BAD_RTL) -p1 --no-backup-if-mismatch --quiet < $(LP_COMPARE_BAD)
+	{ python3 scripts/compare_rtl.py --derivative $(LP_COMPARE_BAD_RTL) --out $(LP_COMPARE_DIR)/bad \
+	  --jobs $(LP_COMPARE_JOBS); echo $$? > $(LP_COMPARE_DIR)/bad.status; } 2>&1 | tee $(LP_COMPARE_DIR)/bad.log
+	test "$$(cat $(LP_COMPARE_DIR)/bad.status)" = 1
+	grep -q "^compare: built derivative pass" $(LP_COMPARE_DIR)/bad.log
+	grep -q "^compare: test=workload,seed=1 .* MISMATCH at cycle [0-9]* (bench cycle [0-9]*): iss_data\[1\] operand [01] frozen [0-9a-f]* derivative [0-9a-f]*, " $(LP_COMPARE_DIR)/bad.log
+	grep -q "^COMPARE FAIL" $(LP_COMPARE_DIR)/bad.log
+	@echo "lp-compare-bad: the comparison failed on lane 1's operand, as expected"
+
+# The derivative's layout runs the compact derivative's flow with the settings of flow/lp/config.mk
+# on the derivative's netlist, in a folder of its own: make lp-place, lp-final and so on.
+LP_RESULTS := $(LP_DIR)/results/asap7/$(TOP)/base
+LP_REPORTS := $(LP_DIR)/reports/asap7/$(TOP)/base
+LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/compact/config.mk flow/config.mk" \
+  PNR_NETLIST=$(LP_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" \
+  PNR_PLACE_HOOKS="flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/place_checks.tcl flow/compact/tie_merge.tcl" \
+  PNR_CTS_HOOKS="flow/cts_pre.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl \
+    flow/compact/port_hold.tcl"
+
+lp-%: lp-rtl
+	$(MAKE) --no-print-directory $(LP_HOOKS) PNR_DIR=$(CURDIR)/$(LP_DIR) GROWTH_DIR=$(LP_DIR)/growth $*
+
+# The derivative's bench, whose workload log its measurement reads
+LP_BENCH_LOG := $(LP_DIR)/bench/test=workload,seed=1.log
+
+.PHONY: lp-bench
+lp-bench: lp-rtl
+	python3 scripts/run_bench.py --design design_lp.json --out $(LP_DIR)/bench
+
+# Sign-off's early check on the derivative's placed design
+.PHONY: lp-early
+lp-early: lp-place
+	signoff run signoff/doq_lp.toml --early $(LP_RESULTS)/3_place.def --out $(BUILD)/signoff_early_lp
+
+# Own checks of the derivative: equivalence of the placed and the routed netlist with the
+# derivative's RTL, the four-state reset check on its RTL and netlist, scan shift through the
+# routed chains, and its measurements, held to 52% within 0.3 points
+LP_EQ = RTL_FILES="$(LP_RTL_FILES)" SYNTH_DIR=$(LP_SYNTH_DIR)
+
+.PHONY: equivalence-lp equivalence-lp-placed xcheck-lp scan-sim-lp measure-lp
+equivalence-lp: lp-rtl
+	$(MAKE) --no-print-directory equivalence $(LP_EQ) NETLIST=$(LP_RESULTS)/6_final.v EQ_DIR=$(BUILD)/eq_lp
+
+equivalence-lp-placed: lp-rtl
+	$(MAKE) --no-print-directory $(LP_DIR)/scan_placed/$(TOP)_placed.v SCAN_DIR=$(LP_DIR)/scan_placed SCAN_DB=$(LP_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory equivalence $(LP_EQ) NETLIST=$(LP_DIR)/scan_placed/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_lp_placed
+
+xcheck-lp: lp-rtl
+	$(MAKE) --no-print-directory xcheck $(LP_EQ) XCHECK_DIR=$(LP_DIR)/xcheck XCHECK_NETLIST=$(LP_SYNTH_DIR)/$(TOP).v
+
+scan-sim-lp:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(LP_DIR)/scan SCAN_DB=$(LP_RESULTS)/6_final.odb SCAN_TRACE_FLAGS="--port-ends fail"
+
+measure-lp:
+	test -s '$(LP_BENCH_LOG)' || $(MAKE) --no-print-directory lp-bench || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --revision lp --utilization-tolerance 0.3 --layout $(LP_REPORTS)/6_final_checks.rpt \
+	  --clock $(LP_REPORTS)/6_final_clock.rpt --bench '$(LP_BENCH_LOG)' --output $(MEASURE_DIR)/figures_lp.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Testbench runs"""
+import argparse
 import json
 import os
 import subprocess
@@ -7,8 +8,12 @@ import sys
 import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-build = os.path.join(root, "build", "bench")
-design = json.load(open(os.path.join(root, "design.json")))
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--design", default="design.json", help="design description, from the project's root")
+parser.add_argument("--out", default=os.path.join("build", "bench"), help="build and log folder, from the project's root")
+args = parser.parse_args()
+build = os.path.join(root, args.out)
+design = json.load(open(os.path.join(root, args.design)))
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 
