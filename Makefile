@@ -22,8 +22,8 @@ all: synth
 NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
-  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact
-NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact compact-outline \
+  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp
+NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact picture-lp compact-outline \
   repair-classes-bad
 NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
 NEEDS_COMMANDS := python3 $(if $(filter-out $(NEEDS_PYTHON) $(NEEDS_PLATFORM),$(NEEDS_GOALS)),$(sort $(NEEDED_COMMANDS)))
@@ -68,8 +68,30 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci-flow: synth place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
-  outline-figures-bad scan-end-bad repair-classes-bad equivalence-placed early compact-place compact-check-floorplan compact-early
+# Both netlists come first. The three placements and their checks then run side by side, each
+# group in order, because a check reads the placement of its group.
+CI_BASE := place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
+  outline-figures-bad scan-end-bad repair-classes-bad equivalence-placed early
+CI_COMPACT := compact-place compact-check-floorplan compact-early
+CI_LP := lp-place lp-check-floorplan lp-early equivalence-lp-placed lp-compare-bad
+
+.PHONY: ci-base ci-compact ci-lp
+ci-flow:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory lp-synth
+	$(MAKE) --no-print-directory -j 3 ci-base ci-compact ci-lp
+
+ci-base:
+	$(MAKE) --no-print-directory $(CI_BASE) > $(BUILD)/ci_base.log 2>&1 || { cat $(BUILD)/ci_base.log; exit 1; }
+	cat $(BUILD)/ci_base.log
+
+ci-compact:
+	$(MAKE) --no-print-directory $(CI_COMPACT) > $(BUILD)/ci_compact.log 2>&1 || { cat $(BUILD)/ci_compact.log; exit 1; }
+	cat $(BUILD)/ci_compact.log
+
+ci-lp:
+	$(MAKE) --no-print-directory $(CI_LP) > $(BUILD)/ci_lp.log 2>&1 || { cat $(BUILD)/ci_lp.log; exit 1; }
+	cat $(BUILD)/ci_lp.log
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -213,10 +235,11 @@ PICTURE_DEF_base = $(PNR_FINAL)/$(TOP).def
 PICTURE_DEF_eco = $(BUILD)/eco/final/$(TOP).def
 PICTURE_DEF_1200 = $(BUILD)/eco1200/final/$(TOP).def
 PICTURE_DEF_compact = $(BUILD)/compact/final/$(TOP).def
+PICTURE_DEF_lp = $(BUILD)/lp/final/$(TOP).def
 PICTURE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: picture-base picture-eco picture-1200 picture-compact
-picture-base picture-eco picture-1200 picture-compact: picture-%: scripts/layout_picture.py
+.PHONY: picture-base picture-eco picture-1200 picture-compact picture-lp
+picture-base picture-eco picture-1200 picture-compact picture-lp: picture-%: scripts/layout_picture.py
 	@test -s $(PICTURE_DEF_$*) || { echo "picture-$*: $(PICTURE_DEF_$*) is missing, so revision $* has no routed layout to draw"; exit 1; }
 	mkdir -p $(BUILD)/pictures
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF_$*) --lef $(PICTURE_LEFS) --output $(BUILD)/pictures/$(TOP)_$*.png
@@ -261,10 +284,11 @@ handoff-compare-bad:
 	done
 	@echo "port slack comparison failed on each bad case as expected"
 
-# Results against the SHA-1 sums of release 1.2
+# Results against the SHA-1 sums of release 1.3
 # The sums file holds release 1.1's sums of the netlist and the three revisions' routed DEFs,
-# and the compact derivative's routed DEF, with paths from the build folder.
-RELEASE_SUMS := runs/release-1.2.sha1
+# release 1.2's of the compact derivative's routed DEF, and the low-power derivative's
+# synthesized netlist and routed DEF, with paths from the build folder.
+RELEASE_SUMS := runs/release-1.3.sha1
 RELEASE_ROOT = $(BUILD)
 RELEASE_SUMS_BAD := tests/cases/release_sums_bad
 
@@ -311,7 +335,8 @@ OUTLINE_TABLE := doc/outline_figures.txt
 OUTLINE_LEF = $(KIT_DIR)/lef/fakeregfile_64x64.lef
 OUTLINE_DEFS = base=$(PNR_RESULTS)/3_place.def
 OUTLINE_DEFS_IF_BUILT = base=$(PNR_FINAL)/$(TOP).def eco=$(ECO_FINAL)/$(TOP).def 1200=$(ECO1200_FINAL)/$(TOP).def \
-  compact=$(COMPACT_RESULTS)/3_place.def compact=$(COMPACT_DIR)/final/$(TOP).def
+  compact=$(COMPACT_RESULTS)/3_place.def compact=$(COMPACT_DIR)/final/$(TOP).def \
+  lp=$(LP_RESULTS)/3_place.def lp=$(LP_DIR)/final/$(TOP).def
 OUTLINE_BAD := tests/cases/outline_figures_bad
 
 .PHONY: outline-figures outline-figures-bad
@@ -381,16 +406,15 @@ needs-bad:
 # Sign-off
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
-# each configuration's sign-off run is SIGNOFF PASS. The builds and the bench, whose workload log
-# the measurement steps read, run one after another; then the four sign-off runs (three
-# revisions and the compact derivative) and the own checks run side by side, SIGNOFF_JOBS at a
-# time, the sign-off runs first (each takes four threads, and two at once fit this machine's
-# memory).
-SIGNOFF_BUILDS := synth final eco eco1200 compact-final bench
-SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact
-SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact eco-share eco-share-1200 \
-  xcheck scan-sim scan-sim-compact measure measure-eco measure-1200 measure-compact check-floorplan \
-  compact-check-floorplan outline-figures release-sums
+# each configuration's sign-off run is SIGNOFF PASS. The builds and the benches, whose workload
+# logs the measurement steps read, run one after another; then the five sign-off runs (three
+# revisions and two derivatives) and the own checks run side by side, SIGNOFF_JOBS at a time,
+# the sign-off runs first (each takes four threads).
+SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final bench lp-bench
+SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact signoff-run-lp
+SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp eco-share \
+  eco-share-1200 xcheck xcheck-lp scan-sim scan-sim-compact scan-sim-lp lp-compare measure measure-eco measure-1200 \
+  measure-compact measure-lp check-floorplan compact-check-floorplan lp-check-floorplan outline-figures release-sums
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 SIGNOFF_JOBS ?= 2
@@ -411,11 +435,14 @@ signoff-run-1200:
 signoff-run-compact:
 	signoff run signoff/doq_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_compact
 
-# Hold the three revisions and the compact derivative to the release bars
+signoff-run-lp:
+	signoff run signoff/doq_lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp
+
+# Hold the three revisions and the two derivatives to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
 # same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
-.PHONY: release release-base release-eco release-1200 release-compact
-release: release-base release-eco release-1200 release-compact
+.PHONY: release release-base release-eco release-1200 release-compact release-lp
+release: release-base release-eco release-1200 release-compact release-lp
 
 release-base:
 	signoff run signoff/doq.toml -j 4 --release --out $(BUILD)/signoff/release_doq
@@ -429,6 +456,9 @@ release-1200:
 release-compact:
 	signoff run signoff/doq_compact.toml -j 4 --release --out $(BUILD)/signoff/release_doq_compact
 
+release-lp:
+	signoff run signoff/doq_lp.toml -j 4 --release --out $(BUILD)/signoff/release_doq_lp
+
 # One step of make signoff, with its log and its line in the summary
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
@@ -436,9 +466,9 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  tail -n 3 $(SIGNOFF_LOGS)/$*.log; printf '%-20s %s\n' $* $$result >> $(SIGNOFF_LOGS)/summary.txt
 
-# Remove the workload log, so that measure never reads one left from an earlier bench
+# Remove the workload logs, so that measure never reads one left from an earlier bench
 signoff:
-	rm -f '$(BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
+	rm -f '$(BENCH_LOG)' '$(LP_BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
 	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt
 	@for step in $(SIGNOFF_BUILDS); do $(MAKE) --no-print-directory signoff-step-$$step; done
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_RUNS) $(SIGNOFF_CHECKS))
