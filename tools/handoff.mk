@@ -8,8 +8,9 @@ HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pin_order.txt \
 
 # Revisions
 # The ECO revisions keep the base revision's pins, so all take the same pin order file. The
-# compact derivative keeps the order on its own outline, so it takes the same file too.
-HANDOFF_REVISIONS := base eco 1200 compact
+# compact derivative keeps the order on its own outline, and the low-power derivative keeps the
+# compact derivative's outline and pins, so both take the same file too.
+HANDOFF_REVISIONS := base eco 1200 compact lp
 HANDOFF_DB_base = $(PNR_RESULTS)/6_final.odb
 HANDOFF_GDS_base = $(PNR_FINAL)/$(TOP).gds
 HANDOFF_PERIOD_base = 1300
@@ -22,6 +23,9 @@ HANDOFF_PERIOD_1200 = 1200
 HANDOFF_DB_compact = $(BUILD)/compact/results/asap7/$(TOP)/base/6_final.odb
 HANDOFF_GDS_compact = $(BUILD)/compact/final/$(TOP).gds
 HANDOFF_PERIOD_compact = 1300
+HANDOFF_DB_lp = $(BUILD)/lp/results/asap7/$(TOP)/base/6_final.odb
+HANDOFF_GDS_lp = $(BUILD)/lp/final/$(TOP).gds
+HANDOFF_PERIOD_lp = 1300
 HANDOFF_PIN_ORDER    = $(PNR_DIR)/pin_order.txt
 
 # Parasitics
@@ -33,6 +37,7 @@ HANDOFF_PARASITICS_base ?= $(BUILD)/signoff/doq/parasitics
 HANDOFF_PARASITICS_eco  ?= $(BUILD)/signoff/doq_eco/parasitics
 HANDOFF_PARASITICS_1200 ?= $(BUILD)/signoff/doq_1200/parasitics
 HANDOFF_PARASITICS_compact ?= $(BUILD)/signoff/doq_compact/parasitics
+HANDOFF_PARASITICS_lp ?= $(BUILD)/signoff/doq_lp/parasitics
 
 # Liberty files of one corner, in each threshold flavour of the layout
 HANDOFF_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
@@ -73,9 +78,9 @@ endef
 
 # Revisions whose timing views must show no negative hold
 # The sessions that write the timing views leave the input drivers out, so input edges arrive
-# ideal there. The 1.20 ns revision's hold round and the compact derivative's flow cover those
-# ports; the released base and ECO revisions keep a note in the integration notes instead.
-HANDOFF_HOLD_CHECKED := 1200 compact
+# ideal there. The 1.20 ns revision's hold round and the derivatives' flow cover those ports;
+# the released base and ECO revisions keep a note in the integration notes instead.
+HANDOFF_HOLD_CHECKED := 1200 compact lp
 
 .PHONY: $(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision)): handoff-hold-%:
