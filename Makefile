@@ -22,7 +22,7 @@ all: synth
 NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
-  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp
+  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp power-groups power-groups-bad
 NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact picture-lp compact-outline \
   repair-classes-bad
 NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
@@ -73,7 +73,7 @@ ci-function:
 CI_BASE := place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
   outline-figures-bad scan-end-bad repair-classes-bad equivalence-placed early
 CI_COMPACT := compact-place compact-check-floorplan compact-early
-CI_LP := lp-place lp-check-floorplan lp-early equivalence-lp-placed lp-compare-bad
+CI_LP := lp-place lp-check-floorplan lp-early equivalence-lp-placed lp-compare-bad power-groups-bad
 
 .PHONY: ci-base ci-compact ci-lp
 ci-flow:
@@ -82,15 +82,15 @@ ci-flow:
 	$(MAKE) --no-print-directory -j 3 ci-base ci-compact ci-lp
 
 ci-base:
-	$(MAKE) --no-print-directory $(CI_BASE) > $(BUILD)/ci_base.log 2>&1 || { cat $(BUILD)/ci_base.log; exit 1; }
+	$(MAKE) -j 1 --no-print-directory $(CI_BASE) > $(BUILD)/ci_base.log 2>&1 || { cat $(BUILD)/ci_base.log; exit 1; }
 	cat $(BUILD)/ci_base.log
 
 ci-compact:
-	$(MAKE) --no-print-directory $(CI_COMPACT) > $(BUILD)/ci_compact.log 2>&1 || { cat $(BUILD)/ci_compact.log; exit 1; }
+	$(MAKE) -j 1 --no-print-directory $(CI_COMPACT) > $(BUILD)/ci_compact.log 2>&1 || { cat $(BUILD)/ci_compact.log; exit 1; }
 	cat $(BUILD)/ci_compact.log
 
 ci-lp:
-	$(MAKE) --no-print-directory $(CI_LP) > $(BUILD)/ci_lp.log 2>&1 || { cat $(BUILD)/ci_lp.log; exit 1; }
+	$(MAKE) -j 1 --no-print-directory $(CI_LP) > $(BUILD)/ci_lp.log 2>&1 || { cat $(BUILD)/ci_lp.log; exit 1; }
 	cat $(BUILD)/ci_lp.log
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
@@ -415,7 +415,9 @@ SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp eco-share \
   eco-share-1200 xcheck xcheck-lp scan-sim scan-sim-compact scan-sim-lp lp-compare measure measure-eco measure-1200 \
   measure-compact measure-lp check-floorplan compact-check-floorplan lp-check-floorplan outline-figures release-sums
-SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
+# The power table reads the derivatives' sign-off runs, so it comes after them.
+SIGNOFF_AFTER := power-groups
+SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_AFTER)
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 SIGNOFF_JOBS ?= 2
 
@@ -472,6 +474,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt
 	@for step in $(SIGNOFF_BUILDS); do $(MAKE) --no-print-directory signoff-step-$$step; done
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_RUNS) $(SIGNOFF_CHECKS))
+	@for step in $(SIGNOFF_AFTER); do $(MAKE) --no-print-directory signoff-step-$$step; done
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@for run in $(SIGNOFF_RUNS); do grep -H "^SIGNOFF " $(SIGNOFF_LOGS)/$$run.log || echo "signoff: no verdict in $(SIGNOFF_LOGS)/$$run.log"; done
@@ -663,3 +666,28 @@ measure-lp:
 	test -s '$(LP_BENCH_LOG)' || $(MAKE) --no-print-directory lp-bench || echo "measure: the bench failed, its workload log is judged below"
 	python3 scripts/measure.py --revision lp --utilization-tolerance 0.3 --layout $(LP_REPORTS)/6_final_checks.rpt \
 	  --clock $(LP_REPORTS)/6_final_clock.rpt --bench '$(LP_BENCH_LOG)' --output $(MEASURE_DIR)/figures_lp.txt
+
+# Power by macro group and cell class, from the per-instance power of the two derivatives'
+# sign-off runs. The macros' clock power is split between their write and read clocks by the
+# toggle rates that the power was computed with.
+POWER_GROUPS_BAD := tests/cases/power_groups_bad
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	python3 scripts/power_groups.py --label doq_compact --instances $(BUILD)/signoff/doq_compact/power/instances.tsv \
+	  --activity $(BUILD)/signoff/doq_compact/activity/activity.tcl --output $(MEASURE_DIR)/power_compact.txt
+	python3 scripts/power_groups.py --label doq_lp --instances $(BUILD)/signoff/doq_lp/power/instances.tsv \
+	  --activity $(BUILD)/signoff/doq_lp/activity/activity.tcl --output $(MEASURE_DIR)/power_lp.txt
+
+# Show that the table fails on a macro whose read clock has no activity, and on an activity
+# that is not a number
+power-groups-bad:
+	mkdir -p $(MEASURE_DIR)
+	! python3 scripts/power_groups.py --instances $(POWER_GROUPS_BAD)/instances.tsv --activity $(POWER_GROUPS_BAD)/activity.tcl \
+	  --output $(MEASURE_DIR)/power_bad.txt > $(MEASURE_DIR)/power_bad.log 2>&1
+	! python3 scripts/power_groups.py --instances $(POWER_GROUPS_BAD)/instances.tsv --activity $(POWER_GROUPS_BAD)/unparsed.tcl \
+	  --output $(MEASURE_DIR)/power_bad.txt >> $(MEASURE_DIR)/power_bad.log 2>&1
+	cat $(MEASURE_DIR)/power_bad.log
+	grep -qxF "power groups: FAIL u_capture.u_copy0_bank0.u_regfile: no activity on its clock pins" $(MEASURE_DIR)/power_bad.log
+	grep -qF "unparsed.tcl: line 2 is not an activity" $(MEASURE_DIR)/power_bad.log
+	@echo "power groups failed on both bad cases as expected"
