@@ -1,15 +1,5 @@
 # Hold at the input ports against near-ideal input edges
 
-# The sessions that write the hand-off timing views read the constraints without their
-# set_driving_cell line, so each input edge, the clock's included, arrives there with no slew
-# and no driver delay, and the input ports' hold is worst there. After the repair of all paths
-# against the constraints as they are, the ports are repaired again to IDEAL_EDGE_HOLD_MARGIN
-# (ps) with such edges.
-# A driving cell cannot be taken off a port within a session, and a second read of the
-# constraints without it leaves it in place, so the ports are driven here by PORT_HOLD_DRIVER
-# with an ideal input edge. On run 023's layout at FF that read each port's hold 1.4 to 4.1 ps
-# above a session with no driver, and the constraints' BUFx4 1.2 to 14.8 ps above (run 025).
-
 # Report the ports whose hold falls short of the margin, and the shortfall
 proc port_hold_need {label margin} {
   with_output_to_variable report {
@@ -28,6 +18,8 @@ proc port_hold_need {label margin} {
 }
 
 # Repair the ports with near-ideal input edges, then read the constraints again
+# A second read of the constraints would leave the first read's driving cell on the ports, so
+# each port is driven by PORT_HOLD_DRIVER with an ideal edge instead.
 proc port_hold_repair {sdc_file margin} {
   set_driving_cell -lib_cell $::env(PORT_HOLD_DRIVER) -pin Y -input_transition_rise 0 \
     -input_transition_fall 0 [all_inputs]

@@ -2,7 +2,13 @@
 
 set block [ord::get_db_block]
 set pass_pattern {^(BUF|INV|HB)}
-set parent_penalty [expr {round([info exists ::env(SCAN_PARENT_PENALTY) ] ? $::env(SCAN_PARENT_PENALTY) * [$block getDbUnitsPerMicron] : 0)}]
+
+# Convert the penalty between leaves of different parents from um to database units
+set parent_penalty_um 0
+if {[info exists ::env(SCAN_PARENT_PENALTY)]} {
+  set parent_penalty_um $::env(SCAN_PARENT_PENALTY)
+}
+set parent_penalty [expr {round($parent_penalty_um * [$block getDbUnitsPerMicron])}]
 
 # The flop whose QN reaches a net through buffers and inverters, or the port, or ""
 proc scan_source {net pattern} {
