@@ -624,7 +624,8 @@ LP_RESULTS := $(LP_DIR)/results/asap7/$(TOP)/base
 LP_REPORTS := $(LP_DIR)/reports/asap7/$(TOP)/base
 LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/compact/config.mk flow/config.mk" \
   PNR_NETLIST=$(LP_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" \
-  PNR_PLACE_HOOKS="flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/place_checks.tcl flow/compact/tie_merge.tcl" \
+  PNR_PLACE_HOOKS="flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/lp/port_buffers.tcl flow/place_checks.tcl \
+    flow/compact/tie_merge.tcl" \
   PNR_CTS_HOOKS="flow/cts_pre.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl flow/compact/scan_reorder.tcl \
     flow/compact/port_hold.tcl"
 

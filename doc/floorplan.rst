@@ -285,7 +285,39 @@ The order matters for setup too. A scan link hangs on the launching flop's ``QN`
 
 The derivative's scan trace (``make scan-sim-compact``) reads the routed netlist, because the leaf order is made after placement, and fails on a chain that ends on a port register (``--port-ends fail``). ``make scan-end-bad`` shows the trace failing on such a chain in CI.
 
+Hold at the input ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sessions that write the hand-off timing views read the constraints without their ``set_driving_cell`` line, so each input edge, the clock's included, arrives there with no slew and no driver delay, and the input ports' hold is worst there. After the repair of all paths against the constraints as they are, ``flow/compact/port_hold.tcl`` therefore repairs the input ports again, to ``IDEAL_EDGE_HOLD_MARGIN`` (8 ps), with such edges. A session cannot take a driving cell off a port, and a second read of the constraints without it leaves the first one in place, so the script drives every input by ``PORT_HOLD_DRIVER`` (``BUFx24_ASAP7_75t_R``) with an ideal input edge. On run 023's layout at FF that read each port's hold 1.4 to 4.1 ps above a session with no driver, where the constraints' ``BUFx4_ASAP7_75t_R`` read it 1.2 to 14.8 ps above (run 025).
+
 Tie cells
 ~~~~~~~~~
 
 The write-mask pins of every macro are held high. Buffer removal at the start of timing-driven placement gives each of the 1,536 pins a tie cell of its own. After the repair that follows placement, ``flow/compact/tie_merge.tcl`` takes each macro's mask pins in order along its edge in groups of at most 32, the fanout limit (``TIE_MAX_FANOUT``), keeps the tie cell of each group nearest the middle of its pins and removes the others. The kept nets are marked ``dont_touch``, so that later repair leaves them whole. In the measuring pass and on the derived outline, 48 tie cells hold the masks of the 24 macros, 1,488 were removed, and 60 tie cells remain in all (runs 021 and 022).
+
+Low-power derivative
+--------------------
+
+The low-power derivative runs the compact derivative's flow on the same outline, pins, macro columns and grid, with the settings of ``flow/lp/config.mk`` on top (``make lp-final``, into ``build/lp``). Its netlist has 32 more clock gates, one in front of each macro clock port (*Deferred-operation queue* specification, section Low-power derivative), and two placement steps of its own.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Before global placement, ``flow/lp/macro_gates.tcl`` finds every macro clock pin and the gate that drives it, and fixes each gate and a new leaf buffer (``MACRO_GATE_LEAF``, ``BUFx12_ASAP7_75t_R``) side by side in the channel at the pins' side, the buffer at the pin edge, at the mean height of the pins that the gate drives. The leaf buffer takes over the gate's macro pins, and both are kept from repair. So a capture write gate stands between the clock pins of its two copies, about 14 um from each, a capture read gate beside its macro's pin, and a queue way's two gates between the pins of its low and high macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates in each channel
+     - Rows (y of the row, um)
+   * - Queue channels (pairs 0 and 1): the write and the read gate of each of the two ways
+     - 41.580 and 41.850
+   * - Capture channels (pairs 2 to 5): the write gate of each of the two banks, and the read gates of copy 0 and copy 1
+     - 41.580, 27.810 and 55.890
+
+Detailed placement fails on fixed cells under a partial blockage, so the script cuts each channel blockage at the rows that hold a gate, and the channels keep their 30% limit elsewhere. The floorplan check still finds room for five hold buffers at each macro input in every channel.
+
+Input port buffers
+~~~~~~~~~~~~~~~~~~
+
+Timing-driven placement removed the buffer that port buffering had put on ``iss_ready[1]`` in the derivative's placement, and sign-off wants a buffer between every port that switches and its logic. Before detailed placement, ``flow/lp/port_buffers.tcl`` puts a buffer (``PORT_BUFFER_CELL``, ``BUFx2_ASAP7_75t_R``) on each input port that meets logic directly, under its pin, and detailed placement legalizes it. The clock port is left to the tree, and the scan inputs to the hold repair after the tree. In the derivative it buffers ``iss_ready[1]`` alone.

@@ -13,6 +13,9 @@ include $(LP_FLOW_DIR)../compact/config.mk
 # global placement, so that the enable logic is placed towards them.
 export PRE_GLOBAL_PLACE_TCL = $(LP_FLOW_DIR)macro_gates.tcl
 export MACRO_GATE_LEAF      = BUFx12_ASAP7_75t_R
+# Every input port keeps a buffer through timing-driven placement (port_buffers.tcl).
+export PRE_DETAIL_PLACE_TCL = $(LP_FLOW_DIR)port_buffers.tcl
+export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_R
 
 # Clock tree
 
