@@ -411,7 +411,7 @@ needs-bad:
 # revisions and two derivatives) and the own checks run side by side, SIGNOFF_JOBS at a time,
 # the sign-off runs first (each takes four threads).
 SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final bench lp-bench
-SIGNOFF_RUNS := signoff-run signoff-run-eco signoff-run-1200 signoff-run-compact signoff-run-lp
+SIGNOFF_RUNS := signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp eco-share \
   eco-share-1200 xcheck xcheck-lp scan-sim scan-sim-compact scan-sim-lp lp-compare measure measure-eco measure-1200 \
   measure-compact measure-lp check-floorplan compact-check-floorplan lp-check-floorplan outline-figures release-sums
