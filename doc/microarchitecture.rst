@@ -41,6 +41,8 @@ Clock, reset and scan
 
 Clock gates gate the head window, the write-buffer entries, the issue pipeline and the output-queue entries 1 to 3. Every gate's enable includes ``rst``, so that gated state is cleared, and its test enable is ``scan_en``. Port registers are never gated.
 
+In the low-power derivative ``doq_lp`` the macro clock pins are gated too. ``doq_sram_64x64`` there has a ``wclk`` and an ``rclk`` input in place of ``clk``, and 32 more gates drive them: in ``doq_capture`` one write gate for each bank, enabled by ``cap_we[b]``, clocks the ``wclk`` of both copies, and one read gate for each copy and bank, enabled by ``rd_en[c][b]``, clocks its ``rclk``; in ``doq_queue`` one write gate and one read gate for each way, enabled by ``write_en[w]`` and ``read_en[w]``, clock the low and the high macro of the way. The macros' ``wen_in`` and ``ren_in`` stay driven by the same enables. These gates have no ``rst`` in their enable, because the macros hold no state that reset clears, and their test enable is ``scan_en``. An assertion at each gate holds that the macro port's enable implies the enable at the gate's pin in the same cycle.
+
 ``scan_out`` is tied low and ``scan_in`` is unread in the RTL. The chains are stitched during layout.
 
 Insert (D0 to D2)

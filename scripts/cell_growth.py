@@ -18,6 +18,7 @@ by the stage in which that name first appears:
   Scan enable tree        scan_en_root_buffer, scan_en_branch_buffer_*, scan_en_leaf_buffer_*
   Scan output buffers     scan_out_buffer_*
   Clock tree              clkbuf_*, clkload*
+  Macro clock leaf buffers  *.leaf_buffer, below the macro clock gates of the low-power derivative
   Repair in placement     rebuffer*, split* first seen before --timing-repair-from
   Slew, cap and fanout    load_slew*, wire*, max_cap*, max_length*, fanout*
   Setup repair, buffers   rebuffer*, split* first seen from --timing-repair-from on
@@ -47,6 +48,7 @@ CLASSES = [
     ("scan_enable", "Scan enable tree"),
     ("scan_out", "Scan output buffers"),
     ("clock", "Clock tree"),
+    ("macro_clock", "Macro clock leaf buffers"),
     ("placement_repair", "Repair in placement"),
     ("design_repair", "Slew, cap and fanout"),
     ("setup_buffers", "Setup repair, buffers"),
@@ -67,6 +69,7 @@ NAME_RULES = [
     (re.compile(r"^scan_en_(root_buffer|branch_buffer_\d+|leaf_buffer_\d+_\d+)$"), "scan_enable"),
     (re.compile(r"^scan_out_buffer_\d+$"), "scan_out"),
     (re.compile(r"^(clkbuf_\w+|clkload\d+)$"), "clock"),
+    (re.compile(r"^u_(capture|queue)\.\S+_gate\S*\.leaf_buffer$"), "macro_clock"),
     (re.compile(r"^(load_slew|wire|max_cap|max_length|fanout)\d+$"), "design_repair"),
     (re.compile(r"^(remap|clone)\d+$"), "setup_logic"),
 ]
