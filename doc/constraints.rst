@@ -163,6 +163,11 @@ Scan enable in the layout flow
 
 Sign-off holds ``scan_en`` at 0 in the functional mode, so the shift paths from one register's output to the next register's scan input are not timed there. The layout flow must still repair their hold. Set the environment variable ``SCAN_EN_FREE`` to 1 in the flow, and ``doq_func.sdc`` then leaves out its case analysis. The shift paths are timed at the functional period and get hold buffers, and the scan ports are timed with the budgets above. Leave the variable unset for sign-off and for synthesis, where it changes nothing.
 
+Macro clock gates
+-----------------
+
+The low-power derivative takes the same two files. Its 32 macro clock gates need no constraint of their own: each gate's enable is timed against the clock at the gate by the setup and hold arcs of the integrated clock gate's Liberty view, like the enables of the block's other gates, and the clock tree is propagated through the gates to the macro pins. Because a gate sees its clock edge a leaf buffer earlier than its macro pin, the enable has less setup slack at the gate than at the macro's ``wen_in`` or ``ren_in``. In the derivative's routed layout, timed at SS with the flow's parasitics, the worst enables read +139.2 ps at the capture write gates, +328.3 ps at the capture read gates, +451.0 ps at the queue write gates and +54.2 ps at the queue read gates, and the worst macro enable pin +130.7 ps (run 027, layout B).
+
 Exceptions
 ----------
 

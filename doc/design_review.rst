@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, and R32 to R35 from the review of the compact derivative before its release.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, and R36 to R39 from the review of the low-power derivative's plan and of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,23 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - ``runs/release-1.2.sha1`` keeps release 1.1's four sums and adds the derivative's routed DEF, and ``make release-sums`` compares all five.
      - ``make release-sums`` as a step of ``make signoff`` (run 026, 5 files equal the record), ``make release-sums-bad`` (CI)
+   * - R36
+     - The plan compared the low-power derivative with the frozen design cycle by cycle in the sign-off's gate-level runs. Those runs start from three random register states and from all ones: ``scan_out[2]`` of the compact derivative's routed netlist follows a scoreboard register while the frozen RTL ties it low, and while the issue port is empty ``iss_data`` loads from unreset registers and macro outputs, which the random starts fill differently in two designs. The released testbench is locked, and one that reaches inside the design fails the sign-off's design check, so the plan's comparison could not be built.
+     - High
+     - The comparison is the project's own check at RTL only, outside the testbench (``scripts/compare_rtl.py``, ``make lp-compare``). It runs the twelve testbench runs on the frozen and on the derivative's RTL with the same seeds, and compares from the first edge after reset every ready and valid, ``iss_data`` and ``rel_tag`` lane by lane under their valids, and the other outputs, never ``scan_out``. An assertion at each gate holds that the macro port's enable implies the enable at the gate's own pin. A first version asserted the enable against a copy of itself, which could not fail, and was changed before release.
+     - ``make lp-compare`` (12 runs, 98,516 cycles, all equal), ``make lp-compare-bad`` (CI: a read gate on another copy's enable fails all 12 runs, with a stale operand on lane 1 and the gate's assertion), the assertions in every RTL run of the sign-off's bench on ``doq_lp`` (run 028)
+   * - R37
+     - The plan took one source an op and 0.12 reads a bank for the capture read clocks. In the base's sign-off activity file ``ren_in`` of the 16 capture macros is high in 0.019 to 0.022 of cycles, because a source field is valid in about 8.5% of ops, so the 48 gated pins take 33.0 mW and not 36.4 mW, and the block about 88 mW.
+     - Low
+     - The estimate takes its duties from the activity file: 0.492 for capture write, 0.020 for capture read and 0.486 for the queue.
+     - The power by macro group of the compact and the low-power derivative (``make power-groups``, run 028)
+   * - R38
+     - Run 026's clean checkout did not lie beside the lock, so the lock check of each sign-off run read N/A in the release run.
+     - Low
+     - Release 1.3's ``make signoff`` ran in a clean checkout beside the lock, so each configuration's lock check compared the project with the lock.
+     - Run 028 (lock check passed in all five sign-off runs)
+   * - R39
+     - ``flow/compact/port_hold.tcl`` opened with ten lines of explanation before its first step, and one line of ``flow/compact/scan_reorder.tcl`` read the penalty between parents, its default and its conversion to database units in a single expression.
+     - Low
+     - The script opens with its title and keeps one sentence at the step that needs it, and the reason for the near-ideal input edges is in the *Floorplan* page, section Hold at the input ports. The penalty is read, defaulted and converted in plain steps.
+     - The compact derivative's routed DEF kept release 1.2's SHA-1 sum after the change (``make release-sums``, run 028)

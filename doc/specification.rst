@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative).
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative).
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -74,7 +74,7 @@ The design has full scan. After the floorplan every flop is replaced by a scan f
 
 No chain may end on a register that samples an input port, which is a register whose D input a port reaches through buffers and inverters alone. The last register of a chain drives ``scan_out`` through a buffer in every mode, and ``scan_out`` is an output of the block with a budget of 40% of the period in mode func (*Timing constraints*). A last register that samples an input port would make a path through a single register from an input port to an output port in mode func. A value from the neighbour would reach ``scan_out`` one cycle later and toggle the scan-out wire at the data rate. The port register also sits at its own pin, with its clock arrival inside the port skew window, and the scan-out wire and its load would tie its placement and its input path to a second pin far away. Chains that end on internal registers keep the fanout of every input-port register inside the block, so that a change of the scan wiring at the top cannot touch a port path. The rule protects no function of the block, and the scan shift works without it.
 
-The released revisions break the rule on three chains. Their stitch looked for a port only on the last register's own D net, and the input ports are buffered before the stitch, so it never found one. Traced with ``scripts/scan_chains.py`` on the base's placed and routed netlist, chain 0 ends on ``u_insert.lane_uop[329]``, which samples ``dsp_uop[329]``, chain 1 on ``u_insert.lane_uop[469]`` (``dsp_uop[469]``) and chain 13 on ``u_scoreboard.request1_tag[8]`` (``rel_req_tag[8]``). The ECO revisions keep these chains. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` of the three revisions therefore follow those three inputs of the previous cycle, inverted. Scan shift is not affected, and the scan shift simulation of run 018 passes through every chain of the base, which the ECO revisions keep. The *Integration notes*, section Scan and modes, say how to treat these three pins at the top. The compact derivative keeps the rule (section Compact derivative).
+The released revisions break the rule on three chains. Their stitch looked for a port only on the last register's own D net, and the input ports are buffered before the stitch, so it never found one. Traced with ``scripts/scan_chains.py`` on the base's placed and routed netlist, chain 0 ends on ``u_insert.lane_uop[329]``, which samples ``dsp_uop[329]``, chain 1 on ``u_insert.lane_uop[469]`` (``dsp_uop[469]``) and chain 13 on ``u_scoreboard.request1_tag[8]`` (``rel_req_tag[8]``). The ECO revisions keep these chains. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` of the three revisions therefore follow those three inputs of the previous cycle, inverted. Scan shift is not affected, and the scan shift simulation of run 018 passes through every chain of the base, which the ECO revisions keep. The *Integration notes*, section Scan and modes, say how to treat these three pins at the top. The compact and the low-power derivative keep the rule (section Compact derivative).
 
 Targets
 -------
@@ -211,7 +211,7 @@ Timed at 1.20 ns, the ECO revision misses setup at SS by 23.9 ps on 77 endpoints
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1 and the derivative to that of release 1.2.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1 and the derivative to that of release 1.2, now in ``runs/release-1.3.sha1``.
 
 The routed base holds 12,613.0 um2 of cells (run 007), and part of that area serves no function. The derivative removes it at its cause:
 
@@ -256,6 +256,130 @@ SLVT share                          at most 32% of cells   1.97%                
 =================================== ====================== =========================== =============================================
 
 The derivative's figures are those of its whole sign-off run in run 026, its SLVT share that of the measurement script, and its cell area that of the sign-off command.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with its macro clocks gated. It keeps the compact derivative's outline, pin order, macro positions, power grid, constraints, port budgets and layout flow, and it differs from it in one RTL change: a clock gate in front of each macro clock pin. Nothing changes at the ports, and the *Interface specification* holds for it as written. Its limits (``signoff/doq_lp.limits.toml``) are the compact derivative's, die window included, with the power of the sustained workload at 1.30 ns at most 100 mW, a third under the base's 154.5 mW.
+
+The change is a patch, ``rtl/lp/clock_gates.patch``, which ``make lp-rtl`` applies to a copy of the frozen RTL in ``build/lp/rtl``, so the frozen RTL, its netlist and the four released configurations stay as released. ``design_lp.json`` names that copy, and the derivative is synthesized from it (``make lp-synth``) and laid out by the compact derivative's flow with the settings of ``flow/lp/config.mk`` (``make lp-final``).
+
+Power
+~~~~~
+
+In the compact derivative's sign-off power report the macros take four fifths of the block's power, and most of that is their clock pins. The register file's view charges 1.345 pJ on every edge of ``rclk`` and of ``wclk``, whether or not the port is enabled, and ``doq_sram_64x64`` tied both pins to the free-running clock, so each clock pin took 2.07 mW at 1.30 ns although most ports are idle in most cycles.
+
+.. list-table:: Power of the sustained workload at 1.30 ns by group (mW, estimates), from the sign-off command's per-instance power (``make power-groups``)
+   :header-rows: 1
+
+   * - Group
+     - Compact derivative
+     - Low-power derivative
+   * - Capture macros, write clocks (16 macros)
+     - 33.14
+     - 16.36
+   * - Capture macros, read clocks (16 macros)
+     - 33.14
+     - 0.66
+   * - Queue macros, write clocks (8 macros)
+     - 16.63
+     - 8.12
+   * - Queue macros, read clocks (8 macros)
+     - 16.63
+     - 8.12
+   * - Macros, leakage and data pins
+     - 3.35
+     - 3.35
+   * - Macros, the specification's 1.0 mW each
+     - 24.00
+     - 24.00
+   * - Macro clock gates and their leaf buffers (64 cells)
+     - none
+     - 0.08
+   * - Other clock gates, clock tree buffers
+     - 4.38
+     - 4.18
+   * - Other standard cells
+     - 22.56
+     - 22.46
+   * - Total
+     - 153.84
+     - 87.31
+
+The table splits each macro's internal power between its write and its read clock by the toggle rates that the power was computed with, since the view charges it on those pins. The macro figures rest on the register file's typical-only view and on the specification's 1.0 mW a macro, so they are estimates, and the runs that gave them are named below the table of figures.
+
+Clock gates
+~~~~~~~~~~~
+
+Each macro port is clocked through a ``doq_clock_gate`` whose enable is that port's enable, the same signal that drives the macro's ``wen_in`` or ``ren_in``. Both copies of a capture bank are written together, so one write gate serves the two ``wclk`` pins of a column, and each copy's read clock has a gate of its own. The low and high halves of a queue way share both their enables, so they share both gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Clock pins
+     - Number
+   * - Capture write, one for each bank
+     - ``cap_we[b]``
+     - ``wclk`` of copy 0 and copy 1 of bank b
+     - 8
+   * - Capture read, one for each copy and bank
+     - ``rd_en[c][b]``
+     - ``rclk`` of copy c, bank b
+     - 16
+   * - Queue write, one for each way
+     - ``write_en[w]``
+     - ``wclk`` of the low and high macro of way w
+     - 4
+   * - Queue read, one for each way
+     - ``read_en[w]``
+     - ``rclk`` of the low and high macro of way w
+     - 4
+
+``wen_in`` and ``ren_in`` stay driven as before, so a macro sees the same enables, addresses and data in every cycle and is clocked in exactly the cycles in which it is written or read. The macro holds ``rdata_out`` while ``ren_in`` is low, so a read port left unclocked keeps its output as it did. The gates' test enable is ``scan_en``, as for every other gate of the block, and their enables include no reset, because a macro holds no state that reset must clear. At each gate an assertion holds that the macro port's enable implies the enable at the gate's own pin in the same cycle, so that no enabled access meets a closed gate.
+
+Activity and estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained workload each capture bank is written in 0.492 of all cycles (3.954 results a cycle over eight banks), each capture copy and bank is read in about 0.020, since a source field is valid in about 8.5% of ops, and each queue way is written and read in 0.486 of cycles each (1.949 ops a cycle over four ways). These duties were read from the base's sign-off activity file, and the derivative's own activity file gives them again at its gated clock pins (0.4902 to 0.4938, 0.0186 to 0.0217 and 0.4856). At 2.07 mW for each clock pin that toggles in every cycle, the 48 gated pins take 16.3 + 0.7 + 16.1 = 33.0 mW instead of 99.4 mW, which brings the block to about 88 mW. Each of these figures rests on the macros' typical-only view and its clock-pin energy, so it is an estimate, and a register file that gates its own clock internally would save less.
+
+Timing and layout
+~~~~~~~~~~~~~~~~~
+
+A gate's enable must settle before the clock's rising edge at the gate, which sees its edge about one leaf buffer earlier than the macro pin. The 32 gates and a ``BUFx12_ASAP7_75t_R`` leaf buffer below each are fixed in the macro channels at the pin side before global placement (``flow/lp/macro_gates.tcl``), so that the enable logic is placed towards them. An ``ICGx1_ASAP7_75t_R`` alone on a 25 fF macro clock pin would give about 228 ps of slew at TT against the limit of 60 ps, and the clock gates are on the layout's don't-use list, so the leaf buffer drives the pins. The clock tree then ends at the gates, and the macro-input hold buffers are repaired against the gated clock's arrival. In the routed layout the worst enable reaches its gate with +54.2 ps of setup at SS (a queue read gate, with the flow's parasitics), against +130.7 ps at the worst macro enable pin (run 027). No enable had to be computed a cycle ahead. The *Floorplan* page, section Low-power derivative, gives the placement of the gates.
+
+Verification
+~~~~~~~~~~~~
+
+The released testbench runs on the derivative's RTL as it is, and the sign-off command runs its bench, gate-level runs, coverage and mutants on the derivative's RTL and netlists. eqcheck proves each netlist of the derivative equal to the derivative's own RTL, but it cannot match two designs whose macro clocks differ, so a comparison of the project's own stands in between the derivative's RTL and the frozen RTL (``make lp-compare``, ``scripts/compare_rtl.py``). It runs the twelve testbench runs on both with the same seeds and compares, cycle by cycle from the first rising edge after ``rst_n`` first rises, every output that the *Interface specification* defines: every ready and valid, ``iss_data`` lane by lane while that lane's ``iss_valid`` is high, ``rel_tag`` lane by lane while its ``rel_valid`` is high, and ``rel_req_ready`` and ``evt_bank_stall``, never ``scan_out``. It runs at RTL only, outside the locked testbench, because the sign-off's gate-level runs start from random register states, which fill the unreset data registers differently in two designs. ``make lp-compare-bad`` runs it on a copy in which the read gate of copy 1, bank 2 takes copy 0's enable, which must fail, and it fails with a stale operand on lane 1 in every run, and with the gate's assertion.
+
+The comparison cannot see ``scan_out``, data under a low valid, a macro's content before it is read, scan mode (``scan_en`` stays low), unknown values (the simulation has two states) or netlists. The four-state reset check (``make xcheck-lp``) and the scan shift through every routed chain (``make scan-sim-lp``) run on the derivative as on the others.
+
+Figures
+~~~~~~~
+
+The derivative's whole sign-off run (``signoff/doq_lp.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, and every project check passed (run 028).
+
+=================================== ====================== =========================== =============================================
+Figure                              Limit                  Compact derivative (026)    Low-power derivative (028)
+=================================== ====================== =========================== =============================================
+Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um        282.150 x 128.250 um, 36,186 um2
+Utilization                         52% within 0.3 points  52.23%                      51.72%
+Cells                               at most 100,000        90,208                      87,037
+Cell area                           none                   12,193.1 um2                12,019.4 um2
+Setup at SS, 1.30 ns                met; aim +25 ps        +56.2 ps                    +59.3 ps
+Hold, FF                            met; aim +5 ps         +6.8 ps                     +7.9 ps
+Power, sustained workload, 1.30 ns  at most 100 mW         153.84 mW                   87.31 mW, estimate
+Static IR drop                      3% per rail            1.79%                       0.90%, estimate
+SLVT share                          at most 32%; aim 29%   0.54%                       4.45%
+Clock-pin slew at TT                60 ps                  35.1 ps                     48.4 ps
+Scan-path hold buffers              about 200              213                         201
+=================================== ====================== =========================== =============================================
+
+The figures are those of the whole sign-off run in run 028, the SLVT share that of the measurement script, and the hold buffers those of the cell growth table (run 027, the same layout).
+
+The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, as on the frozen RTL, and its four survivors are those of section Surviving mutants. Lines are covered to 100% and branches to 98.3% (run 028). No mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
 
 Verification
 ------------
