@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative).
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of it, with the same outline and pins and gated register-file clocks, in release 1.3 (section Low-power derivative).
 
 .. image:: doq_base.png
    :width: 32%
@@ -444,3 +444,56 @@ Hand-off views
 The derivative's flow repairs hold at the input ports a second time after the clock tree, with near-ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. In run 023's layout that second repair had left the constraints' drivers in place and changed nothing (design review R33). ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +4.6 ps at FF, +9.7 ps at TT and +17.6 ps at SS (run 026). The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
 
 The derivative's power under the sustained workload at 1.30 ns is 153.84 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 026) (estimates, as in section Estimates).
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with its register-file clocks gated. It has the compact derivative's outline, pins, pin positions, macro positions, power grid, constraints and port budgets, so it takes the compact derivative's spot and wiring unchanged, and no port behaves differently. It has its own netlist, with 32 more clock gates, and its own layout, clock tree and scan chains. It is released in release 1.3 (run 028). The *Deferred-operation queue* specification, section Low-power derivative, gives its gates and its power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power derivative
+   * - Functional period
+     - 1.30 ns
+   * - RTL
+     - the frozen RTL with ``rtl/lp/clock_gates.patch``, written into ``build/lp/rtl`` by ``make lp-rtl``
+   * - Routed database
+     - ``build/lp/results/asap7/doq/base/6_final.odb``, from ``make lp-final``
+   * - GDS
+     - ``build/lp/final/doq.gds``
+   * - Hand-off views
+     - ``build/handoff/lp/``, from ``make handoff-lp``
+   * - Sign-off configuration
+     - ``signoff/doq_lp.toml``
+   * - Layout picture
+     - ``doc/doq_lp.png``, from ``make picture-lp``
+
+What differs from the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin is driven through a clock gate and a leaf buffer in the macro channel, and the gate opens only in the cycles in which that macro port is written or read. The clock tree ends at the 32 gates, the block's 55 other gates and the registers. It reaches the registers 392 ps after the edge at ``clk`` on average at SS, with 36.3 ps of skew between registers, every port register lies within 11.7 ps of the mean, and the clock-pin slew at TT is 48.4 ps (run 028). The longer latency than the compact derivative's 337 ps is inside the block: the port budgets count from a reference clock pin of the block's own tree, as for every configuration.
+
+In shift mode ``scan_en`` opens every gate, so the chains shift as in the other configurations. The 16 chains are stitched and ordered by the compact derivative's rules, but on the derivative's own placement, so their order is in its routed netlist only. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port.
+
+The derivative's power under the sustained workload at 1.30 ns is 87.31 mW against the compact derivative's 153.84 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 028, estimates as in section Estimates). A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-lp`` writes the files of section Hand-off views into ``build/handoff/lp/``, from the derivative's routed database at 1.30 ns and the parasitics of its whole sign-off run (``build/signoff/doq_lp/parasitics``), so it follows ``make signoff``. Take the derivative's own views: its netlist, timing models and parasitics differ from the compact derivative's, although its LEF pins are the same. The SDC files carry the same budgets, counted from the derivative's own reference pin:
+
+.. list-table:: Reference clock pin and its arrival in the derivative's hand-off SDC (ps, early and late)
+   :header-rows: 1
+
+   * - Corner
+     - Low-power derivative
+   * - SS
+     - ``u_result.g_bank[0].g_entry[4].data_q[28]``, 361.8 and 422.8 (run 028)
+   * - TT
+     - ``u_issue.iss_data[145]``, 261.8 and 302.6
+   * - FF
+     - ``u_result.g_bank[2].g_entry[3].data_q[68]``, 203.1 and 235.5
+
+``make handoff-compare-lp`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -38.9 to 0 ps at SS, -40.9 to 0 ps at TT and -21.5 to 0 ps at FF, in both modes, the largest on ``iss_data`` outputs (run 028). The derivative's flow repairs the input ports' hold against near-ideal input edges as the compact derivative's does, and its views read at least +2.6 ps at FF, +10.1 ps at TT and +13.2 ps at SS, with no negative hold (``make handoff-hold-lp``, run 028). The macro clock gates are inside the timing models, so the top sees the same ports and arcs as for the compact derivative.

@@ -222,3 +222,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613; 12,614 at 1.20 ns; 12,193 compact
+   * - `Low-power derivative, RTL, layout and first sign-off runs <027-lp-layout.rst>`_
+     - RTL with 32 macro clock gates, its comparison with the frozen RTL; layouts A, A' and B on the compact derivative's outline; layout B kept
+     - +59.3 (sign-off, layout B)
+     - 0
+     - +7.9 (sign-off, layout B)
+     - 0 edges short of tracks
+     - 0 router violations, 0 deck markers judged
+     - 12,019 (sign-off, layout B)
