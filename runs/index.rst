@@ -230,3 +230,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0 edges short of tracks
      - 0 router violations, 0 deck markers judged
      - 12,019 (sign-off, layout B)
+   * - `Release 1.3 <028-release-1.3.rst>`_
+     - make signoff of the five configurations from a clean checkout beside the lock, hand-off of all five, release bars on three of the five
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns, +56.2 compact, +59.3 low-power (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns, +6.8 compact, +7.9 low-power (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns; 12,193 compact; 12,019 low-power

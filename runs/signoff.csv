@@ -71,3 +71,21 @@ doq_eco,setup_slack_ns,0.026099
 doq_eco,synth_cells,70061
 doq_eco,timed_endpoints,56112
 doq_eco,wire_length_um,947366
+doq_lp,bench_capture_latency,3
+doq_lp,bench_cycles,50000
+doq_lp,bench_insert_stall_pct,0.534
+doq_lp,bench_issue_latency,3
+doq_lp,bench_issue_rate,1.949
+doq_lp,bench_result_rate,3.954
+doq_lp,cell_area_um2,12019.4
+doq_lp,core_area_um2,34431.5
+doq_lp,die_area_um2,36185.7
+doq_lp,excepted_endpoints,0
+doq_lp,exceptions,2
+doq_lp,hold_slack_ns,0.007937
+doq_lp,period_ns,1.3
+doq_lp,power_mw,87.3146
+doq_lp,setup_slack_ns,0.059303
+doq_lp,synth_cells,69916
+doq_lp,timed_endpoints,56176
+doq_lp,wire_length_um,895901
