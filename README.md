@@ -6,7 +6,7 @@
 
 The base revision as routed: register-file macros in blue, standard cells in green (darker where denser), the M5 and M6 power stripes in violet over the middle third, the M8 (orange) and M9 (red) straps over the east third, and the signal pins in black along the north edge. The ECO revision (`doc/doq_eco.png`) and the 1.20 ns revision (`doc/doq_1200.png`), drawn the same way, differ from it in 16 and 624 cells, too few to see at this size. The compact derivative (`doc/doq_compact.png`) is drawn the same way on its own outline; its cells gather towards the middle and the north, as its placement density of 0.70 has them. The low-power derivative (`doc/doq_lp.png`) looks the same at this size; its 32 macro clock gates stand in the channels between the macro columns. The *Integration notes* give the full key.
 
-The three revisions and the two derivatives are signed off and released as release 1.3 (tag `release-1.3` on the commit whose figures this README gives, named in run 028 in `runs/`). In one run of `make signoff` from a clean checkout of commit 7eb69c9 that lay beside the locked limits, the whole sign-off command ended SIGNOFF PASS on the base revision at 1.30 ns, the ECO revision at 1.25 ns, the 1.20 ns revision at 1.20 ns, the compact derivative and the low-power derivative at 1.30 ns, each with its lock check passed, and every project check passed. The netlists and the five routed DEFs came out with the SHA-1 sums of `runs/release-1.3.sha1`: release 1.1's for the netlist and the three revisions, release 1.2's for the compact derivative, and run 027's for the low-power derivative. The release bars then passed on the low-power derivative, the compact derivative and the base revision; those of the ECO and 1.20 ns revisions were not run again for this release, whose layouts and records equal release 1.2's, on which they passed (run 026). The hand-off of all five passed its checks. Release 1.2 (tag `release-1.2`, run 026) holds the first four configurations, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
+The three revisions and the two derivatives are signed off and released as release 1.3 (tag `release-1.3` on commit 773226a, which gives these figures; run 028 in `runs/`). In one run of `make signoff` from a clean checkout of commit 7eb69c9 that lay beside the locked limits, the whole sign-off command ended SIGNOFF PASS on the base revision at 1.30 ns, the ECO revision at 1.25 ns, the 1.20 ns revision at 1.20 ns, the compact derivative and the low-power derivative at 1.30 ns, each with its lock check passed, and every project check passed. The netlists and the five routed DEFs came out with the SHA-1 sums of `runs/release-1.3.sha1`: release 1.1's for the netlist and the three revisions, release 1.2's for the compact derivative, and run 027's for the low-power derivative. The release bars then passed on the low-power derivative, the compact derivative and the base revision; those of the ECO and 1.20 ns revisions were not run again for this release, whose layouts and records equal release 1.2's, on which they passed (run 026). The hand-off of all five passed its checks. Release 1.2 (tag `release-1.2`, run 026) holds the first four configurations, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
 
 ## Targets and results
 
