@@ -253,6 +253,13 @@ The floorplan scripts find the core, the macros and the pins by query and take e
 
 The derivative's figures were read from its placed DEF by ``make outline-figures`` and stand in its own column of ``doc/outline_figures.txt``, and its floorplan check reads the free channel area (run 022). The pins span 274.164 um from the first to the last, 1,611 pitches, and neighbours stand 0.116 to 0.220 um apart. The macros keep their rows at y = 2.160 and 30.240 um, and the east column of each pair stands 18.360 um east of its west column, so the channels stay 10.000 um wide.
 
+Placement density and setup repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base spreads its cells to a target density of 0.60 in a core that is 48% used at placement, which lengthens nets, and repair then buffers slow flop outputs and long nets (run 021). The derivative places at a target density of 0.70 (``PLACE_DENSITY``), which keeps cells closer.
+
+Setup repair keeps the logic's form after the clock tree and at global route (``SKIP_PIN_SWAP = 1``). Where a few endpoints stayed short of the slack that the repair keeps in hand after buffering, it rebuilt 959 to 1,175 cones of logic for them (run 024).
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -1,8 +1,4 @@
-# Deferred-operation queue, compact derivative of the base revision at 1.30 ns
-#
-# The derivative is built from the base's RTL, netlist, macros, pin order and constraints
-# by the flow variant in flow/compact/, on an outline of its own. Modes, macro, inserted
-# scan and port budgets repeat the base configuration (signoff/doq.toml).
+# Deferred-operation queue, compact derivative at 1.30 ns
 include = "signoff/doq_compact.limits.toml"
 design = "design.json"
 patience = 3

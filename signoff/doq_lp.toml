@@ -1,10 +1,4 @@
-# Deferred-operation queue, low-power derivative of the compact derivative at 1.30 ns
-#
-# The derivative is the frozen RTL with a clock gate in front of each macro clock pin
-# (rtl/lp/clock_gates.patch, applied by make lp-rtl), synthesized on its own and laid out by
-# the compact derivative's flow on its outline, pins, macro positions and grid, with the gate
-# placement of flow/lp/. Modes, macro, inserted scan and port budgets repeat the compact
-# derivative's configuration.
+# Deferred-operation queue, low-power derivative at 1.30 ns
 include = "signoff/doq_lp.limits.toml"
 design = "design_lp.json"
 patience = 3
