@@ -17,6 +17,8 @@ Integration notes
 
 The pictures show the base revision (``make picture-base``), the ECO revision at 1.25 ns (``make picture-eco``) and the 1.20 ns revision (``make picture-1200``) as routed. The ECO revision changed 16 cells of the base, and the 1.20 ns revision 624 in all, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
 
+The compact derivative (``make picture-compact``, ``doc/doq_compact.png``) is drawn the same way on its own outline. Its cells gather towards the middle and the north, as its placement density of 0.70 has them (run 021). The low-power derivative (``make picture-lp``, ``doc/doq_lp.png``) looks the same at this size, and its 32 macro clock gates stand in the channels between the macro columns.
+
 Revisions
 ---------
 
@@ -477,7 +479,7 @@ Each macro clock pin is driven through a clock gate and a leaf buffer in the mac
 
 In shift mode ``scan_en`` opens every gate, so the chains shift as in the other configurations. The 16 chains are stitched and ordered by the compact derivative's rules, but on the derivative's own placement, so their order is in its routed netlist only. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port.
 
-The derivative's power under the sustained workload at 1.30 ns is 87.31 mW against the compact derivative's 153.84 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 028, estimates as in section Estimates). A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
+The derivative's power under the sustained workload at 1.30 ns is 87.31 mW against the compact derivative's 153.84 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 028, estimates as in section Estimates). The saving rests on the register file's typical-only view and its clock-pin energy, and a register file that gates its own clock inside would save less. A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -66,4 +66,4 @@ A further layout G took layout F and turned off the padding of ends that meet th
 Result
 ------
 
-The derivative keeps layout F's flow: the ports are repaired with the other paths to 15 ps with the constraints' drivers, and then to 8 ps with near-ideal edges after the tree. Repairing the ports to the views' need alone (layout D) did not lower the count; it raised it, because each repair pads beyond its margin and the ports then need the step twice. The count of port hold buffers still moves with the layout. Layout F's utilization is 52.23%, inside 52% within 0.3 points, so ``signoff/pending`` needs no row for it; the design review lists the count as open (G2).
+The derivative keeps layout F's flow: the ports are repaired with the other paths to 15 ps with the constraints' drivers, and then to 8 ps with near-ideal edges after the tree. Repairing the ports to the views' need alone (layout D) did not lower the count; it raised it, because each repair pads beyond its margin and the ports then need the step twice. The count of port hold buffers still moves with the layout. Layout F's utilization is 52.23%, inside 52% within 0.3 points, so ``signoff/pending`` needs no row for it; the design review lists the count as open (G2). Layout F's scan paths take 213 hold buffers, 61 more than run 022's 152, because its shorter leaf order joins more leaves of different parents of the clock tree (run 024).

@@ -111,4 +111,4 @@ Power
 
 The gated clock pins took 33.26 mW against 99.54 mW, as the plan's duties gave (33.0 mW, design review R37), and the block came to 87.31 mW against the plan's estimate of about 88 mW. The macro clock gates and leaf buffers take 0.08 mW.
 
-Not checked here: the hand-off views and the release bars, which run 028 covers.
+Not checked here: the hand-off views and the release bars, which run 028 covers. The comparison with the frozen RTL runs at RTL only, in two-state simulation, and cannot see ``scan_out``, data under a low valid, macro contents before they are read, or scan mode.
