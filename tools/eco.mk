@@ -180,3 +180,65 @@ eco1200-clocks:
 	  signoff run $(ECO1200_CONFIG) --only clocks -D layout=$$layout --out $(ECO1200_DIR)/clocks/$$name \
 	    > $(ECO1200_DIR)/clocks/$$name.log 2>&1 & done; wait
 	grep -H "^PASS\|^FAIL\|^ERROR\|figures:" $(ECO1200_DIR)/clocks/*.log
+
+# Survey of the low-power derivative's layout at the speed derivative's period
+# Reads the parasitics of a sign-off run on that layout with the speed derivative's
+# configuration (`signoff run signoff/doq_lp1100.toml --only timing -D layout=build/lp/final
+# -D netlist=build/lp/synth/doq.v`, in LP1100_SURVEY_SPEF) and lists every endpoint under +25 ps
+# at SS by class and unit, each macro clock gate's enable, and the port paths under +75 ps
+# (inputs) and +85 ps (outputs), each split into cell, wire and hold-buffer delay.
+# The same survey reads another layout with LP1100_SURVEY_LAYOUT, _NETLIST, _DB, _SIGNOFF and _DIR.
+LP1100_SURVEY_DIR ?= $(BUILD)/lp1100/survey
+LP1100_SURVEY_LAYOUT ?= $(BUILD)/lp/final
+LP1100_SURVEY_NETLIST ?= $(BUILD)/lp/synth/$(TOP).v
+LP1100_SURVEY_DB ?= $(BUILD)/lp/results/asap7/$(TOP)/base/6_final.odb
+LP1100_SURVEY_SIGNOFF ?= $(BUILD)/lp1100/survey_signoff
+LP1100_SURVEY_SPEF := $(LP1100_SURVEY_SIGNOFF)/parasitics
+
+.PHONY: lp1100-survey
+lp1100-survey:
+	@mkdir -p $(LP1100_SURVEY_DIR)
+	test -s $(LP1100_SURVEY_SPEF)/SS.spef || signoff run signoff/doq_lp1100.toml --only parasitics,slack \
+	  -D layout=$(LP1100_SURVEY_LAYOUT) -D netlist=$(LP1100_SURVEY_NETLIST) --out $(LP1100_SURVEY_SIGNOFF) \
+	  > $(LP1100_SURVEY_DIR)/parasitics.log 2>&1 || true
+	test -s $(LP1100_SURVEY_SPEF)/SS.spef
+	test -s $(LP1100_SURVEY_SPEF)/FF.spef
+	PERIOD=$(LP1100_PERIOD) SURVEY_DB=$(abspath $(LP1100_SURVEY_DB)) \
+	  SURVEY_SPEF_DIR=$(abspath $(LP1100_SURVEY_SPEF)) SURVEY_SDC=$(abspath $(FUNC_SDC)) \
+	  SURVEY_OUT=$(abspath $(LP1100_SURVEY_DIR)/survey.tsv) SURVEY_SETUP_MARGIN=25 \
+	  SURVEY_INPUT_MARGIN=75 SURVEY_OUTPUT_MARGIN=85 \
+	  $(call ECO_ORFS,$(LP1100_SURVEY_DIR)) SCAN_EN_FREE=0 FLOW_VARIANT=survey run RUN_SCRIPT=$(CURDIR)/flow/lp1100/survey.tcl \
+	  RUN_LOG_NAME_STEM=survey > $(LP1100_SURVEY_DIR)/survey.log 2>&1 || { tail -n 30 $(LP1100_SURVEY_DIR)/survey.log; exit 1; }
+	! grep -q "^survey: FAIL" $(LP1100_SURVEY_DIR)/survey.log
+	grep "^survey: " $(LP1100_SURVEY_DIR)/survey.log
+
+# ECO stage of the speed derivative on its routed database
+# The 1.20 ns revision's two rounds at the derivative's period: setup by threshold swaps, then hold
+# with ideal input edges.
+LP1100ECO_DIR     := $(BUILD)/lp1100/eco
+LP1100ECO_FINAL   := $(LP1100ECO_DIR)/final
+LP1100ECO_ROUNDS  := round1 round2
+LP1100ECO_PERIOD  := 1100
+LP1100ECO_CONFIG  := signoff/doq_lp1100.toml
+LP1100ECO_RESULTS  = $(LP1100ECO_DIR)/results/asap7/doq/$(1)
+LP1100ECO_SETUP_MARGIN := 25
+LP1100ECO_HOLD_MARGIN  := 10
+LP1100ECO_START_CHECKS := parasitics,slack
+LP1100ECO_AFTER_round1 := lp1100-final
+LP1100ECO_START_round1 = $(abspath $(BUILD)/lp1100/results/asap7/doq/base)/6_final.odb
+LP1100ECO_LAYOUT_round1 = $(BUILD)/lp1100/final
+LP1100ECO_EDITS_round1 := flow/eco/r1200_round1_swap.tcl
+LP1100ECO_AFTER_round2 := lp1100-eco-round1
+LP1100ECO_START_round2 = $(abspath $(call LP1100ECO_RESULTS,round1))/6_final.odb
+LP1100ECO_LAYOUT_round2 := $(LP1100ECO_DIR)/round1
+LP1100ECO_EDITS_round2 := flow/eco/r1200_round2_hold.tcl
+LP1100ECO_SDC_round2 := $(LP1100ECO_DIR)/round2/doq_func_ideal_inputs.sdc
+LP1100ECO_SCRIPTS := $(ECO1200_SCRIPTS)
+
+$(foreach round,$(LP1100ECO_ROUNDS),$(eval $(call eco_round,LP1100ECO,lp1100-eco,$(round))))
+
+.PHONY: lp1100-eco
+lp1100-eco: lp1100-eco-$(lastword $(LP1100ECO_ROUNDS))
+	mkdir -p $(LP1100ECO_FINAL)
+	for view in def gds v odb; do cp $(LP1100ECO_DIR)/$(lastword $(LP1100ECO_ROUNDS))/doq.$$view $(LP1100ECO_FINAL)/doq.$$view; done
+	ls -l $(LP1100ECO_FINAL)
