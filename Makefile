@@ -692,3 +692,102 @@ power-groups-bad:
 	grep -qxF "power groups: FAIL u_capture.u_copy0_bank0.u_regfile: no activity on its clock pins" $(MEASURE_DIR)/power_bad.log
 	grep -qF "unparsed.tcl: line 2 is not an activity" $(MEASURE_DIR)/power_bad.log
 	@echo "power groups failed on both bad cases as expected"
+
+# Speed derivative
+# The derivative's RTL is the low-power derivative's with the patches of rtl/lp1100/ applied
+# after the clock-gate patch, to a copy in $(LP1100_RTL_DIR) that design_lp1100.json names. It is
+# synthesized and laid out at 1.10 ns (PERIOD, which the constraints read). A file of the copy
+# is written only when its content changes.
+LP1100_DIR := $(BUILD)/lp1100
+LP1100_RTL_DIR := $(LP1100_DIR)/rtl
+LP1100_PATCHES := $(LP_PATCH) $(sort $(wildcard rtl/lp1100/*.patch))
+LP1100_RTL_FILES := $(addprefix $(LP1100_RTL_DIR)/,$(notdir $(RTL_FILES)))
+LP1100_SYNTH_DIR := $(LP1100_DIR)/synth
+LP1100_PERIOD := 1100
+
+.PHONY: lp1100-rtl lp1100-synth
+lp1100-rtl:
+	@mkdir -p $(LP1100_RTL_DIR)
+	@copy=$$(mktemp -d $(LP1100_DIR)/rtl.XXXXXX) && cp $(RTL_FILES) $$copy/ && \
+	  for patch in $(LP1100_PATCHES); do \
+	    patch -d $$copy -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done && \
+	  for file in $(notdir $(RTL_FILES)); do \
+	    cmp -s $$copy/$$file $(LP1100_RTL_DIR)/$$file || cp $$copy/$$file $(LP1100_RTL_DIR)/$$file; \
+	  done; status=$$?; rm -rf $$copy; exit $$status
+	@echo "lp1100-rtl: the derivative's RTL in $(LP1100_RTL_DIR), patches $(LP1100_PATCHES)"
+
+lp1100-synth: lp1100-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP1100_SYNTH_DIR) RTL_FILES="$(LP1100_RTL_FILES)" \
+	  PERIOD=$(LP1100_PERIOD) SYNTH_VT="$(LP1100_SYNTH_VT)"
+LP1100_SYNTH_VT ?= RVT LVT SLVT
+
+# Synthesis is run again when its period or thresholds change, not only its files
+$(LP1100_SYNTH_DIR)/$(TOP).v: $(LP1100_SYNTH_DIR)/settings.txt
+$(LP1100_SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "PERIOD=$(LP1100_PERIOD) SYNTH_VT=$(LP1100_SYNTH_VT)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The derivative's layout runs the low-power derivative's flow with the settings of
+# flow/lp1100/config.mk on its own netlist: make lp1100-place, lp1100-final and so on.
+LP1100_RESULTS := $(LP1100_DIR)/results/asap7/$(TOP)/base
+LP1100_REPORTS := $(LP1100_DIR)/reports/asap7/$(TOP)/base
+LP1100_PLACE_HOOKS := flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/lp/port_buffers.tcl flow/place_checks.tcl \
+  flow/compact/tie_merge.tcl
+LP1100_CTS_HOOKS := flow/cts_pre.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl \
+  flow/compact/scan_reorder.tcl flow/compact/port_hold.tcl
+LP1100_HOOKS := PNR_CONFIG=flow/lp1100/config.mk \
+  PNR_CONFIG_BASE="flow/lp/config.mk flow/compact/config.mk flow/config.mk" \
+  PNR_NETLIST=$(LP1100_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP1100_SYNTH_DIR) RTL_FILES="$(LP1100_RTL_FILES)" \
+  PERIOD=$(LP1100_PERIOD) SYNTH_VT="$(LP1100_SYNTH_VT)" \
+  PNR_PLACE_HOOKS="$(LP1100_PLACE_HOOKS)" PNR_CTS_HOOKS="$(LP1100_CTS_HOOKS)"
+
+lp1100-%: lp1100-rtl
+	$(MAKE) --no-print-directory $(LP1100_HOOKS) PNR_DIR=$(CURDIR)/$(LP1100_DIR) GROWTH_DIR=$(LP1100_DIR)/growth $*
+
+# Derive the outline from the derivative's routed content at 52%
+.PHONY: lp1100-outline
+lp1100-outline:
+	python3 scripts/derive_outline.py --def $(LP1100_DIR)/final/$(TOP).def --lef $(OUTLINE_LEFS) \
+	  --output $(LP1100_DIR)/outline.txt
+
+# Equivalence of the derivative's RTL with the low-power derivative's, which keeps every register
+# The low-power derivative's synthesized netlist, proved equal to its own RTL in every sign-off,
+# stands for that RTL. The bad case has an entry of the issue queue that no longer lands while
+# entry 0 waits.
+LP1100_BAD := tests/cases/lp1100_bad/entry_land.patch
+LP1100_BAD_RTL := $(LP1100_DIR)/bad_rtl
+LP1100_LP_EQ = NETLIST=$(LP_SYNTH_DIR)/$(TOP).v EQ_STAGES=$(LP_SYNTH_DIR)/stages SYNTH_DIR=$(LP_SYNTH_DIR)
+
+.PHONY: equivalence-lp1100-rtl equivalence-lp1100-rtl-bad lp1100-bad-rtl
+equivalence-lp1100-rtl: lp-synth lp1100-rtl
+	$(MAKE) --no-print-directory equivalence $(LP1100_LP_EQ) RTL_FILES="$(LP1100_RTL_FILES)" EQ_DIR=$(BUILD)/eq_lp1100_rtl
+
+lp1100-bad-rtl: lp1100-rtl
+	rm -rf $(LP1100_BAD_RTL)
+	mkdir -p $(LP1100_BAD_RTL)
+	cp $(LP1100_RTL_FILES) $(LP1100_BAD_RTL)/
+	patch -d $(LP1100_BAD_RTL) -p1 --no-backup-if-mismatch --quiet < $(LP1100_BAD)
+
+equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl
+	! $(MAKE) --no-print-directory equivalence $(LP1100_LP_EQ) \
+	  RTL_FILES="$(addprefix $(LP1100_BAD_RTL)/,$(notdir $(RTL_FILES)))" EQ_DIR=$(BUILD)/eq_lp1100_rtl_bad \
+	  > $(LP1100_DIR)/eq_bad.log 2>&1
+	cat $(LP1100_DIR)/eq_bad.log
+	grep -q "^eqcheck: exit [1-9]" $(LP1100_DIR)/eq_bad.log
+	@echo "equivalence-lp1100-rtl-bad: the proof failed on the entry that no longer lands, as expected"
+
+# Comparison of the derivative's RTL with the frozen RTL, as for the low-power derivative, and its
+# bad case with the entry that no longer lands
+.PHONY: lp1100-compare lp1100-compare-bad
+lp1100-compare: lp1100-rtl
+	python3 scripts/compare_rtl.py --derivative $(LP1100_RTL_DIR) --out $(LP1100_DIR)/compare/lp1100 --jobs $(LP_COMPARE_JOBS)
+
+lp1100-compare-bad: lp1100-bad-rtl
+	{ python3 scripts/compare_rtl.py --derivative $(LP1100_BAD_RTL) --out $(LP1100_DIR)/compare/bad \
+	  --jobs $(LP_COMPARE_JOBS); echo $$? > $(LP1100_DIR)/compare_bad.status; } 2>&1 | tee $(LP1100_DIR)/compare_bad.log
+	test "$$(cat $(LP1100_DIR)/compare_bad.status)" = 1
+	grep -q "^compare: built derivative pass" $(LP1100_DIR)/compare_bad.log
+	grep -q "^compare: test=workload,seed=1 .* MISMATCH at cycle [0-9]* (bench cycle [0-9]*): " $(LP1100_DIR)/compare_bad.log
+	grep -q "^COMPARE FAIL" $(LP1100_DIR)/compare_bad.log
+	@echo "lp1100-compare-bad: the comparison failed on the entry that no longer lands, as expected"
