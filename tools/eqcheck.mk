@@ -27,4 +27,5 @@ equivalence: $(NETLIST)
 	  -e "s|,\]|]|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	@echo "eqcheck: proving, log in $(EQ_DIR)/eqcheck.log"
 	@cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -h "Verdict" run.log || tail -n 20 run.log; echo "eqcheck: exit $$status"; exit $$status; }
+	  grep -h "Verdict" run.log || tail -n 20 run.log; echo "eqcheck: exit $$status"; \
+	  if test $$status = 0; then echo "equivalence: PASS"; else echo "equivalence: FAIL, exit $$status"; fi; exit $$status; }
