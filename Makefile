@@ -774,7 +774,7 @@ equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl
 	  RTL_FILES="$(addprefix $(LP1100_BAD_RTL)/,$(notdir $(RTL_FILES)))" EQ_DIR=$(BUILD)/eq_lp1100_rtl_bad \
 	  > $(LP1100_DIR)/eq_bad.log 2>&1
 	cat $(LP1100_DIR)/eq_bad.log
-	grep -q "^eqcheck: exit [1-9]" $(LP1100_DIR)/eq_bad.log
+	grep -q "^equivalence: FAIL" $(LP1100_DIR)/eq_bad.log
 	@echo "equivalence-lp1100-rtl-bad: the proof failed on the entry that no longer lands, as expected"
 
 # Comparison of the derivative's RTL with the frozen RTL, as for the low-power derivative, and its

@@ -352,7 +352,7 @@ A gate's enable must settle before the clock's rising edge at the gate, which se
 Verification
 ~~~~~~~~~~~~
 
-The released testbench runs on the derivative's RTL as it is, and the sign-off command runs its bench, gate-level runs, coverage and mutants on the derivative's RTL and netlists. eqcheck proves each netlist of the derivative equal to the derivative's own RTL, but it cannot match two designs whose macro clocks differ, so a comparison of the project's own stands in between the derivative's RTL and the frozen RTL (``make lp-compare``, ``scripts/compare_rtl.py``). It runs the twelve testbench runs on both with the same seeds and compares, cycle by cycle from the first rising edge after ``rst_n`` first rises, every output that the *Interface specification* defines: every ready and valid, ``iss_data`` lane by lane while that lane's ``iss_valid`` is high, ``rel_tag`` lane by lane while its ``rel_valid`` is high, and ``rel_req_ready`` and ``evt_bank_stall``, never ``scan_out``. It runs at RTL only, outside the locked testbench, because the sign-off's gate-level runs start from random register states, which fill the unreset data registers differently in two designs. ``make lp-compare-bad`` runs it on a copy in which the read gate of copy 1, bank 2 takes copy 0's enable, which must fail, and it fails with a stale operand on lane 1 in every run, and with the gate's assertion.
+The released testbench runs on the derivative's RTL as it is, and the sign-off command runs its bench, gate-level runs, coverage and mutants on the derivative's RTL and netlists. The equivalence check proves each netlist of the derivative equal to the derivative's own RTL, but it cannot match two designs whose macro clocks differ, so a comparison of the project's own stands in between the derivative's RTL and the frozen RTL (``make lp-compare``, ``scripts/compare_rtl.py``). It runs the twelve testbench runs on both with the same seeds and compares, cycle by cycle from the first rising edge after ``rst_n`` first rises, every output that the *Interface specification* defines: every ready and valid, ``iss_data`` lane by lane while that lane's ``iss_valid`` is high, ``rel_tag`` lane by lane while its ``rel_valid`` is high, and ``rel_req_ready`` and ``evt_bank_stall``, never ``scan_out``. It runs at RTL only, outside the locked testbench, because the sign-off's gate-level runs start from random register states, which fill the unreset data registers differently in two designs. ``make lp-compare-bad`` runs it on a copy in which the read gate of copy 1, bank 2 takes copy 0's enable, which must fail, and it fails with a stale operand on lane 1 in every run, and with the gate's assertion.
 
 The comparison cannot see ``scan_out``, data under a low valid, a macro's content before it is read, scan mode (``scan_en`` stays low), unknown values (the simulation has two states) or netlists. The four-state reset check (``make xcheck-lp``) and the scan shift through every routed chain (``make scan-sim-lp``) run on the derivative as on the others.
 

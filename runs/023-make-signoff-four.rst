@@ -119,7 +119,7 @@ The derivative's routed DEF has the SHA-1 3bbbc00354fe3b18326b80e544948b10fec970
 
 The derivative thus meets the aims of the job: setup +47.0 ps at SS against +25 ps, hold +8.7 ps at FF against +5 ps, SLVT 0.35% against 29%, and 154.06 mW against its limit of 154.4 mW. The hold at FF rose from the base's +3.6 ps with the ideal-edge hold pass and the scan order. Port skew and clock-pin slew are lower than the base's on this tree.
 
-The project's own checks on the derivative: the routed netlist is equivalent to the RTL (eqcheck, EQUIVALENT, exit 0); the scan trace found 16 chains of 798 to 799 flops, 55 clock-group changes, 56 clock groups and no chain that ends on a port register, with ``--port-ends fail``, and the scan shift passed through all 16 chains (SCAN PASS); the floorplan check passed on the derivative's own outline; and the outline figures of the placed and routed DEF equal the compact column of ``doc/outline_figures.txt`` (68 figures each). The mutants that survive are those of the base, with the same RTL (27 of 30 and 19 of 20 caught).
+The project's own checks on the derivative: the routed netlist is equivalent to the RTL (the equivalence check, EQUIVALENT); the scan trace found 16 chains of 798 to 799 flops, 55 clock-group changes, 56 clock groups and no chain that ends on a port register, with ``--port-ends fail``, and the scan shift passed through all 16 chains (SCAN PASS); the floorplan check passed on the derivative's own outline; and the outline figures of the placed and routed DEF equal the compact column of ``doc/outline_figures.txt`` (68 figures each). The mutants that survive are those of the base, with the same RTL (27 of 30 and 19 of 20 caught).
 
 Hand-off
 --------

@@ -117,7 +117,7 @@ The derivative's rows of ``runs/signoff.csv`` changed from run 023's to this lay
      - 0.54%
      - 0.35%
 
-The derivative meets the aims of the job: setup +56.2 ps at SS against +25 ps, hold +6.8 ps at FF against +5 ps, SLVT 0.54% against 29%, 153.84 mW against 154.4 mW, and 52.23% against 52% within 0.3 points (``make measure-compact``: 0 of 11 targets failed). The project's own checks on it: the routed netlist is equivalent to the RTL (eqcheck, EQUIVALENT, exit 0); the scan trace found 16 chains of 798 and 799 flops, 55 group changes, 56 clock groups and no chain that ends on a port register, with ``--port-ends fail``, and the shift passed through all 16 chains (SCAN PASS); the floorplan check passed on its own outline; and the outline figures of its placed and routed DEF equal its column of ``doc/outline_figures.txt`` (68 figures each).
+The derivative meets the aims of the job: setup +56.2 ps at SS against +25 ps, hold +6.8 ps at FF against +5 ps, SLVT 0.54% against 29%, 153.84 mW against 154.4 mW, and 52.23% against 52% within 0.3 points (``make measure-compact``: 0 of 11 targets failed). The project's own checks on it: the routed netlist is equivalent to the RTL (the equivalence check, EQUIVALENT); the scan trace found 16 chains of 798 and 799 flops, 55 group changes, 56 clock groups and no chain that ends on a port register, with ``--port-ends fail``, and the shift passed through all 16 chains (SCAN PASS); the floorplan check passed on its own outline; and the outline figures of its placed and routed DEF equal its column of ``doc/outline_figures.txt`` (68 figures each).
 
 Hand-off
 --------

@@ -83,7 +83,7 @@ Low-power derivative
    figures: ... cell_area_um2=12019 power_mw=87.315 period_ns=1.3 setup_slack_ns=0.059303 hold_slack_ns=0.007937 ...
    measure: 0 of 11 targets failed (utilization 51.72%, SLVT 4.45%)
    compare: 12 runs, 12 same, 0 with a mismatch, 0 failed, 98516 cycles compared, 74.9 s
-   eqcheck: EQUIVALENT (exit 0), routed netlist against the derivative's RTL
+   equivalence: EQUIVALENT, routed netlist against the derivative's RTL
    xcheck RTL and netlist: XCHECK PASS; scan shift: SCAN PASS, no chain ends on a port register
 
 Setup +59.3 ps at SS, hold +27.2, +17.3 and +7.9 ps at SS, TT and FF, shift setup +4,411 ps, port skew 11.7 ps, clock-pin slew 48.4 ps at TT, latency 392 ps with 36.3 ps of skew, 87.31 mW, static IR drop 0.90%, 87,037 cells and 12,019.4 um2, 0 router violations, 0 judged DRC markers, LVS clean, lines 100% and branches 98.3% covered, mutants 27 of 30 and 19 of 20.
