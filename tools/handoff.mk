@@ -9,8 +9,9 @@ HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pin_order.txt \
 # Revisions
 # The ECO revisions keep the base revision's pins, so all take the same pin order file. The
 # compact derivative keeps the order on its own outline, and the low-power derivative keeps the
-# compact derivative's outline and pins, so both take the same file too.
-HANDOFF_REVISIONS := base eco 1200 compact lp
+# compact derivative's outline and pins, so both take the same file too. The speed derivative
+# keeps the order on its own outline and is handed off from its ECO stage.
+HANDOFF_REVISIONS := base eco 1200 compact lp lp1100
 HANDOFF_DB_base = $(PNR_RESULTS)/6_final.odb
 HANDOFF_GDS_base = $(PNR_FINAL)/$(TOP).gds
 HANDOFF_PERIOD_base = 1300
@@ -26,6 +27,9 @@ HANDOFF_PERIOD_compact = 1300
 HANDOFF_DB_lp = $(BUILD)/lp/results/asap7/$(TOP)/base/6_final.odb
 HANDOFF_GDS_lp = $(BUILD)/lp/final/$(TOP).gds
 HANDOFF_PERIOD_lp = 1300
+HANDOFF_DB_lp1100 = $(BUILD)/lp1100/eco/final/$(TOP).odb
+HANDOFF_GDS_lp1100 = $(BUILD)/lp1100/eco/final/$(TOP).gds
+HANDOFF_PERIOD_lp1100 = 1100
 HANDOFF_PIN_ORDER    = $(PNR_DIR)/pin_order.txt
 
 # Parasitics
@@ -38,6 +42,7 @@ HANDOFF_PARASITICS_eco  ?= $(BUILD)/signoff/doq_eco/parasitics
 HANDOFF_PARASITICS_1200 ?= $(BUILD)/signoff/doq_1200/parasitics
 HANDOFF_PARASITICS_compact ?= $(BUILD)/signoff/doq_compact/parasitics
 HANDOFF_PARASITICS_lp ?= $(BUILD)/signoff/doq_lp/parasitics
+HANDOFF_PARASITICS_lp1100 ?= $(BUILD)/signoff/doq_lp1100/parasitics
 
 # Liberty files of one corner, in each threshold flavour of the layout
 HANDOFF_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
@@ -80,7 +85,7 @@ endef
 # The sessions that write the timing views leave the input drivers out, so input edges arrive
 # ideal there. The 1.20 ns revision's hold round and the derivatives' flow cover those ports;
 # the released base and ECO revisions keep a note in the integration notes instead.
-HANDOFF_HOLD_CHECKED := 1200 compact lp
+HANDOFF_HOLD_CHECKED := 1200 compact lp lp1100
 
 .PHONY: $(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),handoff-hold-$(revision)): handoff-hold-%:
