@@ -22,9 +22,10 @@ all: synth
 NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
-  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp power-groups power-groups-bad
-NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact picture-lp compact-outline \
-  repair-classes-bad
+  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp measure-lp1100 \
+  power-groups power-groups-bad
+NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact picture-lp picture-lp1100 \
+  compact-outline lp1100-outline repair-classes-bad
 NEEDS_GOALS := $(or $(MAKECMDGOALS),all)
 NEEDS_COMMANDS := python3 $(if $(filter-out $(NEEDS_PYTHON) $(NEEDS_PLATFORM),$(NEEDS_GOALS)),$(sort $(NEEDED_COMMANDS)))
 NEEDS_MISSING :=
@@ -68,18 +69,21 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-# Both netlists come first. The three placements and their checks then run side by side, each
+# The three netlists come first. The four placements and their checks then run side by side, each
 # group in order, because a check reads the placement of its group.
 CI_BASE := place check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad release-sums-bad needs-bad \
   outline-figures-bad scan-end-bad repair-classes-bad equivalence-placed early
 CI_COMPACT := compact-place compact-check-floorplan compact-early
 CI_LP := lp-place lp-check-floorplan lp-early equivalence-lp-placed lp-compare-bad power-groups-bad
+CI_LP1100 := lp1100-place lp1100-check-floorplan lp1100-early equivalence-lp1100-placed lp1100-compare-bad \
+  equivalence-lp1100-rtl-bad
 
-.PHONY: ci-base ci-compact ci-lp
+.PHONY: ci-base ci-compact ci-lp ci-lp1100
 ci-flow:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory lp-synth
-	$(MAKE) --no-print-directory -j 3 ci-base ci-compact ci-lp
+	$(MAKE) --no-print-directory lp1100-synth
+	$(MAKE) --no-print-directory -j 4 ci-base ci-compact ci-lp ci-lp1100
 
 ci-base:
 	$(MAKE) -j 1 --no-print-directory $(CI_BASE) > $(BUILD)/ci_base.log 2>&1 || { cat $(BUILD)/ci_base.log; exit 1; }
@@ -92,6 +96,10 @@ ci-compact:
 ci-lp:
 	$(MAKE) -j 1 --no-print-directory $(CI_LP) > $(BUILD)/ci_lp.log 2>&1 || { cat $(BUILD)/ci_lp.log; exit 1; }
 	cat $(BUILD)/ci_lp.log
+
+ci-lp1100:
+	$(MAKE) -j 1 --no-print-directory $(CI_LP1100) > $(BUILD)/ci_lp1100.log 2>&1 || { cat $(BUILD)/ci_lp1100.log; exit 1; }
+	cat $(BUILD)/ci_lp1100.log
 
 equivalence-placed: $(SCAN_DIR)/$(TOP)_placed.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(SCAN_DIR)/$(TOP)_placed.v EQ_DIR=$(BUILD)/eq_placed
@@ -236,10 +244,11 @@ PICTURE_DEF_eco = $(BUILD)/eco/final/$(TOP).def
 PICTURE_DEF_1200 = $(BUILD)/eco1200/final/$(TOP).def
 PICTURE_DEF_compact = $(BUILD)/compact/final/$(TOP).def
 PICTURE_DEF_lp = $(BUILD)/lp/final/$(TOP).def
+PICTURE_DEF_lp1100 = $(BUILD)/lp1100/eco/final/$(TOP).def
 PICTURE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: picture-base picture-eco picture-1200 picture-compact picture-lp
-picture-base picture-eco picture-1200 picture-compact picture-lp: picture-%: scripts/layout_picture.py
+.PHONY: picture-base picture-eco picture-1200 picture-compact picture-lp picture-lp1100
+picture-base picture-eco picture-1200 picture-compact picture-lp picture-lp1100: picture-%: scripts/layout_picture.py
 	@test -s $(PICTURE_DEF_$*) || { echo "picture-$*: $(PICTURE_DEF_$*) is missing, so revision $* has no routed layout to draw"; exit 1; }
 	mkdir -p $(BUILD)/pictures
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF_$*) --lef $(PICTURE_LEFS) --output $(BUILD)/pictures/$(TOP)_$*.png
@@ -336,7 +345,8 @@ OUTLINE_LEF = $(KIT_DIR)/lef/fakeregfile_64x64.lef
 OUTLINE_DEFS = base=$(PNR_RESULTS)/3_place.def
 OUTLINE_DEFS_IF_BUILT = base=$(PNR_FINAL)/$(TOP).def eco=$(ECO_FINAL)/$(TOP).def 1200=$(ECO1200_FINAL)/$(TOP).def \
   compact=$(COMPACT_RESULTS)/3_place.def compact=$(COMPACT_DIR)/final/$(TOP).def \
-  lp=$(LP_RESULTS)/3_place.def lp=$(LP_DIR)/final/$(TOP).def
+  lp=$(LP_RESULTS)/3_place.def lp=$(LP_DIR)/final/$(TOP).def \
+  lp1100=$(LP1100_RESULTS)/3_place.def lp1100=$(LP1100ECO_FINAL)/$(TOP).def
 OUTLINE_BAD := tests/cases/outline_figures_bad
 
 .PHONY: outline-figures outline-figures-bad
@@ -407,14 +417,16 @@ needs-bad:
 # Every step runs even after one fails, so that a single run lists all the open work. Each
 # step writes its own log, and the run passes only when every step passes and the verdict of
 # each configuration's sign-off run is SIGNOFF PASS. The builds and the benches, whose workload
-# logs the measurement steps read, run one after another; then the five sign-off runs (three
-# revisions and two derivatives) and the own checks run side by side, SIGNOFF_JOBS at a time,
+# logs the measurement steps read, run one after another; then the six sign-off runs (three
+# revisions and three derivatives) and the own checks run side by side, SIGNOFF_JOBS at a time,
 # the sign-off runs first (each takes four threads).
-SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final bench lp-bench
-SIGNOFF_RUNS := signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
-SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp eco-share \
-  eco-share-1200 xcheck xcheck-lp scan-sim scan-sim-compact scan-sim-lp lp-compare measure measure-eco measure-1200 \
-  measure-compact measure-lp check-floorplan compact-check-floorplan lp-check-floorplan outline-figures release-sums
+SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final lp1100-final lp1100-eco bench lp-bench lp1100-bench
+SIGNOFF_RUNS := signoff-run-lp1100 signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
+SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp \
+  equivalence-lp1100 equivalence-lp1100-rtl eco-share eco-share-1200 xcheck xcheck-lp xcheck-lp1100 scan-sim \
+  scan-sim-compact scan-sim-lp scan-sim-lp1100 lp-compare lp1100-compare measure measure-eco measure-1200 \
+  measure-compact measure-lp measure-lp1100 check-floorplan compact-check-floorplan lp-check-floorplan \
+  lp1100-check-floorplan outline-figures release-sums
 # The power table reads the derivatives' sign-off runs, so it comes after them.
 SIGNOFF_AFTER := power-groups
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_AFTER)
@@ -440,11 +452,14 @@ signoff-run-compact:
 signoff-run-lp:
 	signoff run signoff/doq_lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp
 
-# Hold the three revisions and the two derivatives to the release bars
+signoff-run-lp1100:
+	signoff run signoff/doq_lp1100.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp1100
+
+# Hold the three revisions and the three derivatives to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
 # same layouts that wrote them (make signoff SIGNOFF_FLAGS=--record).
-.PHONY: release release-base release-eco release-1200 release-compact release-lp
-release: release-base release-eco release-1200 release-compact release-lp
+.PHONY: release release-base release-eco release-1200 release-compact release-lp release-lp1100
+release: release-base release-eco release-1200 release-compact release-lp release-lp1100
 
 release-base:
 	signoff run signoff/doq.toml -j 4 --release --out $(BUILD)/signoff/release_doq
@@ -461,6 +476,9 @@ release-compact:
 release-lp:
 	signoff run signoff/doq_lp.toml -j 4 --release --out $(BUILD)/signoff/release_doq_lp
 
+release-lp1100:
+	signoff run signoff/doq_lp1100.toml -j 4 --release --out $(BUILD)/signoff/release_doq_lp1100
+
 # One step of make signoff, with its log and its line in the summary
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
@@ -470,7 +488,7 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 
 # Remove the workload logs, so that measure never reads one left from an earlier bench
 signoff:
-	rm -f '$(BENCH_LOG)' '$(LP_BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
+	rm -f '$(BENCH_LOG)' '$(LP_BENCH_LOG)' '$(LP1100_BENCH_LOG)' $(SIGNOFF_LOGS)/*.log
 	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/summary.txt
 	@for step in $(SIGNOFF_BUILDS); do $(MAKE) --no-print-directory signoff-step-$$step; done
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_RUNS) $(SIGNOFF_CHECKS))
@@ -668,7 +686,7 @@ measure-lp:
 	python3 scripts/measure.py --revision lp --utilization-tolerance 0.3 --layout $(LP_REPORTS)/6_final_checks.rpt \
 	  --clock $(LP_REPORTS)/6_final_clock.rpt --bench '$(LP_BENCH_LOG)' --output $(MEASURE_DIR)/figures_lp.txt
 
-# Power by macro group and cell class, from the per-instance power of the two derivatives'
+# Power by macro group and cell class, from the per-instance power of the three derivatives'
 # sign-off runs. The macros' clock power is split between their write and read clocks by the
 # toggle rates that the power was computed with.
 POWER_GROUPS_BAD := tests/cases/power_groups_bad
@@ -679,6 +697,8 @@ power-groups:
 	  --activity $(BUILD)/signoff/doq_compact/activity/activity.tcl --output $(MEASURE_DIR)/power_compact.txt
 	python3 scripts/power_groups.py --label doq_lp --instances $(BUILD)/signoff/doq_lp/power/instances.tsv \
 	  --activity $(BUILD)/signoff/doq_lp/activity/activity.tcl --output $(MEASURE_DIR)/power_lp.txt
+	python3 scripts/power_groups.py --label doq_lp1100 --instances $(BUILD)/signoff/doq_lp1100/power/instances.tsv \
+	  --activity $(BUILD)/signoff/doq_lp1100/activity/activity.tcl --output $(MEASURE_DIR)/power_lp1100.txt
 
 # Show that the table fails on a macro whose read clock has no activity, and on an activity
 # that is not a number
@@ -791,3 +811,46 @@ lp1100-compare-bad: lp1100-bad-rtl
 	grep -q "^compare: test=workload,seed=1 .* MISMATCH at cycle [0-9]* (bench cycle [0-9]*): " $(LP1100_DIR)/compare_bad.log
 	grep -q "^COMPARE FAIL" $(LP1100_DIR)/compare_bad.log
 	@echo "lp1100-compare-bad: the comparison failed on the entry that no longer lands, as expected"
+
+# The derivative's bench, whose workload log its measurement reads
+LP1100_BENCH_LOG := $(LP1100_DIR)/bench/test=workload,seed=1.log
+
+.PHONY: lp1100-bench
+lp1100-bench: lp1100-rtl
+	python3 scripts/run_bench.py --design design_lp1100.json --out $(LP1100_DIR)/bench
+
+# Sign-off's early check on the derivative's placed design
+.PHONY: lp1100-early
+lp1100-early: lp1100-place
+	signoff run signoff/doq_lp1100.toml --early $(LP1100_RESULTS)/3_place.def --out $(BUILD)/signoff_early_lp1100
+
+# Own checks of the derivative: equivalence of the placed netlist and of the ECO stage's netlist
+# with the derivative's RTL, the four-state reset check on its RTL and netlist, scan shift
+# through the chains of the ECO stage's database, and its measurements, held to 52% within 0.3
+# points. Each sub-make gets the derivative's period and thresholds, so that a synthesis that it
+# finds out of date is run as lp1100-synth runs it.
+LP1100_EQ = RTL_FILES="$(LP1100_RTL_FILES)" SYNTH_DIR=$(LP1100_SYNTH_DIR) PERIOD=$(LP1100_PERIOD) \
+  SYNTH_VT="$(LP1100_SYNTH_VT)"
+LP1100ECO_REPORTS = $(LP1100ECO_DIR)/reports/asap7/$(TOP)/$(lastword $(LP1100ECO_ROUNDS))
+
+.PHONY: equivalence-lp1100 equivalence-lp1100-placed xcheck-lp1100 scan-sim-lp1100 measure-lp1100
+equivalence-lp1100: lp1100-rtl
+	$(MAKE) --no-print-directory equivalence $(LP1100_EQ) NETLIST=$(LP1100ECO_FINAL)/$(TOP).v EQ_DIR=$(BUILD)/eq_lp1100
+
+equivalence-lp1100-placed: lp1100-rtl
+	$(MAKE) --no-print-directory $(LP1100_DIR)/scan_placed/$(TOP)_placed.v SCAN_DIR=$(LP1100_DIR)/scan_placed \
+	  SCAN_DB=$(LP1100_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory equivalence $(LP1100_EQ) NETLIST=$(LP1100_DIR)/scan_placed/$(TOP)_placed.v \
+	  EQ_DIR=$(BUILD)/eq_lp1100_placed
+
+xcheck-lp1100: lp1100-rtl
+	$(MAKE) --no-print-directory xcheck $(LP1100_EQ) XCHECK_DIR=$(LP1100_DIR)/xcheck XCHECK_NETLIST=$(LP1100_SYNTH_DIR)/$(TOP).v
+
+scan-sim-lp1100:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(LP1100_DIR)/scan SCAN_DB=$(LP1100ECO_FINAL)/$(TOP).odb \
+	  SCAN_TRACE_FLAGS="--port-ends fail"
+
+measure-lp1100:
+	test -s '$(LP1100_BENCH_LOG)' || $(MAKE) --no-print-directory lp1100-bench || echo "measure: the bench failed, its workload log is judged below"
+	python3 scripts/measure.py --revision lp1100 --utilization-tolerance 0.3 --layout $(LP1100ECO_REPORTS)/6_final_checks.rpt \
+	  --clock $(LP1100ECO_REPORTS)/6_final_clock.rpt --bench '$(LP1100_BENCH_LOG)' --output $(MEASURE_DIR)/figures_lp1100.txt

@@ -1,7 +1,7 @@
 Flow guide
 ==========
 
-The flow takes ``doq`` from its RTL to GDS and to the hand-off views, in five configurations. Synthesis turns the frozen RTL into one netlist, and the router lays it out as the base revision at 1.30 ns. Two timing ECO rounds on the base's routed layout make the ECO revision at 1.25 ns, and two more rounds on that layout make the 1.20 ns revision. The compact derivative lays out the same netlist on a smaller outline with the settings of ``flow/compact/``. The low-power derivative is synthesized from the frozen RTL with the macro clock gates of ``rtl/lp/clock_gates.patch`` and laid out on the compact derivative's outline with the settings of ``flow/lp/`` over the compact derivative's. The sign-off command ``signoff`` then judges each configuration, and the project's own scripts check what it does not measure.
+The flow takes ``doq`` from its RTL to GDS and to the hand-off views, in six configurations. Synthesis turns the frozen RTL into one netlist, and the router lays it out as the base revision at 1.30 ns. Two timing ECO rounds on the base's routed layout make the ECO revision at 1.25 ns, and two more rounds on that layout make the 1.20 ns revision. The compact derivative lays out the same netlist on a smaller outline with the settings of ``flow/compact/``. The low-power derivative is synthesized from the frozen RTL with the macro clock gates of ``rtl/lp/clock_gates.patch`` and laid out on the compact derivative's outline with the settings of ``flow/lp/`` over the compact derivative's. The speed derivative is synthesized at 1.10 ns from the low-power derivative's RTL with the further patches of ``rtl/lp1100/``, laid out on its own outline with the settings of ``flow/lp1100/`` over the low-power derivative's, and finished by two ECO rounds on its routed layout. The sign-off command ``signoff`` then judges each configuration, and the project's own scripts check what it does not measure.
 
 You run every step with ``make`` from the top of the checkout, and ``make`` alone runs synthesis. Every result goes to ``build/``, which may be a link to a folder elsewhere, and ``make`` rebuilds every result from the committed files. Which tool runs each step, and its version, is listed in ``tools/README.rst``.
 
@@ -54,8 +54,16 @@ The base revision is built stage by stage in ``build/pnr/``, and each stage targ
      - The low-power derivative's RTL (the frozen RTL with ``rtl/lp/clock_gates.patch``, in ``build/lp/rtl``), and its synthesis
    * - ``make lp-final``, ``make lp-<stage>``
      - The low-power derivative's layout into ``build/lp/final``, or one stage of it, with the flow settings of ``flow/lp/`` over the compact derivative's
-   * - ``make picture-base``, ``make picture-eco``, ``make picture-1200``, ``make picture-compact``, ``make picture-lp``
-     - The layout picture of a configuration from its routed DEF, ``doc/doq_base.png``, ``doc/doq_eco.png``, ``doc/doq_1200.png``, ``doc/doq_compact.png`` or ``doc/doq_lp.png``
+   * - ``make lp1100-rtl``, ``make lp1100-synth``
+     - The speed derivative's RTL (the low-power derivative's with the patches of ``rtl/lp1100/``, in ``build/lp1100/rtl``), and its synthesis at 1.10 ns. Synthesis runs again when its period or thresholds change.
+   * - ``make lp1100-final``, ``make lp1100-<stage>``
+     - The speed derivative's layout into ``build/lp1100/final``, or one stage of it, with the flow settings of ``flow/lp1100/`` over the low-power derivative's
+   * - ``make lp1100-outline``
+     - The outline that 52% gives for the speed derivative's routed content, into ``build/lp1100/outline.txt``
+   * - ``make lp1100-eco``, ``make lp1100-eco-round1``, ``make lp1100-eco-round2``
+     - The 1.20 ns revision's two rounds at 1.10 ns on the speed derivative's routed layout, into ``build/lp1100/eco/final``, or one round with the rounds before it. This is the layout that the derivative signs off and hands off.
+   * - ``make picture-base``, ``make picture-eco``, ``make picture-1200``, ``make picture-compact``, ``make picture-lp``, ``make picture-lp1100``
+     - The layout picture of a configuration from its routed DEF, ``doc/doq_base.png``, ``doc/doq_eco.png``, ``doc/doq_1200.png``, ``doc/doq_compact.png``, ``doc/doq_lp.png`` or ``doc/doq_lp1100.png``
    * - ``make place-picture``, ``make route-picture``
      - The base's placed and routed layout, drawn into ``doc/doq_placed.png`` and ``doc/doq_routed.png``
 
@@ -70,16 +78,16 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
 
    * - Target
      - What it does
-   * - ``make bench``, ``make lp-bench``
-     - The twelve testbench runs on the frozen RTL, or on the low-power derivative's RTL
+   * - ``make bench``, ``make lp-bench``, ``make lp1100-bench``
+     - The twelve testbench runs on the frozen RTL, or on the low-power or speed derivative's RTL
    * - ``make workload``
      - The sustained workload for 50,000 cycles at eight seeds, at write-buffer depths 4, 5 and 6
    * - ``make model``
      - The reference model's self-test and buffer-stall figures
-   * - ``make lp-compare``
-     - The twelve testbench runs on the frozen and on the low-power derivative's RTL, compared cycle by cycle at the outputs that the interface defines
-   * - ``make xcheck``, ``make xcheck-lp``
-     - The four-state reset check on the RTL and the synthesized netlist, of the frozen design or of the low-power derivative (``make xcheck-rtl`` and ``make xcheck-netlist`` run one half)
+   * - ``make lp-compare``, ``make lp1100-compare``
+     - The twelve testbench runs on the frozen and on the low-power or speed derivative's RTL, compared cycle by cycle at the outputs that the interface defines
+   * - ``make xcheck``, ``make xcheck-lp``, ``make xcheck-lp1100``
+     - The four-state reset check on the RTL and the synthesized netlist, of the frozen design or of a derivative (``make xcheck-rtl`` and ``make xcheck-netlist`` run one half)
 
 .. list-table:: Equivalence and scan
    :header-rows: 1
@@ -97,10 +105,14 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
      - The same for the compact derivative's routed netlist
    * - ``make equivalence-lp``, ``make equivalence-lp-placed``
      - The low-power derivative's routed and placed netlist against its own RTL
+   * - ``make equivalence-lp1100``, ``make equivalence-lp1100-placed``
+     - The speed derivative's netlist after its ECO rounds, and its placed netlist, against its own RTL
+   * - ``make equivalence-lp1100-rtl``
+     - The speed derivative's RTL against the low-power derivative's synthesized netlist, which stands for that derivative's RTL
    * - ``make scan-sim``
      - Traces the chains of the base's placed netlist and shifts through every one
-   * - ``make scan-sim-compact``, ``make scan-sim-lp``
-     - The same on a derivative's routed netlist, whose scan order changes after the clock tree, and fails on a chain that ends on a port register
+   * - ``make scan-sim-compact``, ``make scan-sim-lp``, ``make scan-sim-lp1100``
+     - The same on a derivative's routed netlist, whose scan order changes after the clock tree, and fails on a chain that ends on a port register. The speed derivative's is the netlist after its ECO rounds.
 
 .. list-table:: Layout figures
    :header-rows: 1
@@ -108,13 +120,13 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
 
    * - Target
      - What it does
-   * - ``make measure``, ``make measure-eco``, ``make measure-1200``, ``make measure-compact``, ``make measure-lp``
-     - The targets that the sign-off command does not measure, for one configuration, from its final reports and workload log. The derivatives' utilization must lie within 0.3 points of 52%.
-   * - ``make check-floorplan``, ``make compact-check-floorplan``, ``make lp-check-floorplan``
+   * - ``make measure``, ``make measure-eco``, ``make measure-1200``, ``make measure-compact``, ``make measure-lp``, ``make measure-lp1100``
+     - The targets that the sign-off command does not measure, for one configuration, from its final reports and workload log. The derivatives' utilization must lie within 0.3 points of 52%. The speed derivative is measured from the final reports of its last ECO round.
+   * - ``make check-floorplan``, ``make compact-check-floorplan``, ``make lp-check-floorplan``, ``make lp1100-check-floorplan``
      - Holds a configuration's placed design and flow settings to the floorplan and scan targets
    * - ``make outline-figures``
      - The die, core, pin pitch, pin gaps, macro columns, channels and pair gaps of the placed base and of each other placed or routed layout that is built, against the documented figures in ``doc/outline_figures.txt``
-   * - ``make growth``, ``make compact-growth``, ``make lp-growth``, ``make compact-measure-growth``
+   * - ``make growth``, ``make compact-growth``, ``make lp-growth``, ``make lp1100-growth``, ``make compact-measure-growth``
      - Cell growth by class from synthesis to routing, of the base, a derivative or the measuring pass
    * - ``make repair-classes``, ``make compact-repair-classes``
      - The buffers that placement repair keeps, classed by the rule that each tree fixed, for the base and the compact derivative
@@ -122,8 +134,10 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
      - Each ECO revision's share of the base's instances that its rounds touched
    * - ``make eco1200-survey``, ``make eco1200-clocks``
      - The ECO revision's endpoints at 1.20 ns sorted by class before any round, and the sign-off clock figures of each 1.20 ns round's layout
+   * - ``make lp1100-survey``
+     - The low-power derivative's layout timed at 1.10 ns with sign-off parasitics: every endpoint under +25 ps at SS by class and unit, each macro clock gate's enable, and the port paths under +75 ps (inputs) or +85 ps (outputs) split into cell, wire and hold-buffer delay. ``LP1100_SURVEY_LAYOUT`` and the variables beside it in ``tools/eco.mk`` point it at another layout.
    * - ``make power-groups``
-     - The power of the two derivatives by macro group and cell class, from their sign-off runs' per-instance power
+     - The power of the three derivatives by macro group and cell class, from their sign-off runs' per-instance power
 
 Each script that judges a result has a bad case in ``tests/cases/``. Its target passes only when the script fails on that case with the expected messages.
 
@@ -151,6 +165,8 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
      - The RTL and the netlist without reset (``make xcheck-rtl-bad`` and ``make xcheck-netlist-bad`` run one half)
    * - ``make lp-compare-bad``
      - A copy of the low-power derivative's RTL in which a read gate takes another copy's enable
+   * - ``make lp1100-compare-bad``, ``make equivalence-lp1100-rtl-bad``
+     - A copy of the speed derivative's RTL in which an issue queue entry no longer lands while entry 0 waits, for the comparison with the frozen RTL and for the equivalence check with the low-power derivative
    * - ``make power-groups-bad``
      - A macro without clock activity and an activity that cannot be read
    * - ``make handoff-sdc-bad``
@@ -165,7 +181,7 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
 Sign-off
 --------
 
-``make signoff`` builds the three revisions and the two derivatives from the RTL and judges them. It first runs synthesis of the frozen and of the low-power derivative's RTL, the base layout to GDS, the rounds of both ECO revisions, both derivatives' layouts and both benches. Then, two at a time, it runs the five whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL, four-state reset checks, scan shift through every chain, the low-power derivative's RTL comparison, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the release 1.3 sums. The power table of the two derivatives comes last.
+``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the release 1.3 sums. The power table of the three derivatives comes last.
 
 Every step runs even after one fails, so that one run lists all the open work. Each step writes its log to ``build/make_signoff/`` and a line to ``summary.txt`` there. The target passes only when every step passes and each sign-off run ends SIGNOFF PASS.
 
@@ -181,9 +197,9 @@ Every step runs even after one fails, so that one run lists all the open work. E
      - The same, and writes each configuration's figures to ``runs/signoff.csv``
    * - ``make signoff SIGNOFF_JOBS=<n>``
      - Runs n sign-off runs and checks side by side instead of two. Each sign-off run takes four threads.
-   * - ``make signoff-run``, ``make signoff-run-eco``, ``make signoff-run-1200``, ``make signoff-run-compact``, ``make signoff-run-lp``
+   * - ``make signoff-run``, ``make signoff-run-eco``, ``make signoff-run-1200``, ``make signoff-run-compact``, ``make signoff-run-lp``, ``make signoff-run-lp1100``
      - One configuration's whole sign-off run, into ``build/signoff/``
-   * - ``make early``, ``make compact-early``, ``make lp-early``
+   * - ``make early``, ``make compact-early``, ``make lp-early``, ``make lp1100-early``
      - The sign-off command's early check on the placed design of the base or of a derivative
 
 Release
@@ -198,8 +214,8 @@ A release run holds a configuration to the release bars of the sign-off command,
    * - Target
      - What it does
    * - ``make release``
-     - The release bars of the sign-off command on the five configurations
-   * - ``make release-base``, ``make release-eco``, ``make release-1200``, ``make release-compact``, ``make release-lp``
+     - The release bars of the sign-off command on the six configurations
+   * - ``make release-base``, ``make release-eco``, ``make release-1200``, ``make release-compact``, ``make release-lp``, ``make release-lp1100``
      - The release bars on one configuration
    * - ``make release-sums``
      - Compares the synthesized netlists and the five routed DEFs with the SHA-1 sums of release 1.3 in ``runs/release-1.3.sha1`` (release 1.1's four, release 1.2's compact derivative's DEF, and the low-power derivative's netlist and DEF), and fails on each file that differs or is missing (a step of ``make signoff``)
@@ -216,8 +232,8 @@ The hand-off views are written from each configuration's routed database with th
    * - Target
      - What it does
    * - ``make handoff``
-     - GDS, LEF, Liberty, SPEF and SDC at SS, TT and FF, netlist and pin order of the three revisions and the two derivatives, into ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/1200``, ``build/handoff/compact`` and ``build/handoff/lp``
-   * - ``make handoff-base``, ``make handoff-eco``, ``make handoff-1200``, ``make handoff-compact``, ``make handoff-lp``
+     - GDS, LEF, Liberty, SPEF and SDC at SS, TT and FF, netlist and pin order of the three revisions and the three derivatives, into ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/1200``, ``build/handoff/compact``, ``build/handoff/lp`` and ``build/handoff/lp1100``. The speed derivative's views come from its ECO rounds' layout.
+   * - ``make handoff-base``, ``make handoff-eco``, ``make handoff-1200``, ``make handoff-compact``, ``make handoff-lp``, ``make handoff-lp1100``
      - The views of one configuration. Those of the 1.20 ns revision and the derivatives fail on a negative hold in the views.
    * - ``make handoff-hold-<configuration>``
      - Reads the worst hold of each corner's views session and fails below zero (a step of the hand-off of the 1.20 ns revision and the derivatives)
@@ -229,7 +245,7 @@ The hand-off views are written from each configuration's routed database with th
 Continuous integration
 ----------------------
 
-CI runs ``make ci`` on every landing, and the three placements run side by side.
+CI runs ``make ci`` on every landing, and the four placements run side by side.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +258,6 @@ CI runs ``make ci`` on every landing, and the three placements run side by side.
    * - ``make ci-function``
      - The sign-off command's lock, design, bench, coverage and mutant checks
    * - ``make ci-flow``
-     - Synthesis of both netlists, then three groups side by side. The base group runs placement, the floorplan check, the bad cases of the floorplan check, the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace and the repair classes, then equivalence of the placed netlist with the RTL and the sign-off command's early check. The compact group runs the derivative's placement, its floorplan check and its early check. The low-power group runs the same for its derivative, the equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and power table.
+     - Synthesis of the three netlists, then four groups side by side. The base group runs placement, the floorplan check, the bad cases of the floorplan check, the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace and the repair classes, then equivalence of the placed netlist with the RTL and the sign-off command's early check. The compact group runs the derivative's placement, its floorplan check and its early check. The low-power group runs the same for its derivative, the equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and power table. The speed group runs its derivative's placement, floorplan check, early check and the equivalence of its placed netlist with its own RTL, then the bad cases of its RTL comparison and of the equivalence check of its RTL.
 
-Targets named ``ci-base``, ``ci-compact``, ``ci-lp``, ``signoff-step-<step>``, ``eco-run-<round>``, ``eco1200-run-<round>`` and ``handoff-port-slack-...`` are steps of the targets above, and you do not run them alone.
+Targets named ``ci-base``, ``ci-compact``, ``ci-lp``, ``ci-lp1100``, ``signoff-step-<step>``, ``eco-run-<round>``, ``eco1200-run-<round>``, ``lp1100-eco-run-<round>``, ``lp1100-bad-rtl`` and ``handoff-port-slack-...`` are steps of the targets above, and you do not run them alone.

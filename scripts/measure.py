@@ -25,12 +25,12 @@ parser.add_argument("--clock", default=os.path.join(REPORTS, "6_final_clock.rpt"
 parser.add_argument("--bench", default=os.path.join(ROOT, "build", "bench", "test=workload,seed=1.log"),
                     help="sustained workload log")
 parser.add_argument("--output", default=os.path.join(ROOT, "build", "measure", "figures.txt"))
-parser.add_argument("--revision", choices=("base", "eco", "1200", "compact", "lp"), default="base",
+parser.add_argument("--revision", choices=("base", "eco", "1200", "compact", "lp", "lp1100"), default="base",
                     help="the ECO revisions (eco at 1.25 ns, 1200 at 1.20 ns) have no aim below the SLVT limit; "
-                         "the compact and low-power derivatives keep the base's")
+                         "the compact, low-power and speed derivatives keep the base's")
 parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE,
-                    help="points around the target; the compact and low-power derivatives, on the outline "
-                         "derived from the compact derivative's content, are held to 0.3")
+                    help="points around the target; the derivatives, on outlines derived from routed content, "
+                         "are held to 0.3")
 args = parser.parse_args()
 
 lines = []
@@ -68,7 +68,7 @@ measure("utilization_pct", args.layout, rf"^utilization_pct {NUMBER}$",
         lambda figure: abs(figure - UTILIZATION_PCT) <= args.utilization_tolerance + 1e-9)
 measure("slvt_pct", args.layout, rf"^slvt_pct {NUMBER}$", f"<={SLVT_MAX_PCT:g}",
         lambda figure: figure <= SLVT_MAX_PCT)
-if args.revision in ("base", "compact", "lp"):
+if args.revision in ("base", "compact", "lp", "lp1100"):
     measure("slvt_base_pct", args.layout, rf"^slvt_pct {NUMBER}$", f"<{SLVT_BASE_PCT:g}",
             lambda figure: figure < SLVT_BASE_PCT)
 else:

@@ -5,7 +5,7 @@ patience = 3
 
 # The survey (make lp1100-survey) times the low-power derivative's layout with this configuration
 [vars]
-layout = "build/lp1100/final"
+layout = "build/lp1100/eco/final"
 netlist = "build/lp1100/synth/doq.v"
 
 [files]
