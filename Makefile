@@ -640,7 +640,7 @@ lp-compare-bad: lp-rtl
 # on the derivative's netlist, in a folder of its own: make lp-place, lp-final and so on.
 LP_RESULTS := $(LP_DIR)/results/asap7/$(TOP)/base
 LP_REPORTS := $(LP_DIR)/reports/asap7/$(TOP)/base
-LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/compact/config.mk flow/config.mk" \
+LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/config.mk flow/compact/config.mk" \
   PNR_NETLIST=$(LP_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" \
   PNR_PLACE_HOOKS="flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/lp/port_buffers.tcl flow/place_checks.tcl \
     flow/compact/tie_merge.tcl" \
@@ -696,22 +696,30 @@ power-groups:
 	python3 scripts/power_groups.py --label doq_compact --instances $(BUILD)/signoff/doq_compact/power/instances.tsv \
 	  --activity $(BUILD)/signoff/doq_compact/activity/activity.tcl --output $(MEASURE_DIR)/power_compact.txt
 	python3 scripts/power_groups.py --label doq_lp --instances $(BUILD)/signoff/doq_lp/power/instances.tsv \
-	  --activity $(BUILD)/signoff/doq_lp/activity/activity.tcl --output $(MEASURE_DIR)/power_lp.txt
+	  --activity $(BUILD)/signoff/doq_lp/activity/activity.tcl --gates --output $(MEASURE_DIR)/power_lp.txt
 	python3 scripts/power_groups.py --label doq_lp1100 --instances $(BUILD)/signoff/doq_lp1100/power/instances.tsv \
-	  --activity $(BUILD)/signoff/doq_lp1100/activity/activity.tcl --output $(MEASURE_DIR)/power_lp1100.txt
+	  --activity $(BUILD)/signoff/doq_lp1100/activity/activity.tcl --gates --estimate $(LP1100_POWER_ESTIMATE) \
+	  --output $(MEASURE_DIR)/power_lp1100.txt
 
-# Show that the table fails on a macro whose read clock has no activity, and on an activity
-# that is not a number
+# The low-power derivative's 87.3 mW with its dynamic part scaled by 1.30 / 1.10
+LP1100_POWER_ESTIMATE := 103
+
+# Show that the table fails on a macro whose read clock has no activity, on an activity that is
+# not a number, and on macro clock gates that the activity leaves out
 power-groups-bad:
 	mkdir -p $(MEASURE_DIR)
 	! python3 scripts/power_groups.py --instances $(POWER_GROUPS_BAD)/instances.tsv --activity $(POWER_GROUPS_BAD)/activity.tcl \
 	  --output $(MEASURE_DIR)/power_bad.txt > $(MEASURE_DIR)/power_bad.log 2>&1
 	! python3 scripts/power_groups.py --instances $(POWER_GROUPS_BAD)/instances.tsv --activity $(POWER_GROUPS_BAD)/unparsed.tcl \
 	  --output $(MEASURE_DIR)/power_bad.txt >> $(MEASURE_DIR)/power_bad.log 2>&1
+	! python3 scripts/power_groups.py --instances $(POWER_GROUPS_BAD)/instances.tsv --activity $(POWER_GROUPS_BAD)/activity.tcl \
+	  --gates --output $(MEASURE_DIR)/power_bad.txt >> $(MEASURE_DIR)/power_bad.log 2>&1
 	cat $(MEASURE_DIR)/power_bad.log
 	grep -qxF "power groups: FAIL u_capture.u_copy0_bank0.u_regfile: no activity on its clock pins" $(MEASURE_DIR)/power_bad.log
 	grep -qF "unparsed.tcl: line 2 is not an activity" $(MEASURE_DIR)/power_bad.log
-	@echo "power groups failed on both bad cases as expected"
+	grep -qxF "power groups: FAIL found enables of 0 and gated clocks of 0 macro clock gates, expected 32 each" \
+	  $(MEASURE_DIR)/power_bad.log
+	@echo "power groups failed on the three bad cases as expected"
 
 # Speed derivative
 # The derivative's RTL is the low-power derivative's with the patches of rtl/lp1100/ applied
@@ -757,7 +765,7 @@ LP1100_PLACE_HOOKS := flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/
 LP1100_CTS_HOOKS := flow/cts_pre.tcl flow/clock_report.tcl flow/figures.tcl flow/compact/cts_post.tcl \
   flow/compact/scan_reorder.tcl flow/compact/port_hold.tcl
 LP1100_HOOKS := PNR_CONFIG=flow/lp1100/config.mk \
-  PNR_CONFIG_BASE="flow/lp/config.mk flow/compact/config.mk flow/config.mk" \
+  PNR_CONFIG_BASE="flow/config.mk flow/compact/config.mk flow/lp/config.mk" \
   PNR_NETLIST=$(LP1100_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP1100_SYNTH_DIR) RTL_FILES="$(LP1100_RTL_FILES)" \
   PERIOD=$(LP1100_PERIOD) SYNTH_VT="$(LP1100_SYNTH_VT)" \
   PNR_PLACE_HOOKS="$(LP1100_PLACE_HOOKS)" PNR_CTS_HOOKS="$(LP1100_CTS_HOOKS)"
@@ -773,29 +781,30 @@ lp1100-outline:
 
 # Equivalence of the derivative's RTL with the low-power derivative's, which keeps every register
 # The low-power derivative's synthesized netlist, proved equal to its own RTL in every sign-off,
-# stands for that RTL. The bad case has an entry of the issue queue that no longer lands while
-# entry 0 waits.
-LP1100_BAD := tests/cases/lp1100_bad/entry_land.patch
-LP1100_BAD_RTL := $(LP1100_DIR)/bad_rtl
-LP1100_LP_EQ = NETLIST=$(LP_SYNTH_DIR)/$(TOP).v EQ_STAGES=$(LP_SYNTH_DIR)/stages SYNTH_DIR=$(LP_SYNTH_DIR)
+# stands for that RTL. SYNTH_DIR points away from it, so that the proof never synthesizes the RTL
+# under test into that netlist's place. Each bad case is the derivative's RTL with one patch of
+# tests/cases/lp1100_bad.
+LP1100_BAD_DIR := tests/cases/lp1100_bad
+LP1100_LP_EQ = NETLIST=$(LP_SYNTH_DIR)/$(TOP).v EQ_STAGES=$(LP_SYNTH_DIR)/stages SYNTH_DIR=$(LP1100_DIR)/no_synth
+lp1100_bad_rtl = $(addprefix $(LP1100_DIR)/bad_$(1)/,$(notdir $(RTL_FILES)))
 
-.PHONY: equivalence-lp1100-rtl equivalence-lp1100-rtl-bad lp1100-bad-rtl
+.PHONY: equivalence-lp1100-rtl equivalence-lp1100-rtl-bad lp1100-bad-rtl-%
 equivalence-lp1100-rtl: lp-synth lp1100-rtl
 	$(MAKE) --no-print-directory equivalence $(LP1100_LP_EQ) RTL_FILES="$(LP1100_RTL_FILES)" EQ_DIR=$(BUILD)/eq_lp1100_rtl
 
-lp1100-bad-rtl: lp1100-rtl
-	rm -rf $(LP1100_BAD_RTL)
-	mkdir -p $(LP1100_BAD_RTL)
-	cp $(LP1100_RTL_FILES) $(LP1100_BAD_RTL)/
-	patch -d $(LP1100_BAD_RTL) -p1 --no-backup-if-mismatch --quiet < $(LP1100_BAD)
+lp1100-bad-rtl-%: lp1100-rtl
+	rm -rf $(LP1100_DIR)/bad_$*
+	mkdir -p $(LP1100_DIR)/bad_$*
+	cp $(LP1100_RTL_FILES) $(LP1100_DIR)/bad_$*/
+	patch -d $(LP1100_DIR)/bad_$* -p1 --no-backup-if-mismatch --quiet < $(LP1100_BAD_DIR)/$*.patch
 
-equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl
-	! $(MAKE) --no-print-directory equivalence $(LP1100_LP_EQ) \
-	  RTL_FILES="$(addprefix $(LP1100_BAD_RTL)/,$(notdir $(RTL_FILES)))" EQ_DIR=$(BUILD)/eq_lp1100_rtl_bad \
-	  > $(LP1100_DIR)/eq_bad.log 2>&1
+# Show that the proof fails on an ungated register that takes the complement of its input
+equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl-issue_data_inverted
+	! $(MAKE) --no-print-directory equivalence $(LP1100_LP_EQ) RTL_FILES="$(call lp1100_bad_rtl,issue_data_inverted)" \
+	  EQ_DIR=$(BUILD)/eq_lp1100_rtl_bad > $(LP1100_DIR)/eq_bad.log 2>&1
 	cat $(LP1100_DIR)/eq_bad.log
 	grep -q "^equivalence: FAIL" $(LP1100_DIR)/eq_bad.log
-	@echo "equivalence-lp1100-rtl-bad: the proof failed on the entry that no longer lands, as expected"
+	@echo "equivalence-lp1100-rtl-bad: the proof failed on the inverted issue data register, as expected"
 
 # Comparison of the derivative's RTL with the frozen RTL, as for the low-power derivative, and its
 # bad case with the entry that no longer lands
@@ -803,8 +812,8 @@ equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl
 lp1100-compare: lp1100-rtl
 	python3 scripts/compare_rtl.py --derivative $(LP1100_RTL_DIR) --out $(LP1100_DIR)/compare/lp1100 --jobs $(LP_COMPARE_JOBS)
 
-lp1100-compare-bad: lp1100-bad-rtl
-	{ python3 scripts/compare_rtl.py --derivative $(LP1100_BAD_RTL) --out $(LP1100_DIR)/compare/bad \
+lp1100-compare-bad: lp1100-bad-rtl-entry_land
+	{ python3 scripts/compare_rtl.py --derivative $(LP1100_DIR)/bad_entry_land --out $(LP1100_DIR)/compare/bad \
 	  --jobs $(LP_COMPARE_JOBS); echo $$? > $(LP1100_DIR)/compare_bad.status; } 2>&1 | tee $(LP1100_DIR)/compare_bad.log
 	test "$$(cat $(LP1100_DIR)/compare_bad.status)" = 1
 	grep -q "^compare: built derivative pass" $(LP1100_DIR)/compare_bad.log

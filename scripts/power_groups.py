@@ -16,6 +16,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--instances", required=True, help="per-instance power table of a sign-off run")
 parser.add_argument("--activity", required=True, help="pin activity that the power was computed with")
 parser.add_argument("--label", default="", help="name of the layout in the table")
+parser.add_argument("--gates", action="store_true", help="list the enable duty of each of the 32 macro clock gates")
+parser.add_argument("--estimate", type=float, help="estimate in mW that the total is set against")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -34,6 +36,9 @@ for path in (args.instances, args.activity):
 # Read the toggle rate of each macro clock pin
 print(f"power groups: reading {args.activity}", flush=True)
 rates = {}
+enables = {}
+pulses = {}
+clock_rate = None
 # The table of pin activities is followed by the code that applies it, which starts with a foreach.
 with open(args.activity) as stream:
     for number, line in enumerate(stream, 1):
@@ -45,8 +50,20 @@ with open(args.activity) as stream:
         name = match[1].replace("\\", "")
         if name.endswith(".wclk") or name.endswith(".rclk"):
             rates[name] = float(match[2])
+        elif name == "clk":
+            clock_rate = float(match[2])
+        elif MACRO_GATE.match(name.rsplit(".", 1)[0]) and name.endswith(".u_icg.ENA"):
+            enables[name[:-len(".u_icg.ENA")]] = float(match[3])
+        elif MACRO_GATE.match(name.rsplit(".", 1)[0]) and name.endswith(".u_icg.GCLK"):
+            pulses[name[:-len(".u_icg.GCLK")]] = float(match[2])
     else:
         fail(f"{args.activity}: the table has no end")
+
+if args.gates:
+    if clock_rate is None or clock_rate <= 0:
+        fail(f"{args.activity}: no activity on clk")
+    if len(enables) != 32 or set(enables) != set(pulses):
+        fail(f"found enables of {len(enables)} and gated clocks of {len(pulses)} macro clock gates, expected 32 each")
 
 # Add up the instances by group
 # The macro's internal power is the energy of its clock pins, so it is split between the write
@@ -116,6 +133,28 @@ cell_mw = sum(groups.get(group, 0.0) for group in order[6:]) * 1000
 lines.append(f"{'macros':<42} {macro_mw:>9.2f}")
 lines.append(f"{'standard cells':<42} {cell_mw:>9.2f}")
 lines.append(f"{'total':<42} {macro_mw + cell_mw:>9.2f}")
+if args.estimate is not None:
+    total = macro_mw + cell_mw
+    lines.append(f"{'estimate':<42} {args.estimate:>9.2f}")
+    lines.append(f"{'total less the estimate':<42} {total - args.estimate:>9.2f}")
+
+# List each macro clock gate's enable duty and its clock pulses a cycle
+if args.gates:
+    lines.append("# macro clock gates: enable duty, and pulses of the gated clock a cycle")
+    lines.append(f"{'gate':<56} {'enable':>7} {'pulses':>7}")
+    kinds = {}
+    for gate in sorted(enables):
+        duty = enables[gate]
+        pulse = pulses[gate] / clock_rate
+        lines.append(f"{gate:<56} {duty:>7.4f} {pulse:>7.4f}")
+        kind = ("capture write" if ".g_write_gate[" in gate else "capture read" if ".g_read_copy[" in gate
+                else "queue write" if gate.endswith("u_write_gate") else "queue read")
+        kinds.setdefault(kind, []).append(duty)
+    for kind in ("capture write", "capture read", "queue write", "queue read"):
+        duties = kinds.get(kind, [])
+        if not duties:
+            fail(f"no {kind} gate")
+        lines.append(f"{kind + ' gates, ' + str(len(duties)):<56} {min(duties):>7.4f} {max(duties):>7.4f}  (least and most enable duty)")
 print("\n".join(lines))
 os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
 with open(args.output, "w") as stream:

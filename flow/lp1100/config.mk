@@ -4,7 +4,7 @@ LP1100_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(LP1100_FLOW_DIR)../lp/config.mk
 
 # Floorplan
-# 459 rows, derived from the routed content of the derivative at 52% (run 029), which gives the
+# 459 rows, derived from the routed content of the derivative at 52% (run 030), which gives the
 # compact derivative's outline again
 export PERIOD = 1100
 
