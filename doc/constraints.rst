@@ -14,7 +14,7 @@ Timing constraints
    * - Functional
      - ``doq_func.sdc``
      - ``core_clk``
-     - 1300 ps (1250 ps in the ECO revision, 1200 ps in the 1.20 ns revision)
+     - 1300 ps (1250 ps in the ECO revision, 1200 ps in the 1.20 ns revision, 1100 ps in the speed derivative)
      - held at 0 in sign-off, free in the layout flow
    * - Scan shift
      - ``doq_shift.sdc``
@@ -27,7 +27,7 @@ Both modes carry a clock uncertainty of 40 ps for setup and 10 ps for hold, and 
 Changing the period
 -------------------
 
-Set the environment variable ``PERIOD`` to the functional period in ps before the file is read, for example ``PERIOD=1250`` for the ECO revision and ``PERIOD=1200`` for the 1.20 ns revision and their reports. Every port budget of the functional mode is a share of this period and follows it. Without the variable the period is 1300 ps.
+Set the environment variable ``PERIOD`` to the functional period in ps before the file is read, for example ``PERIOD=1250`` for the ECO revision, ``PERIOD=1200`` for the 1.20 ns revision and ``PERIOD=1100`` for the speed derivative and their reports. Every port budget of the functional mode is a share of this period and follows it. Without the variable the period is 1300 ps.
 
 Port budgets
 ------------
@@ -49,78 +49,91 @@ The budgets follow ``PERIOD``, so each revision has its own column below. Sign-o
      - At 1300 ps
      - At 1250 ps
      - At 1200 ps
+     - At 1100 ps
    * - ``dsp_valid``, ``dsp_uop``
      - in
      - 55%
      - 715
      - 687.5
      - 660
+     - 605
    * - ``dsp_ready``
      - out
      - 40%
      - 520
      - 500
      - 480
+     - 440
    * - ``res_valid``, ``res_tag``, ``res_value``
      - in
      - 50%
      - 650
      - 625
      - 600
+     - 550
    * - ``res_ready``
      - out
      - 40%
      - 520
      - 500
      - 480
+     - 440
    * - ``iss_valid``, ``iss_data``
      - out
      - 45%
      - 585
      - 562.5
      - 540
+     - 495
    * - ``iss_ready``
      - in
      - 50%
      - 650
      - 625
      - 600
+     - 550
    * - ``rel_req_valid``, ``rel_req_tag``
      - in
      - 50%
      - 650
      - 625
      - 600
+     - 550
    * - ``rel_req_ready``, ``rel_valid``, ``rel_tag``
      - out
      - 40%
      - 520
      - 500
      - 480
+     - 440
    * - ``evt_bank_stall``
      - out
      - 40%
      - 520
      - 500
      - 480
+     - 440
    * - ``rst_n``
      - in
      - 50%
      - 650
      - 625
      - 600
+     - 550
    * - ``scan_en``, ``scan_in``
      - in
      - 50%
      - 650
      - 625
      - 600
+     - 550
    * - ``scan_out``
      - out
      - 40%
      - 520
      - 500
      - 480
+     - 440
 
 The dispatch, result, late-issue and release output shares are the specification's limits. The other shares were chosen as follows.
 

@@ -207,3 +207,43 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - The script opens with its title and keeps one sentence at the step that needs it, and the reason for the near-ideal input edges is in the *Floorplan* page, section Hold at the input ports. The penalty is read, defaulted and converted in plain steps.
      - The compact derivative's routed DEF kept release 1.2's SHA-1 sum after the change (``make release-sums``, run 028)
+   * - R40
+     - The README had grown to 21,000 characters, with every make target and the detail of each open item.
+     - Low
+     - The README keeps the design, its picture, the targets table, a short list of what is closed and open and the main commands. Every make target is in the flow guide (``doc/flow.rst``), and the detail of each open item stands in its run record or the *Integration notes*, where the README points.
+     - ``doc/flow.rst``; the README's pointers
+   * - R41
+     - ``signoff/doq_lp.toml``, ``flow/lp/config.mk`` and ``flow/compact/config.mk`` opened with a paragraph on what the file is.
+     - Low
+     - Each opens with its title alone, and a sentence stands at a step only where a reader would not expect it. The reasons for the compact derivative's placement density and setup repair moved to the *Floorplan* page, section Placement density and setup repair.
+     - The files; the comment lines feed no setting
+   * - R42
+     - The floorplan check of the low-power derivative read the base's settings after the compact derivative's, so it computed the placed utilization against the base's core of 35,329 um2 instead of 34,431 um2 (48.40% instead of 49.66%, both inside the band of 47 to 54%).
+     - Low
+     - The derivatives list their settings files from the base to their own (``PNR_CONFIG_BASE``), so that a later file overrides an earlier one as the check reads them.
+     - ``make lp-check-floorplan`` (49.66%) and ``make lp1100-check-floorplan`` (49.83%), run 030; the low-power derivative's layout rebuilt with the new order and kept release 1.3's SHA-1 sum
+   * - R43
+     - The first proof of the speed derivative's RTL against the low-power derivative's passed the low-power derivative's synthesis folder to the proof, so make synthesized the RTL under test into that netlist's place, and the proof compared that RTL with its own netlist. It read EQUIVALENT, and so did bad cases that it must fail.
+     - High
+     - The proof points its synthesis folder away from the netlist that stands for the low-power derivative's RTL, so that netlist is never built again under it. The low-power derivative's netlist was synthesized again and kept its release sum.
+     - ``make equivalence-lp1100-rtl`` (EQUIVALENT) and ``make equivalence-lp1100-rtl-bad`` (CI: an inverted ``iss_data`` register fails), run 030
+   * - S1
+     - A fallback enable for a macro clock gate that follows the queue way's occupancy would be open in almost every cycle of the sustained workload and take about 10 mW, most of the margin between the 103 mW scaled estimate and the 115 mW limit, and the capture write gates were expected to miss at 1.10 ns as well.
+     - High
+     - Every macro gate keeps the low-power derivative's enable. Synthesized at 1.10 ns, the derivative's enables meet +90.7 ps or more at SS before its ECO stage, so no registered enable was needed. The only gate enables that missed the aim were the issue queue's register gates, which take ``iss_ready``, and the patch selects their enable by ``entry0_done`` last, with the same function.
+     - Runs 029 (survey) and 030 (enables on the derivative's layout); the gate assertions in every RTL run of the sign-off's bench; the power by macro group with each gate's enable duty (run 031)
+   * - S2
+     - A restructured release pick could release a tag before a consumer accepted in the same cycle marks it wanted.
+     - High, as a hazard of the restructure
+     - The release pick is not restructured, so a request accepted in cycle c still marks its tag pending at the end of c+2, after the wanted marks of every op accepted up to c.
+     - The testbench's directed case with the request and its last reader in one cycle, on the derivative's RTL and netlists in the sign-off run (run 031); ``make lp1100-compare`` (12 runs equal to the frozen RTL, run 030)
+   * - S3
+     - Port paths lose the block's share of the shorter period, 45 to 60 ps from 1.20 ns, and no RTL means reaches a path from a pin to its register.
+     - Medium
+     - The survey lists every port path under +75 ps (inputs) or +85 ps (outputs) on the low-power derivative's layout at 1.10 ns, split into cell, wire and hold-buffer delay. On the derivative the remedies are synthesis at 1.10 ns with SLVT on those paths, the entry-gate patch for the one path into clock gates, and threshold swaps in the ECO stage on ``iss_ready[0]``.
+     - Run 029 (the list); the port slack of the derivative's sign-off run (run 031)
+   * - S4
+     - The plan's scoreboard flop count of 1,536 was wrong.
+     - Low
+     - The derivative's synthesis counts 4,730 registers in the scoreboard, and its outline comes from its routed content, not from a count.
+     - The derivative's synthesis (``build/lp1100/synth/units.txt``, run 030)

@@ -328,3 +328,32 @@ Input port buffers
 ~~~~~~~~~~~~~~~~~~
 
 Timing-driven placement removed the buffer that port buffering had put on ``iss_ready[1]`` in the derivative's placement, and sign-off wants a buffer between every port that switches and its logic. Before detailed placement, ``flow/lp/port_buffers.tcl`` puts a buffer (``PORT_BUFFER_CELL``, ``BUFx2_ASAP7_75t_R``) on each input port that meets logic directly, under its pin, and detailed placement legalizes it. The clock port is left to the tree, and the scan inputs to the hold repair after the tree. In the derivative it buffers ``iss_ready[1]`` alone.
+
+Speed derivative
+----------------
+
+The speed derivative runs the low-power derivative's floorplan, grid, tap, gate-placement and port-buffer scripts with the settings of ``flow/lp1100/config.mk`` over those of the base, the compact and the low-power derivative, at ``PERIOD=1100``, into ``build/lp1100`` (``make lp1100-final``). ``make lp1100-check-floorplan`` holds its placed DEF to the rules of this page.
+
+Its outline follows from its routed content at 52%, as the compact derivative's did. Routed in the compact derivative's outline, it holds 12,145.6 um2 of cells, 21.8 um2 of well taps, 150.4 um2 of end caps and 5,617.9 um2 of macros, and ``make lp1100-outline`` gives 459 rows at 52.09%, the compact derivative's outline again (run 030). The derivative therefore keeps that outline, its pins and its macro columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 282.150 x 128.250 um (36,185.7 um2), 2.2 to 1 with north the long side
+   * - Core
+     - 277.830 x 123.930 um from (2.160, 2.160), 459 rows
+   * - Pins
+     - 1,600 on the north edge, 3.996 to 278.160 um, at a pitch of 0.1724 um in five groups
+   * - Gaps between the pin groups
+     - 0.708, 0.684, 0.716 and 0.716 um
+   * - Macro columns
+     - 12 columns of two, 8.360 um wide, from x = 2.160 um, channels of 10.000 um within a pair and 23.500 um between pairs
+   * - Routed utilization
+     - 52.12% after the ECO stage (``make measure-lp1100``, run 030)
+
+``doc/outline_figures.txt`` holds the same figures in its lp1100 column, and ``make outline-figures`` compares them with the placed DEF and with the ECO stage's DEF.
+
+The ECO stage (``make lp1100-eco``) changes no pin, macro or outline. It swaps six cells to another threshold and places 132 hold buffers at register pins behind input ports, legalized among the fixed cells.

@@ -17,7 +17,7 @@ Integration notes
 
 The pictures show the base revision (``make picture-base``), the ECO revision at 1.25 ns (``make picture-eco``) and the 1.20 ns revision (``make picture-1200``) as routed. The ECO revision changed 16 cells of the base, and the 1.20 ns revision 624 in all, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
 
-The compact derivative (``make picture-compact``, ``doc/doq_compact.png``) is drawn the same way on its own outline. Its cells gather towards the middle and the north, as its placement density of 0.70 has them (run 021). The low-power derivative (``make picture-lp``, ``doc/doq_lp.png``) looks the same at this size, and its 32 macro clock gates stand in the channels between the macro columns.
+The compact derivative (``make picture-compact``, ``doc/doq_compact.png``) is drawn the same way on its own outline. Its cells gather towards the middle and the north, as its placement density of 0.70 has them (run 021). The low-power derivative (``make picture-lp``, ``doc/doq_lp.png``) looks the same at this size, and its 32 macro clock gates stand in the channels between the macro columns. So does the speed derivative (``make picture-lp1100``, ``doc/doq_lp1100.png``), on the same outline.
 
 Revisions
 ---------
@@ -499,3 +499,56 @@ Hand-off views
      - ``u_result.g_bank[2].g_entry[3].data_q[68]``, 203.1 and 235.5
 
 ``make handoff-compare-lp`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -38.9 to 0 ps at SS, -40.9 to 0 ps at TT and -21.5 to 0 ps at FF, in both modes, the largest on ``iss_data`` outputs (run 028). The derivative's flow repairs the input ports' hold against near-ideal input edges as the compact derivative's does, and its views read at least +2.6 ps at FF, +10.1 ps at TT and +13.2 ps at SS, with no negative hold (``make handoff-hold-lp``, run 028). The macro clock gates are inside the timing models, so the top sees the same ports and arcs as for the compact derivative.
+
+Speed derivative
+----------------
+
+The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It has the compact derivative's outline, pins, pin positions, macro positions and power grid, the low-power derivative's clock gates, and the same constraints and port shares at 1.10 ns, so it takes the same spot and wiring, and no port behaves differently. Its port budgets are shorter in absolute terms, because they are shares of the shorter period (the *Constraints* page gives them at 1100 ps). It has its own netlist, synthesized at 1.10 ns, its own layout, clock tree and scan chains, and an ECO stage on its routed database. It is not yet released: its outline joins its limits as a die window first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed derivative
+   * - Functional period
+     - 1.10 ns (``PERIOD=1100``)
+   * - RTL
+     - the frozen RTL with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``, written into ``build/lp1100/rtl`` by ``make lp1100-rtl``
+   * - Routed database
+     - ``build/lp1100/eco/final/doq.odb``, from the ECO stage on ``make lp1100-final`` (``make lp1100-eco``)
+   * - GDS
+     - ``build/lp1100/eco/final/doq.gds``
+   * - Hand-off views
+     - ``build/handoff/lp1100/``, from ``make handoff-lp1100``
+   * - Sign-off configuration
+     - ``signoff/doq_lp1100.toml``
+   * - Layout picture
+     - ``doc/doq_lp1100.png``, from ``make picture-lp1100``
+
+What differs from the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the low-power derivative's place at 1.10 ns. Its clock tree reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew between registers, every port register lies within 12.0 ps of the mean, and the clock-pin slew at TT is 48.0 ps (run 031). Setup at SS is +34.0 ps inside the block, and hold +11.8 ps at FF.
+
+The 16 scan chains are stitched and ordered by the compact derivative's rules on the derivative's own placement, so their order is in its routed netlist only. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port. Shift mode runs at 10 ns as before.
+
+The derivative's power under the sustained workload at 1.10 ns is 98.81 mW against the low-power derivative's 87.31 mW at 1.30 ns, and its static IR drop on the worse rail is 1.00% (run 031, estimates as in section Estimates).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-lp1100`` writes the files of section Hand-off views into ``build/handoff/lp1100/``, from the ECO stage's database at 1.10 ns and the parasitics of the derivative's sign-off run (``build/signoff/doq_lp1100/parasitics``), so it follows that run. Take the derivative's own views: its netlist, timing models and parasitics differ from the other derivatives', although its LEF pins are the same. The SDC files carry the budgets at 1.10 ns, counted from the derivative's own reference pin:
+
+.. list-table:: Reference clock pin and its arrival in the derivative's hand-off SDC (ps, early and late)
+   :header-rows: 1
+
+   * - Corner
+     - Speed derivative
+   * - SS
+     - ``u_issue.g_entry[1].data[18]``, 339.6 and 394.2 (run 031)
+   * - TT
+     - ``u_scoreboard.captured_q[178]``, 241.6 and 279.7
+   * - FF
+     - ``u_result.pointer[10]``, 186.6 and 216.0
+
+``make handoff-compare-lp1100`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -38.9 to 0 ps at SS, -27.1 to 0 ps at TT and -25.3 to 0 ps at FF, in both modes, the largest on ``scan_out`` and ``iss_data`` outputs (run 031). The ECO stage padded the input ports' hold against ideal input edges, and the views read at least +11.9 ps of hold at FF, +19.9 ps at TT and +24.1 ps at SS.

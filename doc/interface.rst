@@ -5,7 +5,7 @@ The deferred-operation queue ``doq`` takes micro-ops that the core has deferred,
 
 All ports are synchronous to ``clk``. Every input is sampled at a rising edge and every output comes from a register. A cycle is the time between two rising edges, and "cycle c" ends at edge c.
 
-This page holds for every revision and derivative of the block. The low-power derivative ``doq_lp`` clocks its register-file macros through clock gates, which changes no port behaviour: every output that this page defines is the same in every cycle as in the other configurations.
+This page holds for every revision and derivative of the block. The low-power derivative ``doq_lp`` clocks its register-file macros through clock gates, and the speed derivative ``doq_lp1100`` runs that function at 1.10 ns with the issue queue's gate enables selected late. Neither changes a port's behaviour: every output that this page defines is the same in every cycle as in the other configurations.
 
 Ports
 -----
@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock. 1.30 ns in the base revision and both derivatives, 1.25 ns in the ECO revision, 1.20 ns in the 1.20 ns revision. 10 ns in scan shift.
+     - Core clock. 1.30 ns in the base revision and the compact and low-power derivatives, 1.25 ns in the ECO revision, 1.20 ns in the 1.20 ns revision, 1.10 ns in the speed derivative. 10 ns in scan shift.
    * - ``rst_n``
      - in
      - 1

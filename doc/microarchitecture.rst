@@ -43,6 +43,8 @@ Clock gates gate the head window, the write-buffer entries, the issue pipeline a
 
 In the low-power derivative ``doq_lp`` the macro clock pins are gated too. ``doq_sram_64x64`` there has a ``wclk`` and an ``rclk`` input in place of ``clk``, and 32 more gates drive them: in ``doq_capture`` one write gate for each bank, enabled by ``cap_we[b]``, clocks the ``wclk`` of both copies, and one read gate for each copy and bank, enabled by ``rd_en[c][b]``, clocks its ``rclk``; in ``doq_queue`` one write gate and one read gate for each way, enabled by ``write_en[w]`` and ``read_en[w]``, clock the low and the high macro of the way. The macros' ``wen_in`` and ``ren_in`` stay driven by the same enables. These gates have no ``rst`` in their enable, because the macros hold no state that reset clears, and their test enable is ``scan_en``. An assertion at each gate holds that the macro port's enable implies the enable at the gate's pin in the same cycle.
 
+The speed derivative ``doq_lp1100`` has the low-power derivative's gates and enables.
+
 ``scan_out`` is tied low and ``scan_in`` is unread in the RTL. The chains are stitched during layout.
 
 Insert (D0 to D2)
@@ -93,6 +95,8 @@ I0 reads only flops: the window's first two entries, ``captured_q``, the group c
 In I1 each lane sends its reads to its own copy, lane k to copy k. A lane with both sources in one bank reads source 0 in the first I1 cycle and source 1 in the second. The group then stays two cycles in I1. In I2 the read data is selected by bank and registered into the output queue together with the ops. A first read that arrives while the group is still in I1 is held in a 64-bit register of its lane. I2 adds the group's ops to ``read_done`` (0 to 2), which the scoreboard adds to ``read_count``.
 
 The output queue has four entries of two lanes. Entry 0 holds the ``iss_valid`` and ``iss_data`` registers. A lane clears its valid when it transfers, and the queue shifts when no valid lane is left in entry 0. ``groups`` counts the groups from decision to shift: it rises with ``issue0`` and falls with the shift.
+
+Entries 1 to 3 sit behind one clock gate each. An entry's gate opens in reset, when entry 0 leaves (``entry0_done``) and the entry is occupied, and when entry 0 stays and a group lands in the entry. ``entry0_done`` depends on ``iss_ready`` in the same cycle. In the speed derivative ``doq_lp1100`` each enable is computed for both values of ``entry0_done`` from registered state (``load_when_done`` and ``load_when_held``) and chosen by ``entry0_done`` last, which is the same function with one select after the port.
 
 Signals between units
 ---------------------

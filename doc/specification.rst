@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative).
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative). A speed derivative runs the low-power derivative's function at 1.10 ns (909 MHz) with its own netlist and layout (section Speed derivative), and is signed off but not yet released.
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -380,6 +380,110 @@ Scan-path hold buffers              about 200              213                  
 The figures are those of the whole sign-off run in run 028, the SLVT share that of the measurement script, and the hold buffers those of the cell growth table (run 027, the same layout).
 
 The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, as on the frozen RTL, and its four survivors are those of section Surviving mutants. Lines are covered to 100% and branches to 98.3% (run 028). No mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
+
+Speed derivative
+----------------
+
+The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It keeps the low-power derivative's pin order, macros and their 32 clock gates, clock structure, power grid, constraints, port shares, scan and modes, and it has its own synthesis, layout and outline. Nothing changes at the ports, and the *Interface specification* holds for it as written. Its limits (``signoff/doq_lp1100.limits.toml``) are the low-power derivative's at 1.10 ns, with the power of the sustained workload at most 115 mW and no die window until its outline is accepted.
+
+An ECO of a frozen netlist cannot reach 1.10 ns. Timed at 1.10 ns, the low-power derivative's layout misses setup at SS by 140.7 ps on 1,256 endpoints, and every internal path under the margin is at least 93% cell delay, with two fifths to two thirds of its stages in SLVT already (run 029). The derivative is therefore synthesized again at 1.10 ns, and the RTL changes only where placed timing shows a path that cannot close.
+
+The derivative's RTL is the low-power derivative's with a second patch from ``rtl/lp1100/``, which ``make lp1100-rtl`` applies after the clock-gate patch to a copy in ``build/lp1100/rtl``. ``design_lp1100.json`` names that copy, and the derivative is synthesized from it at 1.10 ns (``make lp1100-synth``) and laid out by the low-power derivative's flow with the settings of ``flow/lp1100/config.mk`` (``make lp1100-final``), followed by an ECO stage on the routed database (``make lp1100-eco``). The five released configurations and their sums stay as released.
+
+Survey at 1.10 ns
+~~~~~~~~~~~~~~~~~
+
+The survey of the low-power derivative's layout at 1.10 ns (``make lp1100-survey``, run 029) sorts every endpoint under +25 ps of setup at SS:
+
+================================== ================= =========== ============================
+Class                              Under 25 ps (0)   Worst       Mean cell / wire delay
+================================== ================= =========== ============================
+Registers, ``u_result``            1,491 (723)       -120.6 ps   889 / 21 ps
+Registers, ``u_scoreboard``        788 (376)         -117.5 ps   879 / 16 ps
+Registers, ``u_queue``             498 (170)         -132.2 ps   851 / 35 ps
+Register clock-gate enables        49 (41)           -122.2 ps   339 to 793 / 14 to 31 ps
+Macro clock-gate enables           7 (6)             -140.8 ps   700 to 864 / 18 to 35 ps
+Macro inputs, ``u_queue``          8 (6)             -55.2 ps    906 / 21 ps
+================================== ================= =========== ============================
+
+Port paths lose the block's part of the 200 ps by which 1.10 ns is shorter than 1.30 ns: 90 ps on dispatch inputs, 100 ps on the other inputs, 110 ps on issue outputs and 120 ps on ready, release and event outputs. The port paths under +75 ps (inputs) or +85 ps (outputs) on that layout are ``iss_ready[0]`` (-47.2 ps into lane 0's ``iss_data`` registers through their load enable, of which 385.4 ps cell, 19.7 ps wire and 75.3 ps two hold buffers, and -42.4 ps into the issue queue's entry-gate enables), ``dsp_valid[0]`` (-30.1 ps into ``dsp_ready``: 347.6, 5.6 and 39.5 ps), ``res_valid[2]``, ``[5]`` and ``[0]`` (+40.5 to +74.0 ps), and three ``iss_data`` outputs (+75.0 to +84.1 ps, no hold buffer). The others have more slack than that.
+
+Synthesis and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 1.10 ns from all three threshold flavours gives 69,801 cells, 12,781 of them registers, and 15,078.6 um2 by its own estimate. With RVT and LVT alone it closed less: on the compact derivative's outline at global route the netlist without SLVT read -53.3 ps of setup at SS on 8 endpoints, the one with it -32.7 ps on 2, all of them paths from ``iss_ready[0]`` (run 030). The layout flow swaps further cells, and the routed layout holds 7.5% SLVT cells, against 4.45% in the low-power derivative and the aim of under 29%.
+
+The synthesized scoreboard holds 4,730 registers: per tag a captured, a wanted, a pending bit, two generation bits and a three-bit block number, with the release pick's state. The derivative's outline is derived from its routed content, not from a register count.
+
+Issue queue gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first netlist at 1.10 ns, routed on the compact derivative's outline, every endpoint but one met +25 ps at SS, and every macro gate enable met it by at least 97.9 ps (run 030). The one path ran from ``iss_ready[0]`` to the enable of the issue queue's entry gate 3, at +10.8 ps in sign-off. It is a port path into a clock gate, whose clock arrives 125 ps after the clock port, while the registers that it gates and the port budget's reference arrive about 380 ps after it. Every cell on the path but the gate itself was SLVT already, so neither thresholds nor a register's place could take back what the aim asks.
+
+Each entry gate of the output queue opens when entry 0 leaves (``entry0_done``, which ``iss_ready`` decides late in the cycle) and the entry is occupied, or when entry 0 stays and a group lands in the entry. The patch ``rtl/lp1100/issue_gate_enables.patch`` computes the enable for both outcomes of ``entry0_done`` from registered state and selects between them with ``entry0_done`` last. When entry 0 leaves, an entry that a group lands in is occupied already, so that outcome needs no landing term. The enable is the same function as before in every cycle, and every register is kept, so the patch moves no port's timing and no register's value. The entry-gate enables then met +41.5 to +65.2 ps at SS (run 030).
+
+Gate enables
+~~~~~~~~~~~~
+
+With the netlist synthesized at 1.10 ns, no macro gate enable needed a registered enable. On the derivative's routed layout, before its ECO stage, the enables met +90.7 to +122.3 ps at SS at the queue read gates, +96.9 to +201.1 ps at the capture write gates, +176.1 to +250.9 ps at the capture read gates and +273.5 to +373.6 ps at the queue write gates (sign-off parasitics, run 030). The gates keep the low-power derivative's enables, so each gate opens exactly in the cycles in which its port is enabled, and the assertion at each gate stays as it is. A registered enable that follows a queue way's occupancy would have kept a queue read gate open in almost every cycle of the sustained workload, for about 10 mW more.
+
+Release order
+~~~~~~~~~~~~~
+
+The release pick is not restructured. A request accepted in cycle c still marks its tag pending at the end of c+2, after the wanted marks of every op accepted up to c, as the *Interface specification* gives. The testbench's directed case with a release request and its last reader in one cycle runs on the derivative's RTL and netlists in every sign-off run, and the comparison with the frozen RTL covers the same runs.
+
+Outline
+~~~~~~~
+
+The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1724 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 298 um2 more cells than the low-power derivative's, which the outline's 0.3 points of tolerance take.
+
+Layout and ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+Before its ECO stage the routed derivative met every sign-off timing check, with +22.6 ps of setup at SS, from ``iss_ready[0]`` into ``iss_data[83]``, and +11.8 ps of hold at FF. The ECO stage runs the 1.20 ns revision's two rounds at 1.10 ns on the routed database (``make lp1100-eco``). Round 1 swaps six ``AO332x1`` cells on the ``iss_ready[0]`` paths from RVT to LVT, which takes setup at SS to +32.6 ps. Round 2 adds 132 delay buffers at the register pins that input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off views time them. Together they touch 138 instances.
+
+Verification
+~~~~~~~~~~~~
+
+The released testbench runs on the derivative's RTL as it is, and the sign-off command runs its bench, gate-level runs, coverage and mutants on the derivative's RTL and netlists. The equivalence check proves the placed netlist and the ECO stage's netlist equal to the derivative's own RTL. The patch keeps every register, so the check also proves the derivative's RTL equal to the low-power derivative's, through the low-power derivative's synthesized netlist, which every sign-off run proves equal to its own RTL (``make equivalence-lp1100-rtl``). Its bad case, in which the issue port's data register takes the complement of its input, fails the proof (``make equivalence-lp1100-rtl-bad``).
+
+The comparison with the frozen RTL runs as for the low-power derivative (``make lp1100-compare``) and finds every compared output equal in the twelve runs. Its bad case, in which an entry of the output queue no longer lands while entry 0 waits, fails in all twelve (``make lp1100-compare-bad``). The assertion at each macro gate, the four-state reset check (``make xcheck-lp1100``) and the scan shift through every routed chain (``make scan-sim-lp1100``) run on the derivative as on the low-power derivative.
+
+Power
+~~~~~
+
+The macro clock gates keep the low-power derivative's enables, so their duties in the sustained workload are the same: 0.490 to 0.494 at the capture write gates, 0.019 to 0.022 at the capture read gates and 0.486 at the queue's write and read gates (``make power-groups``, run 031). At 1.10 ns each clock edge comes 1.30 / 1.10 times as often, which scales the low-power derivative's dynamic power to an estimate of about 103 mW. The sign-off run gives 98.81 mW: 66.71 mW in the macros (of which 24.0 mW is the specification's 1.0 mW for each macro) and 32.10 mW in the standard cells, 4.19 mW under the estimate and 16.19 mW under the limit of 115 mW. The standard cells take 5.38 mW more than in the low-power derivative, for the shorter period and the larger share of low-threshold cells. Each figure rests on the macros' typical-only view and their clock-pin energy, so it is an estimate.
+
+Figures
+~~~~~~~
+
+The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` that wrote its rows followed on the same layout (run 031).
+
+=================================== ====================== =========================== =============================================
+Figure                              Limit                  Low-power derivative (028)  Speed derivative (031)
+=================================== ====================== =========================== =============================================
+Period                              1.10 ns                1.30 ns                     1.10 ns
+Die                                 none yet               282.150 x 128.250 um        282.150 x 128.250 um, 36,185.7 um2
+Utilization                         52% within 0.3 points  51.72%                      52.12%
+Cells                               at most 100,000        87,037                      88,987
+Cell area                           none                   12,019.4 um2                12,155.2 um2
+Setup at SS                         met; aim +25 ps        +59.3 ps                    +34.0 ps
+Hold, SS / TT / FF                  met; aim +5 ps at FF   +27.2 / +17.3 / +7.9 ps     +34.7 / +23.7 / +11.8 ps
+Hold in the hand-off views, FF      no negative hold       +2.6 ps                     +11.9 ps
+Power, sustained workload           at most 115 mW         87.31 mW at 1.30 ns         98.81 mW at 1.10 ns, estimate
+Static IR drop                      3% per rail            0.90%                       1.00%, estimate
+SLVT share                          at most 32%; aim 29%   4.45%                       7.48%
+Clock-pin slew at TT                60 ps                  48.4 ps                     48.0 ps
+Port skew                           5% of the period       11.7 ps                     12.0 ps
+Scan-path hold buffers              about 200              201                         233
+=================================== ====================== =========================== =============================================
+
+The figures are those of the sign-off run, the SLVT share that of the measurement script, the hold buffers those of the cell growth table before the ECO stage, and the views' hold that of ``make handoff-lp1100`` (run 031). The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs and no test can catch it. None needs a change of the testbench.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit a6db57a, the frozen RTL with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``. Its outline is the one that its routed content gives: a die of 282.150 x 128.250 um (36,185.7 um2) with 459 rows, the compact derivative's. It joins the derivative's limits as a window on ``die_area_um2`` before the derivative is released.
 
 Verification
 ------------
