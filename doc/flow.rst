@@ -166,9 +166,9 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
    * - ``make lp-compare-bad``
      - A copy of the low-power derivative's RTL in which a read gate takes another copy's enable
    * - ``make lp1100-compare-bad``, ``make equivalence-lp1100-rtl-bad``
-     - A copy of the speed derivative's RTL in which an issue queue entry no longer lands while entry 0 waits, for the comparison with the frozen RTL and for the equivalence check with the low-power derivative
+     - Copies of the speed derivative's RTL that must fail: one in which an issue queue entry no longer lands while entry 0 waits, for the comparison with the frozen RTL, and one in which the issue port's data register takes the complement of its input, for the equivalence check with the low-power derivative
    * - ``make power-groups-bad``
-     - A macro without clock activity and an activity that cannot be read
+     - A macro without clock activity, an activity that cannot be read, and an activity without the macro clock gates
    * - ``make handoff-sdc-bad``
      - Hand-off constraints that need more than plain SDC
    * - ``make handoff-compare-bad``
@@ -260,4 +260,4 @@ CI runs ``make ci`` on every landing, and the four placements run side by side.
    * - ``make ci-flow``
      - Synthesis of the three netlists, then four groups side by side. The base group runs placement, the floorplan check, the bad cases of the floorplan check, the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace and the repair classes, then equivalence of the placed netlist with the RTL and the sign-off command's early check. The compact group runs the derivative's placement, its floorplan check and its early check. The low-power group runs the same for its derivative, the equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and power table. The speed group runs its derivative's placement, floorplan check, early check and the equivalence of its placed netlist with its own RTL, then the bad cases of its RTL comparison and of the equivalence check of its RTL.
 
-Targets named ``ci-base``, ``ci-compact``, ``ci-lp``, ``ci-lp1100``, ``signoff-step-<step>``, ``eco-run-<round>``, ``eco1200-run-<round>``, ``lp1100-eco-run-<round>``, ``lp1100-bad-rtl`` and ``handoff-port-slack-...`` are steps of the targets above, and you do not run them alone.
+Targets named ``ci-base``, ``ci-compact``, ``ci-lp``, ``ci-lp1100``, ``signoff-step-<step>``, ``eco-run-<round>``, ``eco1200-run-<round>``, ``lp1100-eco-run-<round>``, ``lp1100-bad-rtl-<case>`` and ``handoff-port-slack-...`` are steps of the targets above, and you do not run them alone.

@@ -238,3 +238,27 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613; 12,614 at 1.20 ns; 12,193 compact; 12,019 low-power
+   * - `Low-power derivative timed at 1.10 ns <029-lp1100-survey.rst>`_
+     - survey of the routed low-power derivative at the speed derivative's period, by class, gate enable and port path
+     - -140.7 (sign-off)
+     - -28,940 (sign-off, 1,256 endpoints)
+     - +7.9 (sign-off)
+     - not reported
+     - not judged
+     - 12,019 (sign-off, run 028)
+   * - `Speed derivative, synthesis, outline, layout and ECO stage <030-lp1100-layout.rst>`_
+     - synthesis at 1.10 ns with two threshold sets, the entry-gate patch, the routed content's outline (the compact derivative's), layout and two ECO rounds
+     - +22.6 before the ECO stage, +32.6 after round 1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0 edges short of tracks
+     - 0 router violations
+     - 12,318 (flow, before the ECO stage)
+   * - `Speed derivative, sign-off, hand-off and release sums <031-lp1100-signoff.rst>`_
+     - whole sign-off run (all checks pass, the record not yet written), the run with ``--record``, hand-off views, release sums of release 1.3 rebuilt
+     - +34.0 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,155 (sign-off)
