@@ -457,7 +457,7 @@ The macro clock gates keep the low-power derivative's enables, so their duties i
 Figures
 ~~~~~~~
 
-The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` that wrote its rows followed on the same layout (run 031).
+The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` on the same layout wrote its rows and ended SIGNOFF PASS (run 031).
 
 =================================== ====================== =========================== =============================================
 Figure                              Limit                  Low-power derivative (028)  Speed derivative (031)

@@ -89,3 +89,21 @@ doq_lp,setup_slack_ns,0.059303
 doq_lp,synth_cells,69916
 doq_lp,timed_endpoints,56176
 doq_lp,wire_length_um,895901
+doq_lp1100,bench_capture_latency,3
+doq_lp1100,bench_cycles,50000
+doq_lp1100,bench_insert_stall_pct,0.534
+doq_lp1100,bench_issue_latency,3
+doq_lp1100,bench_issue_rate,1.949
+doq_lp1100,bench_result_rate,3.954
+doq_lp1100,cell_area_um2,12155.2
+doq_lp1100,core_area_um2,34431.5
+doq_lp1100,die_area_um2,36185.7
+doq_lp1100,excepted_endpoints,0
+doq_lp1100,exceptions,2
+doq_lp1100,hold_slack_ns,0.011827
+doq_lp1100,period_ns,1.1
+doq_lp1100,power_mw,98.8115
+doq_lp1100,setup_slack_ns,0.034027
+doq_lp1100,synth_cells,69777
+doq_lp1100,timed_endpoints,56176
+doq_lp1100,wire_length_um,919000
