@@ -10,7 +10,7 @@ The three revisions and the two derivatives are signed off and released as relea
 
 ## Targets and results
 
-Figures come from the run of `make signoff` on commit 7eb69c9 (run 028), which gave the four released configurations the figures of runs 018, 020, 023 and 026, compared line by line with this table, and the low-power derivative those of run 027's layout B, which it built again bit for bit; the hand-off rows come from runs 019 and 028, and the cell classes from runs 007, 025 and 027. The speed derivative's column comes from its sign-off run (run 031) on the layout that runs 030 and 031 record, the cell classes from run 030's growth table before its ECO stage. Each names the run that gave it, and the run records are in `runs/`.
+Figures come from the run of `make signoff` on commit 7eb69c9 (run 028), which gave the four released configurations the figures of runs 018, 020, 023 and 026, compared line by line with this table, and the low-power derivative those of run 027's layout B, which it built again bit for bit; the hand-off rows come from runs 019 and 028, and the cell classes from runs 007, 025 and 027. The speed derivative's column comes from its sign-off runs (run 031) on the layout that the files of commit 34428ab build, which later commits leave unchanged, the cell classes from run 030's growth table before its ECO stage. Each names the run that gave it, and the run records are in `runs/`.
 
 | Target | Limit | Base, 1.30 ns | ECO, 1.25 ns | 1.20 ns | Compact, 1.30 ns | Low-power, 1.30 ns | Speed, 1.10 ns | Run |
 |---|---|---|---|---|---|---|---|---|
