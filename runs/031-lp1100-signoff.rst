@@ -112,7 +112,7 @@ Not checked
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 34428ab with an empty HOME passed in 18 min 31 s, with the derivative's synthesis and its group (placement, floorplan check, early check, placed-netlist equivalence, the comparison's bad case and the RTL proof's bad case) beside the other three groups, while the run with ``--record`` used four threads beside it.
+``.ci/run`` on a fresh clone of commit 34428ab with an empty HOME passed in 18 min 31 s, with the derivative's synthesis and its group (placement, floorplan check, early check, placed-netlist equivalence, the comparison's bad case and the RTL proof's bad case) beside the other three groups, while the run with ``--record`` used four threads beside it. On commit 72cf2d5, whose later changes are documents and run records only, it passed in 16 min 4 s with nothing beside it.
 
 Not checked
 -----------
