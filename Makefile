@@ -806,6 +806,26 @@ equivalence-lp1100-rtl-bad: lp-synth lp1100-bad-rtl-issue_data_inverted
 	grep -q "^equivalence: FAIL" $(LP1100_DIR)/eq_bad.log
 	@echo "equivalence-lp1100-rtl-bad: the proof failed on the inverted issue data register, as expected"
 
+# Show that the assertion at the issue queue's entry gates fires on a gate that opens while its
+# entry is empty and no op lands in it: the bad case holds load_when_done[2] at 1, the surviving
+# mutant of the sign-off's draw of run 031. Every bench run must fail with the assertion's message.
+LP1100_GATE_BAD := $(LP1100_DIR)/bad_gate_open
+
+.PHONY: lp1100-gate-assert-bad
+lp1100-gate-assert-bad: lp1100-bad-rtl-gate_open
+	python3 -c 'import json, sys; design = json.load(open("design_lp1100.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(LP1100_GATE_BAD)
+	! python3 scripts/run_bench.py --design $(LP1100_GATE_BAD)/design.json --out $(LP1100_GATE_BAD)/bench \
+	  > $(LP1100_GATE_BAD)/bench.log 2>&1
+	cat $(LP1100_GATE_BAD)/bench.log
+	grep -qx "0 passed, 12 failed, .* s of runs" $(LP1100_GATE_BAD)/bench.log
+	for log in $(LP1100_GATE_BAD)/bench/test=*.log; do \
+	  grep -q "entry 2 gate opens while the entry is empty and no op lands in it" "$$log" || { echo "missed in $$log"; exit 1; }; \
+	done
+	test $$(ls $(LP1100_GATE_BAD)/bench/test=*.log | wc -l) -eq 12
+	@echo "lp1100-gate-assert-bad: the entry-gate assertion fired in all 12 runs, as expected"
+
 # Comparison of the derivative's RTL with the frozen RTL, as for the low-power derivative, and its
 # bad case with the entry that no longer lands
 .PHONY: lp1100-compare lp1100-compare-bad
