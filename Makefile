@@ -293,11 +293,12 @@ handoff-compare-bad:
 	done
 	@echo "port slack comparison failed on each bad case as expected"
 
-# Results against the SHA-1 sums of release 1.3
+# Results against the SHA-1 sums of release 1.4
 # The sums file holds release 1.1's sums of the netlist and the three revisions' routed DEFs,
-# release 1.2's of the compact derivative's routed DEF, and the low-power derivative's
-# synthesized netlist and routed DEF, with paths from the build folder.
-RELEASE_SUMS := runs/release-1.3.sha1
+# release 1.2's of the compact derivative's routed DEF, release 1.3's of the low-power
+# derivative's synthesized netlist and routed DEF, and the speed derivative's synthesized
+# netlist and the DEF of its ECO stage, with paths from the build folder.
+RELEASE_SUMS := runs/release-1.4.sha1
 RELEASE_ROOT = $(BUILD)
 RELEASE_SUMS_BAD := tests/cases/release_sums_bad
 
