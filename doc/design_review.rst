@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, and R36 to R39 from the review of the low-power derivative's plan and of release 1.2.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, R36 to R39 from the review of the low-power derivative's plan and of release 1.2, R40 to R43 and S1 to S4 from the work and the plan of the speed derivative, and F1 to F3 from the review of the speed derivative before release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,18 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - The derivative's synthesis counts 4,730 registers in the scoreboard, and its outline comes from its routed content, not from a count.
      - The derivative's synthesis (``build/lp1100/synth/units.txt``, run 030)
+   * - F1
+     - The patch's surviving mutant, ``load_when_done[2]`` stuck at 1, opens entry 2's gate of the issue queue in every cycle in which entry 0 leaves, also while entry 2 is empty. No output differs, so the bench passed, but the gate is open exactly where the gated design exists to keep it closed.
+     - Medium
+     - An assertion beside each entry gate of ``rtl/lp1100/issue_gate_enables.patch``, written from the enable's definition: an entry's gate opens only in reset, while the entry holds an op, or when an op lands in it. It is no logic: the derivative's synthesized netlist and the DEF of its ECO stage keep their SHA-1 sums.
+     - ``make lp1100-gate-assert-bad`` (the mutant applied by hand: the assertion fires in all 12 bench runs, at 5 ns); the release run's sums and sign-off runs (run 032)
+   * - F2
+     - Run 031's record had the heading "Not checked" twice, the first one empty.
+     - Low
+     - One heading is kept.
+     - ``runs/031-lp1100-signoff.rst``
+   * - F3
+     - The README's ``make ci`` row left out the speed derivative's group.
+     - Low
+     - The row names it: synthesis, placement, floorplan check, early check, equivalence of the placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL, with four placements side by side. The flow guide's section Continuous integration named the group already, and its table of bad cases gains the assertion's.
+     - The README; ``doc/flow.rst``

@@ -167,6 +167,8 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
      - A copy of the low-power derivative's RTL in which a read gate takes another copy's enable
    * - ``make lp1100-compare-bad``, ``make equivalence-lp1100-rtl-bad``
      - Copies of the speed derivative's RTL that must fail: one in which an issue queue entry no longer lands while entry 0 waits, for the comparison with the frozen RTL, and one in which the issue port's data register takes the complement of its input, for the equivalence check with the low-power derivative
+   * - ``make lp1100-gate-assert-bad``
+     - A copy of the speed derivative's RTL in which entry 2 of the issue queue opens its gate whenever entry 0 leaves, also while entry 2 is empty (``load_when_done[2]`` held at 1), on which the assertion at the entry gates must fire in every bench run. It runs outside CI.
    * - ``make power-groups-bad``
      - A macro without clock activity, an activity that cannot be read, and an activity without the macro clock gates
    * - ``make handoff-sdc-bad``
@@ -181,7 +183,7 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
 Sign-off
 --------
 
-``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the release 1.3 sums. The power table of the three derivatives comes last.
+``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the release 1.4 sums. The power table of the three derivatives comes last.
 
 Every step runs even after one fails, so that one run lists all the open work. Each step writes its log to ``build/make_signoff/`` and a line to ``summary.txt`` there. The target passes only when every step passes and each sign-off run ends SIGNOFF PASS.
 
@@ -218,7 +220,7 @@ A release run holds a configuration to the release bars of the sign-off command,
    * - ``make release-base``, ``make release-eco``, ``make release-1200``, ``make release-compact``, ``make release-lp``, ``make release-lp1100``
      - The release bars on one configuration
    * - ``make release-sums``
-     - Compares the synthesized netlists and the five routed DEFs with the SHA-1 sums of release 1.3 in ``runs/release-1.3.sha1`` (release 1.1's four, release 1.2's compact derivative's DEF, and the low-power derivative's netlist and DEF), and fails on each file that differs or is missing (a step of ``make signoff``)
+     - Compares the three synthesized netlists and the six signed-off DEFs with the SHA-1 sums of release 1.4 in ``runs/release-1.4.sha1`` (release 1.1's four, release 1.2's compact derivative's DEF, release 1.3's low-power derivative's netlist and DEF, and the speed derivative's netlist and the DEF of its ECO stage), and fails on each file that differs or is missing (a step of ``make signoff``)
 
 Hand-off
 --------

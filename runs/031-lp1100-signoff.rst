@@ -106,9 +106,6 @@ Release sums
 
 Each file that ``runs/release-1.3.sha1`` holds was built again in this checkout after the changes of runs 029 to 031 (the synthesized netlist, the base's layout and both ECO revisions' rounds, the compact and the low-power derivative's layouts, and the low-power derivative's netlist), and ``make release-sums`` found all seven equal to the record. The low-power derivative's layout ran with its settings files in the new order (design review R42). With the same commits, ``make lp1100-final`` ran every stage of the speed derivative again and wrote the same database and DEF byte for byte (DEF SHA-1 4f3c1824188e3a6b5d8eee6a2514f638ec1009e3), so the ECO stage's start and the signed-off layout are what the committed files build.
 
-Not checked
------------
-
 CI
 --
 

@@ -70,7 +70,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, the compact and the low-power derivative's placements with their checks, floorplan checks on their outline and sign-off's early checks on them, equivalence of the low-power derivative's placed netlist with its own RTL, the bad case of its RTL comparison and the bad cases of the power table; the three placements run side by side |
+| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, the compact and the low-power derivative's placements with their checks, floorplan checks on their outline and sign-off's early checks on them, equivalence of the low-power derivative's placed netlist with its own RTL, the bad case of its RTL comparison and the bad cases of the power table, and the speed derivative's group: its synthesis, placement, floorplan check, early check, equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL; the four placements run side by side |
 | `make bench` | The twelve testbench runs |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, base revision to GDS |
 | `make signoff` | All six configurations from the RTL, with their sign-off runs and the project's checks |
