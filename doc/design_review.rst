@@ -251,7 +251,7 @@ This table keeps the faults that were found in the plan by working concrete case
      - The patch's surviving mutant, ``load_when_done[2]`` stuck at 1, opens entry 2's gate of the issue queue in every cycle in which entry 0 leaves, also while entry 2 is empty. No output differs, so the bench passed, but the gate is open exactly where the gated design exists to keep it closed.
      - Medium
      - An assertion beside each entry gate of ``rtl/lp1100/issue_gate_enables.patch``, written from the enable's definition: an entry's gate opens only in reset, while the entry holds an op, or when an op lands in it. It is no logic: the derivative's synthesized netlist and the DEF of its ECO stage keep their SHA-1 sums.
-     - ``make lp1100-gate-assert-bad`` (the mutant applied by hand: the assertion fires in all 12 bench runs, at 5 ns); the release run's sums and sign-off runs (run 032)
+     - ``make lp1100-gate-assert-bad`` (the mutant applied by hand: the assertion fires in all 12 bench runs, at 5,000 ps of simulated time); ``make release-sums`` (netlist and DEF equal to run 031's) and the sign-off run, in which the mutant still survives because the sign-off's mutant check simulates the mutated design without assertions (run 032)
    * - F2
      - Run 031's record had the heading "Not checked" twice, the first one empty.
      - Low

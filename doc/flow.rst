@@ -197,6 +197,8 @@ Every step runs even after one fails, so that one run lists all the open work. E
      - Every configuration from the RTL through its sign-off run and the project's own checks
    * - ``make signoff SIGNOFF_FLAGS=--record``
      - The same, and writes each configuration's figures to ``runs/signoff.csv``
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - The same with the release bars in each sign-off run: each runs the command of ``make release-<configuration>``, into the sign-off folder of ``make signoff``. Its record bar compares the figures with ``runs/signoff.csv``, so the layouts must be those that wrote the rows.
    * - ``make signoff SIGNOFF_JOBS=<n>``
      - Runs n sign-off runs and checks side by side instead of two. Each sign-off run takes four threads.
    * - ``make signoff-run``, ``make signoff-run-eco``, ``make signoff-run-1200``, ``make signoff-run-compact``, ``make signoff-run-lp``, ``make signoff-run-lp1100``

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of it, with the same outline and pins and gated register-file clocks, in release 1.3 (section Low-power derivative).
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), a low-power derivative of it, with the same outline and pins and gated register-file clocks, in release 1.3 (section Low-power derivative), and a speed derivative that runs the low-power derivative's function at 1.10 ns on the same outline and pins, in release 1.4 (section Speed derivative).
 
 .. image:: doq_base.png
    :width: 32%
@@ -503,7 +503,7 @@ Hand-off views
 Speed derivative
 ----------------
 
-The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It has the compact derivative's outline, pins, pin positions, macro positions and power grid, the low-power derivative's clock gates, and the same constraints and port shares at 1.10 ns, so it takes the same spot and wiring, and no port behaves differently. Its port budgets are shorter in absolute terms, because they are shares of the shorter period (the *Constraints* page gives them at 1100 ps). It has its own netlist, synthesized at 1.10 ns, its own layout, clock tree and scan chains, and an ECO stage on its routed database. It is not yet released: its outline joins its limits as a die window first.
+The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It has the compact derivative's outline, pins, pin positions, macro positions and power grid, the low-power derivative's clock gates, and the same constraints and port shares at 1.10 ns, so it takes the same spot and wiring, and no port behaves differently. Its port budgets are shorter in absolute terms, because they are shares of the shorter period (the *Constraints* page gives them at 1100 ps). It has its own netlist, synthesized at 1.10 ns, its own layout, clock tree and scan chains, and an ECO stage on its routed database. It is released in release 1.4 with the other five configurations (run 032), with its outline held by its limits as a die window.
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,7 @@ In I1 each lane sends its reads to its own copy, lane k to copy k. A lane with b
 
 The output queue has four entries of two lanes. Entry 0 holds the ``iss_valid`` and ``iss_data`` registers. A lane clears its valid when it transfers, and the queue shifts when no valid lane is left in entry 0. ``groups`` counts the groups from decision to shift: it rises with ``issue0`` and falls with the shift.
 
-Entries 1 to 3 sit behind one clock gate each. An entry's gate opens in reset, when entry 0 leaves (``entry0_done``) and the entry is occupied, and when entry 0 stays and a group lands in the entry. ``entry0_done`` depends on ``iss_ready`` in the same cycle. In the speed derivative ``doq_lp1100`` each enable is computed for both values of ``entry0_done`` from registered state (``load_when_done`` and ``load_when_held``) and chosen by ``entry0_done`` last, which is the same function with one select after the port.
+Entries 1 to 3 sit behind one clock gate each. An entry's gate opens in reset, when entry 0 leaves (``entry0_done``) and the entry is occupied, and when entry 0 stays and a group lands in the entry. ``entry0_done`` depends on ``iss_ready`` in the same cycle. In the speed derivative ``doq_lp1100`` each enable is computed for both values of ``entry0_done`` from registered state (``load_when_done`` and ``load_when_held``) and chosen by ``entry0_done`` last, which is the same function with one select after the port. There an assertion beside each entry gate holds that the gate opens only in reset, while the entry holds an op, or when an op lands in it.
 
 Signals between units
 ---------------------

@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative). A speed derivative runs the low-power derivative's function at 1.10 ns (909 MHz) with its own netlist and layout (section Speed derivative), and is signed off but not yet released.
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative). A speed derivative runs the low-power derivative's function at 1.10 ns (909 MHz) with its own netlist and layout (section Speed derivative), and is released with the others in release 1.4.
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -449,6 +449,8 @@ The released testbench runs on the derivative's RTL as it is, and the sign-off c
 
 The comparison with the frozen RTL runs as for the low-power derivative (``make lp1100-compare``) and finds every compared output equal in the twelve runs. Its bad case, in which an entry of the output queue no longer lands while entry 0 waits, fails in all twelve (``make lp1100-compare-bad``). The assertion at each macro gate, the four-state reset check (``make xcheck-lp1100``) and the scan shift through every routed chain (``make scan-sim-lp1100``) run on the derivative as on the low-power derivative.
 
+An assertion beside each entry gate of the output queue, in the patch, holds the enable to its definition: the gate opens only in reset, while the entry holds an op, or when an op lands in it. It catches a gate held open while its entry is empty, which changes no output and costs only power. ``make lp1100-gate-assert-bad`` applies the sign-off's surviving mutant of run 031, ``load_when_done[2]`` stuck at 1, to a copy of the RTL, and the assertion fires in all twelve bench runs, each time at 5,000 ps of simulated time. An assertion adds no logic: the derivative's synthesized netlist and the DEF of its ECO stage kept their SHA-1 sums (run 032).
+
 Power
 ~~~~~
 
@@ -478,12 +480,12 @@ Port skew                           5% of the period       11.7 ps              
 Scan-path hold buffers              about 200              201                         233
 =================================== ====================== =========================== =============================================
 
-The figures are those of the sign-off run, the SLVT share that of the measurement script, the hold buffers those of the cell growth table before the ECO stage, and the views' hold that of ``make handoff-lp1100`` (run 031). The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs and no test can catch it. None needs a change of the testbench.
+The figures are those of the sign-off run, the SLVT share that of the measurement script, the hold buffers those of the cell growth table before the ECO stage, and the views' hold that of ``make handoff-lp1100`` (run 031). The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen at commit a6db57a, the frozen RTL with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``. Its outline is the one that its routed content gives: a die of 282.150 x 128.250 um (36,185.7 um2) with 459 rows, the compact derivative's. It joins the derivative's limits as a window on ``die_area_um2`` before the derivative is released.
+The derivative's RTL is frozen at commit a6db57a, the frozen RTL with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``. Commit 44afbea added the assertion at the entry gates to the second patch, which adds no logic: the synthesized netlist and the layout kept their SHA-1 sums. Its outline is the one that its routed content gives: a die of 282.150 x 128.250 um (36,185.7 um2) with 459 rows, the compact derivative's. The derivative's limits hold it as a window on ``die_area_um2`` of 36,185.0 to 36,186.5 um2, the other derivatives' window.
 
 Verification
 ------------
