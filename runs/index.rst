@@ -262,3 +262,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,155 (sign-off)
+   * - `Release 1.4 <032-release-1.4.rst>`_
+     - make signoff with the release bars of the six configurations from a clean checkout beside the lock, hand-off of all six, release sums 9 of 9, the entry-gate assertion and its bad case
+     - +56.8 base, +26.1 ECO, +25.6 1.20 ns, +56.2 compact, +59.3 low-power, +34.0 speed (sign-off)
+     - 0
+     - +3.6 base, +10.1 ECO, +10.5 1.20 ns, +6.8 compact, +7.9 low-power, +11.8 speed (sign-off)
+     - not reported
+     - 0 router violations, 0 deck markers judged
+     - 12,613; 12,614 at 1.20 ns; 12,193 compact; 12,019 low-power; 12,155 speed
