@@ -237,10 +237,22 @@ Hand-off
 
 These repeat runs 019, 026, 028 and 031. The base and ECO views read -0.4 ps of hold at FF with ideal input edges, as released (run 019, *Integration notes*, section Timing at the ports).
 
+Release targets
+---------------
+
+After ``make signoff`` and CI, ``make release-lp1100`` and ``make release-1200`` ran side by side in the same clone, from 05:47 to 06:45 and to 06:41, into their own folders (``build/signoff/release_doq_lp1100`` and ``release_doq_1200``):
+
+.. code-block:: text
+
+   SIGNOFF PASS doq_lp1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS doq_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make release-base``, ``release-eco``, ``release-compact`` and ``release-lp`` were not run as targets; their commands ran inside ``make signoff`` above.
+
 Not run or not checked
 ----------------------
 
-- ``make release`` itself was not run. Its six commands ran as the sign-off runs of ``make signoff SIGNOFF_FLAGS=--release``, one run of each configuration, into the sign-off folders of ``make signoff``; a second set of six whole runs would not have ended in this session beside the first (two whole runs at a time fit the machine's memory: three at once, started as a trial before the release run beside a layout flow, reached 47 of 48 GB within five minutes and were stopped).
+- ``make release`` as its own target ran for two configurations only, after ``make signoff`` (section Release targets). All six of its commands ran as the sign-off runs of ``make signoff SIGNOFF_FLAGS=--release``, one run of each configuration, into the sign-off folders of ``make signoff``; a second set of six whole runs would not have ended in this session beside the first (two whole runs at a time fit the machine's memory: three at once, started as a trial before the release run beside a layout flow, reached 47 of 48 GB within five minutes and were stopped).
 - No run wrote ``runs/signoff.csv``: every record bar passed against the rows of runs 018 to 031, and F1 moved no figure.
 - ``make lp1100-gate-assert-bad`` ran once, in the second working tree before commit 44afbea, not in the release clone, and is outside CI.
 - The cell growth tables were not made again (their rows of the README come from runs 007, 025, 027 and 030).

@@ -60,7 +60,7 @@ Open, and written down:
 - Figures that rest on the register files are estimates (*Integration notes*, section Estimates).
 - The DRC deck ran on 76 of the die's 377 windows, as it samples them (runs 005 and 026).
 - Four mutants survive the sign-off's draw (*Deferred-operation queue* specification, section Surviving mutants). On the speed derivative one of them, `load_when_done[2]` stuck at 1, is caught by the entry-gate assertion in the project's bad case, but the sign-off's mutant check simulates the mutated design without assertions, so it survives there (run 032).
-- `make release` was not run as its own target: its six commands ran as the sign-off runs of `make signoff SIGNOFF_FLAGS=--release` (run 032).
+- `make release` as its own target ran for the speed derivative and the 1.20 ns revision only; all six of its commands ran as the sign-off runs of `make signoff SIGNOFF_FLAGS=--release` (run 032).
 - The hand-off SDC gives ports up to 37.8 ps less slack than sign-off on the three revisions and up to 40.9 ps on the derivatives, and the base and ECO views read -0.4 ps of hold at FF with ideal input edges (runs 019 and 032, *Integration notes*, section Timing at the ports).
 
 ## Using the repository
