@@ -346,7 +346,7 @@ Its outline follows from its routed content at 52%, as the compact derivative's 
    * - Core
      - 277.830 x 123.930 um from (2.160, 2.160), 459 rows
    * - Pins
-     - 1,600 on the north edge, 3.996 to 278.160 um, at a pitch of 0.1724 um in five groups
+     - 1,600 on the north edge, 3.996 to 278.160 um, at a pitch of 0.1701 um in five groups
    * - Gaps between the pin groups
      - 0.708, 0.684, 0.716 and 0.716 um
    * - Macro columns

@@ -99,7 +99,7 @@ Each pin sits on a track of its layer, so neighbours stand 0.124 to 0.220 um apa
 
 The positions come from the placed and the routed DEF of the base revision, rebuilt from release 1.1 with the routed DEF's SHA-1 sum equal to that of run 020, where ``make outline-figures`` compared them with ``doc/outline_figures.txt`` (the *Floorplan* page, section Figures from the layout, says how). The ECO revisions keep every pin of the base. The integration notes of releases 1.0 and 1.1 gave a pitch of 0.1672 um, the pitch of a trial outline before RTL freeze. Pins placed at that pitch from the first one would end 8.4 um west of the block's last pin, so take the positions from this table or from the pins of ``doq.lef``.
 
-The clock pin sits near the centre of the edge, so that it splits no interface. Bring the core's clock to that point. The block's own clock tree starts at the pin.
+The clock pin sits in the gap between the dispatch and result groups, at x = 93.648 um of the 285.714 um edge, so that it splits no interface. Bring the core's clock to that point. The block's own clock tree starts at the pin.
 
 Clock
 -----

@@ -72,7 +72,7 @@ Ports
    * - ``rel_req_tag``
      - in
      - 36
-     - Lane k's tag is bits 9k+8 to 9k
+     - Lane k's tag is bits 9k+8 to 9k. Any tag may use any lane.
    * - ``rel_req_ready``
      - out
      - 1
@@ -102,12 +102,12 @@ Ports
      - 16
      - Scan chain outputs. Low in the RTL, because the chains are stitched during layout.
 
-There are 1,600 signal pins. A transfer on a valid/ready interface takes place in a cycle in which both valid and ready are high at the edge that ends it. Valid must not depend on ready in the same cycle, and a lane that is valid must hold its content until it transfers, except as the reset section allows.
+There are 1,600 signal pins. A transfer on a valid/ready interface takes place in a cycle in which both valid and ready are high at the edge that ends it. Valid must not depend on the ready of its own interface in the same cycle, and a lane that is valid must hold its content until it transfers, except as the reset section allows.
 
 Micro-op fields
 ---------------
 
-The block reads four fields of a micro-op. Every other bit passes through to ``iss_data`` unchanged.
+The block reads five fields of a micro-op and passes all 128 bits, these fields included, to ``iss_data`` unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -153,21 +153,21 @@ There are eight write buffers of five entries, one for each capture bank. A thre
 Dispatch
 --------
 
-In a transfer the valid lanes are taken in lane order and may have gaps. Each op that is not a configuration packet takes the next queue slot. The queue holds 256 ops. ``dsp_ready`` is high in cycle c+1 when both hold at the end of cycle c:
+In a transfer the valid lanes are taken in lane order and may have gaps. Each op that is not a configuration packet takes the next queue slot. The queue holds 256 ops. ``dsp_ready`` is high in cycle c+1 when both hold:
 
-- at least four queue slots are free, after the ops accepted in cycles c and c-1 are counted and before any issue in those cycles is;
-- no write buffer that is not disabled holds more than ``threshold`` entries.
+- at the end of cycle c, at least four queue slots are free, after the ops accepted in cycles c and c-1 are counted and before any issue in those cycles is;
+- at the start of cycle c, no write buffer that is not disabled holds more than ``threshold`` entries, by the buffers and the configuration registers as they stand then.
 
-``evt_bank_stall`` is high in cycle c+1 when the second rule fails at the end of cycle c, whether or not the first holds. The sustained workload's stall figure is the share of its cycles in which ``evt_bank_stall`` is high.
+``evt_bank_stall`` is high in cycle c+1 when the second rule fails, whether or not the first holds. The sustained workload's stall figure is the share of its cycles in which ``evt_bank_stall`` is high.
 
 Results
 -------
 
 A result carries the value of one allocation of its tag. Every accepted result is written into both capture copies at row ``t[8:3]`` of bank ``t[2:0]``, whether or not a queued op reads it, because an op may be inserted after its source was produced. A result accepted in cycle c is captured at the end of cycle c+2 when its bank's buffer is empty and no other port sends to that bank. From then the tag's sources are ready for the issue decision in cycle c+3.
 
-Each port has a two-entry skid. ``res_ready[p]`` is high in cycle c+1 when port p's skid will hold at most one result at the start of cycle c+1. Every cycle, each bank's buffer takes the oldest result of up to two ports whose oldest result is for that bank, as long as it has room, with round-robin priority among the ports. The buffer writes its oldest entry into both copies in the next cycle. A port's ready therefore falls when its results meet a full buffer.
+Each port has a two-entry skid. ``res_ready[p]`` is high in cycle c+1 when port p's skid will hold at most one result at the start of cycle c+1. Every cycle, each bank's buffer takes the oldest result of up to two ports whose oldest result is for that bank, as long as it has room, with round-robin priority among the ports. Each bank searches the ports from its pointer, which is at port 0 after reset. The first port found enters the buffer first, and the pointer then moves to the port after the last one taken. The buffer writes its oldest entry into both copies in the next cycle. A port's ready therefore falls when its results meet a full buffer.
 
-A result is dropped, with neither the write nor the capture, when its tag has been released between the cycle after its acceptance and its capture. An accepted result leaves its skid and buffer within 16 cycles, whatever the other ports do: at most five cycles as the second entry of its skid, six as the first, and five in the buffer. The tag's two-bit generation count cannot wrap in that time, as the tag release section shows.
+A result is dropped, with neither the write nor the capture, when its tag has been released between the cycle after its acceptance and its capture. An accepted result leaves its skid and buffer within 16 cycles, whatever the other ports do: at most five cycles as the second entry of its skid, six as the first, and five in the buffer. The tag's two-bit generation count cannot wrap in that time, as the tag release section shows. The core may send a result of the current allocation again, with the same value, up to the cycle of the tag's release request.
 
 Issue
 -----
@@ -188,11 +188,11 @@ The core releases a tag through this block when the tag is architecturally dead.
 - it sends a release request for a tag only after the tag's result of the current allocation has been accepted and after every op that reads that allocation has been accepted on the dispatch port;
 - it sends at most one request for each allocation, and allocates the tag again only after the block has returned it on ``rel_valid``.
 
-``rel_req_ready`` is high in every cycle outside reset, so a request can be sent in any cycle. A request accepted in cycle c marks the tag pending at the end of cycle c+2, after every op accepted up to cycle c has marked its sources as wanted. A wanted tag stays wanted while any op that reads it has not read its operands. The block counts ops in blocks of 64 queue slots, and an op's sources stay wanted until every op of its block has read its operands, or until every accepted op has read them. A pending tag that is not wanted is released by release lane ``t[1:0]``, one tag a lane a cycle. The lane takes the lowest such tag above the last tag that it released, and wraps to the lowest one when there is none above. After reset each lane starts from its lowest tag. Releasing a tag clears its captured and wanted state and advances its generation at the edge at which ``rel_valid`` rises.
+``rel_req_ready`` is high in every cycle outside reset, so a request can be sent in any cycle. A request accepted in cycle c marks the tag pending at the end of cycle c+2, after every op accepted up to cycle c has marked its sources as wanted. A wanted tag stays wanted while any op that reads it has not read its operands. An op decided in cycle d has read its operands at the end of cycle d+3, or of cycle d+4 when a lane of its group has two valid sources in one bank. The block counts ops in blocks of 64 queue slots, and an op's sources stay wanted until every op of its block has read its operands, or until every accepted op has read them. An op accepted in cycle c counts for this from the end of cycle c+2. A pending tag that is not wanted is released by release lane ``t[1:0]``, one tag a lane a cycle. The lane takes the lowest such tag above the last tag that it released, and wraps to the lowest one when there is none above. After reset each lane starts from its lowest tag. Releasing a tag clears its captured and wanted state and advances its generation at the edge at which ``rel_valid`` rises.
 
 When a release and a capture of one tag fall on one edge, the release wins and the tag is not captured. A release request and a dispatch of an op reading the same tag in one cycle count the op as accepted first.
 
-Every tag's generation starts at 0 after reset. Each new allocation of a tag takes a release (the edge of ``rel_valid``), a result accepted at least one cycle later, and a request accepted at least one cycle after that, which is released at least three cycles later, so at least five cycles. A result's generation is taken in the cycle after its acceptance at edge a, and the first release of its allocation falls at edge a+4 at the earliest. The fourth release therefore falls at edge a+19 or later, after the result has left the block.
+Every tag's generation starts at 0 after reset. Each new allocation of a tag takes a release (the edge of ``rel_valid``), a result accepted at least one cycle later, and a request accepted at least one cycle after that, which is released at least three cycles later, so at least five cycles. A result's generation is taken in the cycle after its acceptance at edge a, and the first release of its allocation falls at edge a+3 at the earliest. The fourth release therefore falls at edge a+18 or later, after the result has left the block.
 
 Reset
 -----
@@ -218,7 +218,7 @@ The minimum reset length is two cycles: ``rst_n`` must be low at two consecutive
 A reset of the block alone discards every queued op, every captured value, every pending release and the configuration. It is legal only together with the core's reset or with a flush of the core's deferred ops and rename state, in which the core:
 
 - withdraws every result and release request that it presents while ``rst_n`` is low, which is the only time a valid may fall before its transfer;
-- treats every tag that it has not seen on ``rel_valid`` as allocated and releases it again through this block once it is dead;
+- treats every tag that it has not seen on ``rel_valid`` as allocated and releases it again through this block once it is dead. These requests need no result after the reset;
 - sends, before it dispatches an op that reads a live tag, that tag's current value on a result port again.
 
 Without the last two rules a live register's value would never be captured again and its reader would wait forever, and a result held over the reset could be captured after its tag was reused.

@@ -124,7 +124,7 @@ The SLVT limit holds in every revision. An ECO round can touch at most 3% of the
 Sizes and margins
 -----------------
 
-The sustained workload sets the buffer and lane sizes. In it, each of the four main result ports carries a result in half of all cycles, the two late ports return one result per issued op, tags are uniformly distributed, and dispatch offers four ops whenever ``dsp_ready`` is high. At the peak issue rate of two ops a cycle, results then arrive at four a cycle, or 0.5 a cycle for each of the eight banks. The insertion stall figure is the share of the workload's cycles in which ``evt_bank_stall`` is high.
+The sustained workload sets the buffer and lane sizes. In it, each of the four main result ports carries a result in half of all cycles, the two late ports return one result per issued op, tags are uniformly distributed, and dispatch offers four ops whenever ``dsp_ready`` is high. Each of an op's two source fields is filled with probability 0.5, with the first of up to 12 uniformly drawn tags that can still be read, and stays invalid when none can. An allocation gets 1 to 4 readers with probability 0.15 and none otherwise, and can be read for 20 to 40 cycles after it is made. The tag of a late result can be read only once that result has been accepted. A main result is presented on its port from the cycle after its tag's allocation, and a late result from the cycle after its op leaves the block. At the peak issue rate of two ops a cycle, results then arrive at four a cycle, or 0.5 a cycle for each of the eight banks. The insertion stall figure is the share of the workload's cycles in which ``evt_bank_stall`` is high.
 
 Write-buffer depth
     Each buffer takes up to two results a cycle and drains one. With the threshold at its reset value of 4, a buffer of five entries stalls insertion only when it is full. A model of the buffers under the sustained workload finds some bank full in 4.4% of cycles with four entries, 0.9% with five and 0.17% with six (estimates). Depth 4 misses the limit of 2%, so the depth is 5, inside the accepted range of 3 to 6. A lower threshold only stalls more often.
@@ -148,7 +148,7 @@ Head window of six entries
     An entry freed by the decision is refilled three cycles later at the earliest. The read is sent to the queue macros in the cycle after the pop, and its data enters the window at the end of the next cycle. At two ops a cycle, six entries cover that loop.
 
 Two-bit generation
-    A result accepted ahead of its tag's release is dropped, because its generation stamp no longer matches the tag's. The stamp would match again only after four releases of the tag while the result is still in the block. The first release can come four cycles after the result's acceptance at the earliest (a request a cycle later and three cycles to its release). Each further allocation takes at least five cycles (a release, a new result, a new request and its release), so the fourth release comes at least 19 cycles after acceptance. A result waits at most five cycles as the second entry of its skid, six as the first and five in its bank's buffer, so it leaves within 16 cycles, as the *Interface specification*, section Results, states and assertions in the result path hold. One generation bit would wrap after two releases, nine cycles after acceptance at the earliest.
+    A result accepted ahead of its tag's release is dropped, because its generation stamp no longer matches the tag's. The stamp would match again only after four releases of the tag while the result is still in the block. The first release can come three cycles after the result's acceptance at the earliest (a result sent again in the cycle of the request, and three cycles to its release). Each further allocation takes at least five cycles (a release, a new result, a new request and its release), so the fourth release comes at least 18 cycles after acceptance. A result waits at most five cycles as the second entry of its skid, six as the first and five in its bank's buffer, so it leaves within 16 cycles, as the *Interface specification*, section Results, states and assertions in the result path hold. One generation bit would wrap after two releases, eight cycles after acceptance at the earliest.
 
 Four release lanes
     Each result belongs to a tag allocation that is later released, so in the sustained workload tags must return to rename at up to four a cycle. Two lanes would return at most two a cycle and rename would run short of tags. Four lanes, one tag each a cycle, match the result rate.
@@ -435,7 +435,7 @@ The release pick is not restructured. A request accepted in cycle c still marks 
 Outline
 ~~~~~~~
 
-The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1724 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 298 um2 more cells than the low-power derivative's, which the outline's 0.3 points of tolerance take.
+The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1701 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 298 um2 more cells than the low-power derivative's, which the outline's 0.3 points of tolerance take.
 
 Layout and ECO stage
 ~~~~~~~~~~~~~~~~~~~~
