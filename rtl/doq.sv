@@ -60,7 +60,7 @@ module doq (
   logic               bank_stall;
   logic [7:0]         src_valid;
   logic [7:0][8:0]    src_tag;
-  logic [2:0]         src_block;
+  logic [3:0][2:0]    src_block;
   logic [1:0]         win_valid;
   logic [127:0]       win_uop0;
   logic [127:0]       win_uop1;

@@ -18,7 +18,7 @@ module doq_insert (
   output logic [7:0]        cfg_disable,
   output logic [7:0]        src_valid,
   output logic [7:0][8:0]   src_tag,
-  output logic [2:0]        src_block
+  output logic [3:0][2:0]   src_block
 );
 
   logic [3:0]        lane_valid;
@@ -96,8 +96,8 @@ module doq_insert (
     for (int k = 0; k < 4; k++) begin
       src_tag[2 * k] <= ins_uop[k][8:0];
       src_tag[2 * k + 1] <= ins_uop[k][18:10];
+      src_block[k] <= 3'((tail_count + 9'(k)) >> 6);
     end
-    src_block <= 3'((tail_count + 9'(ins_count) - 9'd1) >> 6);
   end
 
   // Count ops at the pins

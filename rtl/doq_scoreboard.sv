@@ -6,7 +6,7 @@ module doq_scoreboard (
   input  logic              port_clr,
   input  logic [7:0]        src_valid,
   input  logic [7:0][8:0]   src_tag,
-  input  logic [2:0]        src_block,
+  input  logic [3:0][2:0]   src_block,
   input  logic [8:0]        tail_count,
   input  logic [1:0]        read_done,
   input  logic [7:0]        cap_we,
@@ -181,12 +181,24 @@ module doq_scoreboard (
     assign rel_tag[9 * k + 1 -: 2] = 2'(k);
   end
 
+  // Mark the ops of the transfer that lie in the next block
+  // A transfer spans at most two blocks, so a tag takes the last op's block when any op past
+  // the first block reads it, and the first op's block otherwise.
+  logic [7:0] source_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      source_next[i] = src_block[i / 2] != src_block[0];
+    end
+  end
+
   // Per-tag enables
   logic [511:0] release_tag;
   logic [511:0] capture_tag;
   logic [511:0] wanted_set;
   logic [511:0] pending_set;
   logic [511:0] block_stays;
+  logic [511:0] next_set;
 
   for (genvar t = 0; t < 512; t++) begin : g_tag
     localparam logic [8:0] TAG = 9'(t);
@@ -204,6 +216,7 @@ module doq_scoreboard (
     assign release_tag[t] = grant[TAG[1:0]][TAG[8:2]];
     assign capture_tag[t] = capture_low[TAG[2:0]][TAG[5:3]] && capture_high[TAG[2:0]][TAG[8:6]];
     assign wanted_set[t] = |source_hit;
+    assign next_set[t] = |(source_hit & source_next);
     assign pending_set[t] = |request_hit;
     assign block_stays[t] = block_live[block_q[t]];
   end
@@ -234,7 +247,7 @@ module doq_scoreboard (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 512; t++) begin
       if (wanted_set[t]) begin
-        block_q[t] <= src_block;
+        block_q[t] <= next_set[t] ? src_block[3] : src_block[0];
       end
     end
   end
