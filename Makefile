@@ -22,7 +22,7 @@ all: synth
 NEEDED_COMMANDS += signoff
 NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
-  release-sums release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp measure-lp1100 \
+  release-sums release-sums-record release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp measure-lp1100 \
   power-groups power-groups-bad
 NEEDS_PLATFORM := outline-figures picture-base picture-eco picture-1200 picture-compact picture-lp picture-lp1100 \
   compact-outline lp1100-outline repair-classes-bad
@@ -293,12 +293,11 @@ handoff-compare-bad:
 	done
 	@echo "port slack comparison failed on each bad case as expected"
 
-# Results against the SHA-1 sums of release 1.4
-# The sums file holds release 1.1's sums of the netlist and the three revisions' routed DEFs,
-# release 1.2's of the compact derivative's routed DEF, release 1.3's of the low-power
-# derivative's synthesized netlist and routed DEF, and the speed derivative's synthesized
-# netlist and the DEF of its ECO stage, with paths from the build folder.
-RELEASE_SUMS := runs/release-1.4.sha1
+# Results against the SHA-1 sums of run 033
+# The sums file holds the sums of the three synthesized netlists and the six signed-off DEFs
+# that run 033 built from the RTL with the mended scoreboard, with paths from the build folder.
+# Release 1.4's sums, of the RTL before that change, stay in runs/release-1.4.sha1 for its tag.
+RELEASE_SUMS := runs/run-033.sha1
 RELEASE_ROOT = $(BUILD)
 RELEASE_SUMS_BAD := tests/cases/release_sums_bad
 
@@ -323,6 +322,19 @@ release-sums:
 	test $$checked -gt 0 || { echo "release sums: $(RELEASE_SUMS) holds no sums"; exit 1; }; \
 	test $$failed -eq 0 || { echo "release sums: FAIL, $$failed of $$checked files differ or are missing"; exit 1; }; \
 	echo "release sums: pass, $$checked files equal the record"
+
+# Write the sums of the files that the sums file lists, from the build folder
+# The comment lines at its head stay. Run it only on a build that a whole sign-off run judged.
+.PHONY: release-sums-record
+release-sums-record:
+	@test -s $(RELEASE_SUMS) || { echo "release sums: $(RELEASE_SUMS) is missing"; exit 1; }
+	@grep '^#' $(RELEASE_SUMS) > $(RELEASE_SUMS).new
+	@grep -v '^#' $(RELEASE_SUMS) | while read -r sum path; do \
+	  test -f "$(RELEASE_ROOT)/$$path" || { echo "release sums: $(RELEASE_ROOT)/$$path is missing"; exit 1; }; \
+	  printf '%s  %s\n' "$$(sha1sum < "$(RELEASE_ROOT)/$$path" | cut -c1-40)" "$$path"; \
+	done >> $(RELEASE_SUMS).new || { rm -f $(RELEASE_SUMS).new; exit 1; }
+	@mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
+	@echo "release sums: wrote $(RELEASE_SUMS)"
 
 # Show that the comparison fails on a changed and on a missing file
 # Of the three stand-ins of the bad case, the first still has its sum, the second was changed
@@ -424,8 +436,8 @@ needs-bad:
 SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final lp1100-final lp1100-eco bench lp-bench lp1100-bench
 SIGNOFF_RUNS := signoff-run-lp1100 signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp \
-  equivalence-lp1100 equivalence-lp1100-rtl eco-share eco-share-1200 xcheck xcheck-lp xcheck-lp1100 scan-sim \
-  scan-sim-compact scan-sim-lp scan-sim-lp1100 lp-compare lp1100-compare measure measure-eco measure-1200 \
+  equivalence-lp1100 equivalence-lp1100-rtl eco-share eco-share-1200 xcheck xcheck-lp xcheck-lp1100 scan-sim-routed \
+  scan-sim-eco scan-sim-1200 scan-sim-compact scan-sim-lp scan-sim-lp1100 lp-compare lp1100-compare measure measure-eco measure-1200 \
   measure-compact measure-lp measure-lp1100 check-floorplan compact-check-floorplan lp-check-floorplan \
   lp1100-check-floorplan outline-figures release-sums
 # The power table reads the derivatives' sign-off runs, so it comes after them.
@@ -517,6 +529,20 @@ equivalence-eco1200: $(foreach round,$(ECO1200_ROUNDS),equivalence-eco1200-$(rou
 
 equivalence-eco1200-%:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1200_DIR)/$*/$(TOP).v EQ_DIR=$(BUILD)/eq_eco1200_$*
+
+# Scan shift through the delivered netlists of the three revisions
+# The routed base and each ECO revision's final database carry hold buffers and ECO edits on
+# the chain links that the placed netlist lacks. Chains 0, 1 and 13 end on port registers
+# there, so the trace only reports those ends.
+.PHONY: scan-sim-routed scan-sim-eco scan-sim-1200
+scan-sim-routed:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(BUILD)/scan_routed SCAN_DB=$(PNR_RESULTS)/6_final.odb
+
+scan-sim-eco:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(ECO_DIR)/scan SCAN_DB=$(ECO_FINAL)/$(TOP).odb
+
+scan-sim-1200:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(ECO1200_DIR)/scan SCAN_DB=$(ECO1200_FINAL)/$(TOP).odb
 
 # Compact derivative
 # The derivative runs the base's flow with the settings of flow/compact/config.mk in a folder

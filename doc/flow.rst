@@ -111,6 +111,8 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
      - The speed derivative's RTL against the low-power derivative's synthesized netlist, which stands for that derivative's RTL
    * - ``make scan-sim``
      - Traces the chains of the base's placed netlist and shifts through every one
+   * - ``make scan-sim-routed``, ``make scan-sim-eco``, ``make scan-sim-1200``
+     - The same on the netlists that are delivered: the base's routed netlist and the final netlist of each ECO revision, which carry the hold buffers and ECO edits on the chain links
    * - ``make scan-sim-compact``, ``make scan-sim-lp``, ``make scan-sim-lp1100``
      - The same on a derivative's routed netlist, whose scan order changes after the clock tree, and fails on a chain that ends on a port register. The speed derivative's is the netlist after its ECO rounds.
 
@@ -183,7 +185,7 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
 Sign-off
 --------
 
-``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the release 1.4 sums. The power table of the three derivatives comes last.
+``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain of the six delivered netlists, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the sums of run 033. The power table of the three derivatives comes last.
 
 Every step runs even after one fails, so that one run lists all the open work. Each step writes its log to ``build/make_signoff/`` and a line to ``summary.txt`` there. The target passes only when every step passes and each sign-off run ends SIGNOFF PASS.
 
@@ -222,7 +224,9 @@ A release run holds a configuration to the release bars of the sign-off command,
    * - ``make release-base``, ``make release-eco``, ``make release-1200``, ``make release-compact``, ``make release-lp``, ``make release-lp1100``
      - The release bars on one configuration
    * - ``make release-sums``
-     - Compares the three synthesized netlists and the six signed-off DEFs with the SHA-1 sums of release 1.4 in ``runs/release-1.4.sha1`` (release 1.1's four, release 1.2's compact derivative's DEF, release 1.3's low-power derivative's netlist and DEF, and the speed derivative's netlist and the DEF of its ECO stage), and fails on each file that differs or is missing (a step of ``make signoff``)
+     - Compares the three synthesized netlists and the six signed-off DEFs with the SHA-1 sums of run 033 in ``runs/run-033.sha1``, and fails on each file that differs or is missing (a step of ``make signoff``). Release 1.4's sums, of the RTL before the scoreboard's wanted block was mended, are in ``runs/release-1.4.sha1``.
+   * - ``make release-sums-record``
+     - Writes the sums of the files that the sums file lists from the build folder, after a whole sign-off run has judged them
 
 Hand-off
 --------
