@@ -11,6 +11,10 @@ export PERIOD = 1100
 # Placement
 
 # Clock tree
+# Let setup repair rebuild cones after the clock tree and at global route. The entry-gate
+# enables of the issue queue, fed from iss_ready through buffered high-fanout nets, missed by
+# about 60 ps at global route when the repair kept the logic's form.
+export SKIP_PIN_SWAP = 0
 
 # Global route
 
