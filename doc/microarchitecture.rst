@@ -50,7 +50,7 @@ The speed derivative ``doq_lp1100`` has the low-power derivative's gates and ena
 Insert (D0 to D2)
 -----------------
 
-D0 is the cycle after a transfer. The port registers hold ``dsp_valid & dsp_ready`` and ``dsp_uop``. In D1 the lanes that are valid and not configuration packets are packed in lane order into ``ins_count`` (0 to 4) and ``ins_uop[0..3]``. The queue writes them in the same cycle. A configuration packet drives ``cfg_we`` with its fields, from the highest such lane. D1 also registers, for D2, the eight sources of the packed ops (``src_valid[7:0]``, ``src_tag[8][9]``, source 2k and 2k+1 belonging to packed op k) and the wanted block ``src_block = (tail_count + ins_count - 1)[8:6]``. In D2 the scoreboard marks them wanted.
+D0 is the cycle after a transfer. The port registers hold ``dsp_valid & dsp_ready`` and ``dsp_uop``. In D1 the lanes that are valid and not configuration packets are packed in lane order into ``ins_count`` (0 to 4) and ``ins_uop[0..3]``. The queue writes them in the same cycle. A configuration packet drives ``cfg_we`` with its fields, from the highest such lane. D1 also registers, for D2, the eight sources of the packed ops (``src_valid[7:0]``, ``src_tag[8][9]``, source 2k and 2k+1 belonging to packed op k) and the block of each packed op, ``src_block[k] = (tail_count + k)[8:6]``. In D2 the scoreboard marks them wanted.
 
 ``dsp_ready`` is registered. Its next value is ``!port_clr & !bank_stall & (free_slots - n_d0 - n_pins >= 4)``, where ``free_slots`` is the queue's registered free count, ``n_d0`` counts the packed ops of D0, and ``n_pins`` counts the valid non-configuration lanes at the pins when ``dsp_ready`` is high. ``evt_bank_stall`` registers ``!port_clr & bank_stall``.
 
@@ -68,7 +68,7 @@ Each tag t holds ``captured[t]``, ``wanted[t]``, ``pending[t]``, ``block[t]`` (3
 
 - release by its lane: ``captured``, ``wanted`` and ``pending`` clear and ``gen`` advances;
 - capture from bank ``t[2:0]``'s drain: ``captured`` sets;
-- wanted from any of the eight D2 sources: ``wanted`` sets and ``block`` takes ``src_block``;
+- wanted from any of the eight D2 sources: ``wanted`` sets and ``block`` takes the block of the youngest op that reads t, which is ``src_block[3]`` when an op outside the first op's block reads t and ``src_block[0]`` otherwise, since a transfer spans at most two blocks;
 - otherwise ``wanted`` clears when ``block[t]`` is no longer in flight;
 - a release request from the delayed request stage sets ``pending``.
 
@@ -135,7 +135,7 @@ Signals between units
    * - ``src_valid``, ``src_tag``, ``src_block``
      - insert (D2 registers)
      - scoreboard
-     - 8, 8 x 9, 3
+     - 8, 8 x 9, 4 x 3
    * - ``win_valid``, ``win_uop0``, ``win_uop1``
      - queue
      - issue

@@ -134,12 +134,12 @@ Write-buffer depth
     ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
     Depth 1     2     3     4     5     6     7     8     Mean
     ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-    4     2.976 2.942 3.140 3.108 2.930 3.016 3.256 3.390 3.095
-    5     0.534 0.428 0.398 0.480 0.384 0.516 0.502 0.522 0.471
-    6     0.052 0.066 0.140 0.066 0.060 0.058 0.078 0.050 0.071
+    4     3.336 2.992 2.880 3.108 2.882 3.018 3.172 3.130 3.065
+    5     0.506 0.472 0.398 0.420 0.384 0.408 0.532 0.522 0.455
+    6     0.094 0.100 0.108 0.066 0.056 0.056 0.064 0.084 0.079
     ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-    At every depth and seed both latencies are 3 cycles, 1.946 to 1.950 ops are issued and 3.939 to 3.956 results accepted a cycle, so a stall costs no measurable throughput in this workload. The measured shares lie below the model's, and depth 4 still misses the limit at every seed, so it offers no area to recover. The depth stays 5.
+    At every depth and seed both latencies are 3 cycles, 1.944 to 1.951 ops are issued and 3.942 to 3.960 results accepted a cycle, so a stall costs no measurable throughput in this workload. The measured shares lie below the model's, and depth 4 still misses the limit at every seed, so it offers no area to recover. The depth stays 5.
 
 Output queue of four groups
     The decision in cycle d claims an entry, and its group reaches the ports in cycle d+3. The group can transfer at the end of that cycle, and the decision sees the free entry in cycle d+4. Each entry therefore serves one decision in four cycles at best, and a decision in every cycle needs four entries. With two, the decision could issue in only two cycles out of four.
@@ -504,14 +504,14 @@ Run                            Contents
 ``test=reset_ports``           Reset alone and with the core while each input is in mid-transfer
 ``test=reset_min``             Two-cycle resets in random traffic, and at each bank while its write buffer is full and its result ports wait
 ``test=reset_alone``           Resets of the block alone, with the core's recovery
-``test=tags``                  Stale results and repeated releases on every tag, release requests held by their readers' block
+``test=tags``                  Stale results and repeated releases on every tag, release requests held by their readers' block, a tag read in the last slot of a block while the next block's first op of the same transfer waits (at lanes 0 to 2, and at the 512-slot wrap)
 ``test=workload``              Both latencies on an idle block, then the sustained workload
 ============================== ===================================================================================
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The workload run measures both latencies on an idle block, as the *Interface specification*, section Latency, describes. It then runs the workload of the section Sizes and margins for 300 cycles and measures over the next 50,000. It prints ``FIGURE`` lines for the insertion stall share, the two latencies, the ops issued and the results accepted a cycle, and the window, which the sign-off reads as ``bench_insert_stall_pct``, ``bench_capture_latency``, ``bench_issue_latency``, ``bench_issue_rate``, ``bench_result_rate`` and ``bench_cycles``. The window was 3,000 cycles at first, and the stall figure of 0.43% then rested on 13 stalled cycles. At 50,000 cycles it rests on 267 (0.534% at seed 1). The workload is the last of the twelve runs, so that a mutant that an earlier run catches does not pay for it.
+The workload run measures both latencies on an idle block, as the *Interface specification*, section Latency, describes. It then runs the workload of the section Sizes and margins for 300 cycles and measures over the next 50,000. It prints ``FIGURE`` lines for the insertion stall share, the two latencies, the ops issued and the results accepted a cycle, and the window, which the sign-off reads as ``bench_insert_stall_pct``, ``bench_capture_latency``, ``bench_issue_latency``, ``bench_issue_rate``, ``bench_result_rate`` and ``bench_cycles``. The window was 3,000 cycles at first, and the stall figure of 0.43% then rested on 13 stalled cycles. At 50,000 cycles it rests on 253 (0.506% at seed 1). The workload is the last of the twelve runs, so that a mutant that an earlier run catches does not pay for it.
 
 The window is set by the time that the sign-off's repeated runs of the testbench can spend, not by the figure. Its gate-level check runs every run on both netlists from four start states, with a time-out of 20 minutes for each run that the configuration's ``patience = 3`` makes an hour. Its coverage and mutant checks repeat the RTL runs many times, which is why the sign-off aims at 40 s for all RTL runs together. The table gives the times of the sign-off's bench and gate-level checks (``signoff run signoff/doq.toml --only bench`` and ``--only gatesim``, with ``-j 2``) before and after the window grew, on a machine shared with other jobs. The RTL times before are those of run 006.
 
