@@ -20,7 +20,7 @@ all: synth
 # with Python alone, those of NEEDS_PLATFORM also read the kit, and every other goal needs
 # the kit and every command of the list. A goal stops here, before any recipe, when one is missing.
 NEEDED_COMMANDS += signoff
-NEEDS_PYTHON := bench model workload measure measure-eco measure-1200 measure-bad growth-bad \
+NEEDS_PYTHON := bench straddle-bench straddle-bench-bad model workload measure measure-eco measure-1200 measure-bad growth-bad \
   eco-share eco-share-1200 eco-share-bad check-floorplan check-floorplan-bad handoff-sdc-bad handoff-compare-bad \
   release-sums release-sums-record release-sums-bad outline-figures-bad needs-bad scan-end-bad measure-compact measure-lp measure-lp1100 \
   power-groups power-groups-bad
@@ -49,6 +49,30 @@ endif
 .PHONY: bench model
 bench:
 	python3 scripts/run_bench.py
+
+# Second bench, which the sign-off runs beside the twelve: every tag at every source position
+# in transfers that cross a 64-slot block
+STRADDLE_BAD := $(BUILD)/straddle_bad
+
+.PHONY: straddle-bench straddle-bench-bad
+straddle-bench:
+	python3 scripts/run_bench.py --extra signoff/benches.toml --out $(BUILD)/straddle
+
+# Show that the second bench fails on a scoreboard that gives a whole transfer its youngest op's block
+straddle-bench-bad:
+	rm -rf $(STRADDLE_BAD)
+	mkdir -p $(STRADDLE_BAD)/rtl
+	cp $(RTL_FILES) $(STRADDLE_BAD)/rtl/
+	patch -d $(STRADDLE_BAD)/rtl -p1 --no-backup-if-mismatch --quiet < tests/cases/straddle_bad/one_block.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(STRADDLE_BAD)/rtl
+	! python3 scripts/run_bench.py --design $(STRADDLE_BAD)/rtl/design.json --extra signoff/benches.toml \
+	  --out $(STRADDLE_BAD)/bench > $(STRADDLE_BAD)/bench.log 2>&1
+	cat $(STRADDLE_BAD)/bench.log
+	grep -qx "0 passed, 1 failed, .* s of runs" $(STRADDLE_BAD)/bench.log
+	grep -q "^BENCH FAIL .* not returned 12 cycles after that op issued" $(STRADDLE_BAD)/bench/seed=1.log
+	@echo "straddle-bench-bad: the second bench failed on the one-block scoreboard, as expected"
 
 model:
 	python3 model/doq_model.py --selftest

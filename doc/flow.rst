@@ -80,6 +80,8 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
      - What it does
    * - ``make bench``, ``make lp-bench``, ``make lp1100-bench``
      - The twelve testbench runs on the frozen RTL, or on the low-power or speed derivative's RTL
+   * - ``make straddle-bench``
+     - The second testbench, ``tests/doq_straddle_tb.sv``, which the sign-off runs beside the twelve (``signoff/benches.toml``)
    * - ``make workload``
      - The sustained workload for 50,000 cycles at eight seeds, at write-buffer depths 4, 5 and 6
    * - ``make model``
@@ -171,6 +173,8 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
      - Copies of the speed derivative's RTL that must fail: one in which an issue queue entry no longer lands while entry 0 waits, for the comparison with the frozen RTL, and one in which the issue port's data register takes the complement of its input, for the equivalence check with the low-power derivative
    * - ``make lp1100-gate-assert-bad``
      - A copy of the speed derivative's RTL in which entry 2 of the issue queue opens its gate whenever entry 0 leaves, also while entry 2 is empty (``load_when_done[2]`` held at 1), on which the assertion at the entry gates must fire in every bench run. It runs outside CI.
+   * - ``make straddle-bench-bad``
+     - A copy of the RTL whose scoreboard gives every source of a transfer the block of its youngest op, on which the second testbench must fail. It runs outside CI.
    * - ``make power-groups-bad``
      - A macro without clock activity, an activity that cannot be read, and an activity without the macro clock gates
    * - ``make handoff-sdc-bad``

@@ -492,6 +492,8 @@ Verification
 
 The self-checking testbench drives every port from a model of the core and of the late cluster that keeps the rules of the *Interface specification*, and checks every output against those rules in every cycle. It checks the payload and both operands of each issued op, program order and the group rule at the late port, the lane, order and timing of each returned tag, ``dsp_ready`` and ``evt_bank_stall`` against the queue count and the configuration, and every output during and just after reset. ``make bench`` builds it with the RTL and runs the twelve runs below. The sign-off runs the same twelve on the RTL, and on the synthesized and the routed netlist from three random start states and from all ones.
 
+A second testbench, ``tests/doq_straddle_tb.sv`` (``make straddle-bench``), checks the wanted block of every tag. In 1,280 transfers that cross a 64-slot block, 160 of them at the 512-slot wrap, it reads each of the 512 tags at sources 0 to 5 of ops before the boundary and at sources 2 to 7 of ops past it, while the first op past the boundary waits for an unsent result. A tag read before the boundary must come back within 12 cycles of the last op before the boundary reaching the port, and a tag read past it must not come back before its reader is at the port. It runs once, in about 2 s, and the sign-off counts it for coverage and mutants but not for the gate-level runs or at a release. On the scoreboard that gives every source of a transfer the block of its youngest op it fails at once (``make straddle-bench-bad``).
+
 ============================== ===================================================================================
 Run                            Contents
 ============================== ===================================================================================

@@ -6,15 +6,25 @@ import os
 import subprocess
 import sys
 import time
+import tomllib
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--design", default="design.json", help="design description, from the project's root")
 parser.add_argument("--out", default=os.path.join("build", "bench"), help="build and log folder, from the project's root")
+parser.add_argument("--extra", help="sign-off settings whose [[extra_bench]] to run in place of the design's own bench")
 args = parser.parse_args()
 build = os.path.join(root, args.out)
 design = json.load(open(os.path.join(root, args.design)))
 bench = design["bench"]
+
+# Take the second bench from the sign-off settings
+if args.extra:
+    extras = tomllib.load(open(os.path.join(root, args.extra), "rb")).get("extra_bench", [])
+    if len(extras) != 1:
+        print("bench: %s holds %d extra benches, not one" % (args.extra, len(extras)))
+        sys.exit(1)
+    bench = extras[0]
 period = design["clocks"][0]["period_ns"]
 
 # Build the bench

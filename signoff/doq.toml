@@ -1,5 +1,5 @@
 # Deferred-operation queue, base revision at 1.30 ns
-include = "signoff/doq.limits.toml"
+include = ["signoff/doq.limits.toml", "signoff/benches.toml"]
 design = "design.json"
 patience = 3
 

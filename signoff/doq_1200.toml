@@ -5,7 +5,7 @@
 # doc/integration.rst and runs/index.rst). Everything below the targets
 # repeats the base configuration (signoff/doq.toml): modes, macro, inserted
 # scan and port budgets are the same.
-include = "signoff/doq.limits.toml"
+include = ["signoff/doq.limits.toml", "signoff/benches.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Deferred-operation queue, compact derivative at 1.30 ns
-include = "signoff/doq_compact.limits.toml"
+include = ["signoff/doq_compact.limits.toml", "signoff/benches.toml"]
 design = "design.json"
 patience = 3
 

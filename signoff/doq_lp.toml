@@ -1,5 +1,5 @@
 # Deferred-operation queue, low-power derivative at 1.30 ns
-include = "signoff/doq_lp.limits.toml"
+include = ["signoff/doq_lp.limits.toml", "signoff/benches.toml"]
 design = "design_lp.json"
 patience = 3
 

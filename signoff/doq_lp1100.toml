@@ -1,5 +1,5 @@
 # Deferred-operation queue, speed derivative at 1.10 ns
-include = "signoff/doq_lp1100.limits.toml"
+include = ["signoff/doq_lp1100.limits.toml", "signoff/benches.toml"]
 design = "design_lp1100.json"
 patience = 3
 
