@@ -456,7 +456,7 @@ needs-bad:
 # each configuration's sign-off run is SIGNOFF PASS. The builds and the benches, whose workload
 # logs the measurement steps read, run one after another; then the six sign-off runs (three
 # revisions and three derivatives) and the own checks run side by side, SIGNOFF_JOBS at a time,
-# the sign-off runs first (each takes four threads).
+# the sign-off runs first (each takes SIGNOFF_THREADS threads).
 SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final lp1100-final lp1100-eco bench lp-bench lp1100-bench
 SIGNOFF_RUNS := signoff-run-lp1100 signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp \
@@ -473,24 +473,27 @@ SIGNOFF_JOBS ?= 2
 # Give SIGNOFF_FLAGS=--record to write each revision's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Threads of each sign-off run
+SIGNOFF_THREADS ?= 4
+
 .PHONY: signoff $(SIGNOFF_RUNS)
 signoff-run:
-	signoff run signoff/doq.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq
+	signoff run signoff/doq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq
 
 signoff-run-eco:
-	signoff run signoff/doq_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_eco
+	signoff run signoff/doq_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_eco
 
 signoff-run-1200:
-	signoff run signoff/doq_1200.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_1200
+	signoff run signoff/doq_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_1200
 
 signoff-run-compact:
-	signoff run signoff/doq_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_compact
+	signoff run signoff/doq_compact.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_compact
 
 signoff-run-lp:
-	signoff run signoff/doq_lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp
+	signoff run signoff/doq_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp
 
 signoff-run-lp1100:
-	signoff run signoff/doq_lp1100.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp1100
+	signoff run signoff/doq_lp1100.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doq_lp1100
 
 # Hold the three revisions and the three derivatives to the release bars
 # A release run compares its figures with runs/signoff.csv, so it follows a whole run of the
