@@ -141,7 +141,7 @@ The dispatch, result, late-issue and release output shares are the specification
 - ``rel_req_valid`` and ``rel_req_tag`` go straight into pin registers, so any share would do. They take the 50% of the result ports, which come from the same cluster.
 - ``rst_n`` feeds the first reset register and also clears the ready and valid port registers in the same cycle. With 50% outside, the remaining 610 ps cover a buffer tree along the north edge to those registers.
 - ``evt_bank_stall`` comes from a register, like the ready outputs, and takes their 40%.
-- The scan ports are timed in this mode only while the layout flow leaves ``scan_en`` free. They take the shares of the other control ports. In sign-off ``scan_in`` is unread in this mode, and ``scan_out`` carries no value that the block's function needs, but it follows the last register of its chain in every mode. In the released revisions chains 0, 1 and 13 end on registers that sample ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]``, so those three outputs follow the inputs a cycle later in this mode (the *Integration notes*, section Scan and modes); the compact derivative ends no chain on such a register.
+- The scan ports are timed in this mode only while the layout flow leaves ``scan_en`` free. They take the shares of the other control ports. In sign-off ``scan_in`` is unread in this mode, and ``scan_out`` carries no value that the block's function needs, but it follows the last register of its chain in every mode. In the base, ECO and 1.20 ns revisions chains 0, 1 and 13 end on registers that sample ``dsp_uop[245]``, ``dsp_uop[264]`` and ``rel_req_tag[23]``, so those three outputs follow the inputs a cycle later in this mode (the *Integration notes*, section Scan and modes). No derivative ends a chain on such a register.
 
 In the shift mode every input and every output, scan ports included, takes 50% of the 10 ns period. Shift paths are short against that period, so the even split costs nothing on either side of the port, and hold, not setup, decides these ports.
 
@@ -179,7 +179,7 @@ Sign-off holds ``scan_en`` at 0 in the functional mode, so the shift paths from 
 Macro clock gates
 -----------------
 
-The low-power derivative takes the same two files. Its 32 macro clock gates need no constraint of their own: each gate's enable is timed against the clock at the gate by the setup and hold arcs of the integrated clock gate's Liberty view, like the enables of the block's other gates, and the clock tree is propagated through the gates to the macro pins. Because a gate sees its clock edge a leaf buffer earlier than its macro pin, the enable has less setup slack at the gate than at the macro's ``wen_in`` or ``ren_in``. In the derivative's routed layout, timed at SS with the flow's parasitics, the worst enables read +139.2 ps at the capture write gates, +328.3 ps at the capture read gates, +451.0 ps at the queue write gates and +54.2 ps at the queue read gates, and the worst macro enable pin +130.7 ps (run 027, layout B).
+The low-power derivative takes the same two files. Its 32 macro clock gates need no constraint of their own: each gate's enable is timed against the clock at the gate by the setup and hold arcs of the integrated clock gate's Liberty view, like the enables of the block's other gates, and the clock tree is propagated through the gates to the macro pins. Because a gate sees its clock edge a leaf buffer earlier than its macro pin, the enable has less setup slack at the gate than at the macro's ``wen_in`` or ``ren_in``. In the derivative's routed layout of run 027 (layout B), timed at SS with the flow's parasitics, the worst enables had +139.2 ps at the capture write gates, +328.3 ps at the capture read gates, +451.0 ps at the queue write gates and +54.2 ps at the queue read gates, and the worst macro enable pin +130.7 ps.
 
 Exceptions
 ----------

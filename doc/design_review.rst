@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, R36 to R39 from the review of the low-power derivative's plan and of release 1.2, R40 to R43 and S1 to S4 from the work and the plan of the speed derivative, and F1 to F3 from the review of the speed derivative before release 1.4.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, R36 to R39 from the review of the low-power derivative's plan and of release 1.2, R40 to R43 and S1 to S4 from the work and the plan of the speed derivative, F1 to F3 from the review of the speed derivative before release 1.4, and R44 from the boundary rounds that the testbench's run ``test=tags`` gained after release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ This table keeps the faults that were found in the plan by working concrete case
      - The workload makes up to four results a cycle, and each needs a release, but the plan had two release lanes. The free tags run out after 256 cycles and the stall figure is then measured at half the load.
      - High
      - Four release-request lanes and four release lanes (1,600 pins). The workload reuses a tag only after its release.
-     - ``test=workload`` (3.97 results a cycle sustained)
+     - ``test=workload`` (3.94 to 3.96 results a cycle sustained)
    * - R14
      - Each release request waits about 128 cycles for the ops ahead of it, so a 32-entry release queue passes a quarter of a release a cycle, fills, and blocks every release.
      - High
@@ -105,7 +105,7 @@ This table keeps the faults that were found in the plan by working concrete case
    * - R19
      - The choice of depth 5 over depth 4 rested on a model of the buffers alone, and no run of the RTL measured the stall share at another depth or over several seeds.
      - Medium
-     - The workload runs at seeds 1 to 8 on the frozen RTL and on patched copies built to depths 4, 5 and 6. Depth 4 stalls insertion in 2.93 to 3.39% of cycles, over the limit at every seed, so the depth stays 5.
+     - The workload runs at seeds 1 to 8 on the frozen RTL and on patched copies built to depths 4, 5 and 6. Depth 4 stalls insertion in 2.88 to 3.34% of cycles, over the limit at every seed, so the depth stays 5.
      - ``make workload``
    * - R20
      - Five mutants survived the sign-off's mutant check of the base revision, among them a lost reset on a write-buffer entry, which shows when a reset of the minimum length meets a full buffer.
@@ -113,10 +113,10 @@ This table keeps the faults that were found in the plan by working concrete case
      - ``test=reset_min`` resets for two cycles while each bank's buffer is full and its result ports wait, and catches the lost reset. The other four change only ``iss_data`` of an invalid lane or nothing at the ports, as the *Deferred-operation queue* specification, section Verification, shows.
      - ``test=reset_min``, sign-off ``mutants`` check
    * - R21
-     - Synthesis gives 70,061 cells and the routed base 96,727, 38% more than synthesis and more than the 8 to 24% that comparable ASAP7 layouts grew by, with no account of where the cells came from. The 3% instance share of the ECO and any later area recovery could not be budgeted.
+     - In run 007 synthesis gave 70,061 cells and the routed base 96,727, 38% more than synthesis and more than the 8 to 24% that comparable ASAP7 layouts grew by, with no account of where the cells came from. The 3% instance share of the ECO and any later area recovery could not be budgeted.
      - Low
-     - The growth is counted by class from every stage's database. Repair during timing-driven placement adds 11,831 cells and hold repair 10,707 (5,151 on scan paths, 2,854 behind input ports, 1,019 at macro inputs), against 830 in the clock tree. The ECO's share counts 102,813 base instances, fill and decap left out.
-     - ``make growth`` (run 007), ``make eco-share``
+     - The growth is counted by class from every stage's database. In run 033 repair during timing-driven placement adds 9,997 cells and hold repair 9,759 (5,130 on scan paths, 2,700 behind input ports, 616 at macro inputs), against 841 in the clock tree, from 71,608 synthesized cells to 95,458 (+33.3%). The ECO's share counts 101,544 base instances, fill and decap left out.
+     - ``make growth`` (runs 007 and 033), ``make eco-share`` (run 033)
    * - R22
      - The hand-off SDC files counted port budgets from the midpoint of the port registers' early and late clock arrival, while sign-off counts them from one register near the mean at its late or early arrival, so port paths timed with them showed 4 to 26 ps more slack at SS than in sign-off. A budget handed to integration was kinder than the one signed off.
      - Medium
@@ -125,7 +125,7 @@ This table keeps the faults that were found in the plan by working concrete case
    * - R23
      - With ideal input edges, as the sessions that write the timing views time them, hold at FF read -0.9 ps on ``scan_in[13]`` and +0.8 to +1.9 ps on ``res_value`` port registers, so the views of release 1.0 showed a negative hold.
      - Low
-     - The 1.20 ns revision's hold round reads the constraints without drivers and pads the 14 register pins that ten input ports reach under 10 ps. The hand-off now takes the sign-off parasitics, and its views of the 1.20 ns revision read at least +5.3 ps of hold at FF. The released revisions keep a note in the *Integration notes* (-0.4 ps).
+     - The 1.20 ns revision's hold round reads the constraints without drivers and pads the register pins that input ports reach under 10 ps (14 pins in run 016, 120 buffers in run 033). The hand-off now takes the sign-off parasitics, and its views of the 1.20 ns revision read at least +5.3 ps of hold at FF. The released revisions keep a note in the *Integration notes* (-0.4 ps).
      - ``make eco1200-round2`` (run 016), ``make handoff-hold-1200`` (run 019)
    * - R24
      - The clock-pin slew at TT is 54.9 ps of the 60 ps limit and the port registers sit 33 ps from the mean arrival, so an ECO edit on a clock net or beside a port register could break either limit without a round seeing it.
@@ -170,12 +170,12 @@ This table keeps the faults that were found in the plan by working concrete case
    * - R32
      - In the compact derivative the setup repair after the clock tree rebuilt 1,175 cones of logic (1,432 cells, 161.4 um2, against the base's 88 cells). The scan reorder put each run's tree leaves in the order of their flops' mean position in the stitch, and where the stitch passed a leaf out and back the chain jumped across the group: 49,495 um of scan links, 296 links of 30 um or more on nets that logic also reads. All 59 register paths that failed setup before the repair launched from a flop whose ``QN`` drove 19.8 to 34.5 fF. With short links the repair still rebuilt 959 cones for 2 endpoints 1.7 ps short of the slack that it keeps in hand.
      - Medium
-     - The reorder orders the leaves of a run along a short path between them, preferring leaves of one parent (30,245 um, 51 long links), and the derivative's setup repair keeps the logic's form (``SKIP_PIN_SWAP = 1``): no rebuilt cell, 12,193.1 um2 of cells, 52.23% routed. Scan-path hold buffers are 213, against 152 in run 022.
+     - The reorder orders the leaves of a run along a short path between them, preferring leaves of one parent (30,245 um, 51 long links), and the derivative's setup repair keeps the logic's form (``SKIP_PIN_SWAP = 1``). In run 026 that gave no rebuilt cell, 12,193.1 um2 of cells, 52.23% routed and 213 scan-path hold buffers, against 152 in run 022.
      - Run 024 (paths before the repair, scan links, layouts A to C, growth table before and after); the whole sign-off run of run 026
    * - R33
      - The derivative's second hold repair of the input ports after the tree read the constraints again without ``set_driving_cell`` to time the ports with ideal edges, as the hand-off views do. A second read leaves the first read's driving cell in place, so that repair timed the ports with their drivers and changed nothing, and without it the views read -0.4 ps of hold at FF on run 024's layout C. The ports' hold buffers also move with each layout (869, 713, 91 and 92 added at global route in four layouts), because the ports all sit just above the margin after the tree and the repair pads ends that meet it narrowly.
      - Low
-     - The second repair drives every input with ``BUFx24_ASAP7_75t_R`` and an ideal edge, which read each port within 1.4 to 4.1 ps of a driverless session, to 8 ps: the views read +2.3 ps at FF with the flow's parasitics, for 33.7 um2, and +4.6 ps in the hand-off with sign-off's (run 026). Repairing the ports to the views' need alone gave 4,185 port hold buffers instead of 2,893 and is not used. The count still moves with the layout; the derivative's utilization is inside its band.
+     - The second repair drives every input with ``BUFx24_ASAP7_75t_R`` and an ideal edge, which read each port within 1.4 to 4.1 ps of a driverless session, to 8 ps: the views read +2.3 ps at FF with the flow's parasitics, for 33.7 um2, and +4.6 ps in the hand-off with sign-off's (run 026). Repairing the ports to the views' need alone gave 4,185 port hold buffers instead of 2,893 and is not used. The count still moves with the layout. In run 026 the derivative's utilization was inside its band, and in run 033 it is 52.89%, over the band, as ``signoff/pending`` lists.
      - Run 025 (layouts D to G); ``make handoff-hold-compact`` in run 026 (+4.6 ps at FF)
    * - R34
      - ``flow/compact/tie_merge.tcl`` and ``scripts/derive_outline.py`` opened with a paragraph where the project's files open with a title alone, and ``scripts/repair_classes.py`` repeated about ten lines of the DEF net reader of ``scripts/cell_growth.py``.
@@ -230,7 +230,7 @@ This table keeps the faults that were found in the plan by working concrete case
    * - S1
      - A fallback enable for a macro clock gate that follows the queue way's occupancy would be open in almost every cycle of the sustained workload and take about 10 mW, most of the margin between the 103 mW scaled estimate and the 115 mW limit, and the capture write gates were expected to miss at 1.10 ns as well.
      - High
-     - Every macro gate keeps the low-power derivative's enable. Synthesized at 1.10 ns, the derivative's enables meet +90.7 ps or more at SS before its ECO stage, so no registered enable was needed. The only gate enables that missed the aim were the issue queue's register gates, which take ``iss_ready``, and the patch selects their enable by ``entry0_done`` last, with the same function.
+     - Every macro gate keeps the low-power derivative's enable. Synthesized at 1.10 ns, the derivative's enables met +90.7 ps or more at SS before its ECO stage in run 030, so no registered enable was needed. The only gate enables that missed the aim were the issue queue's register gates, which take ``iss_ready``, and the patch selects their enable by ``entry0_done`` last, with the same function.
      - Runs 029 (survey) and 030 (enables on the derivative's layout); the gate assertions in every RTL run of the sign-off's bench; the power by macro group with each gate's enable duty (run 031)
    * - S2
      - A restructured release pick could release a tag before a consumer accepted in the same cycle marks it wanted.
@@ -240,7 +240,7 @@ This table keeps the faults that were found in the plan by working concrete case
    * - S3
      - Port paths lose the block's share of the shorter period, 45 to 60 ps from 1.20 ns, and no RTL means reaches a path from a pin to its register.
      - Medium
-     - The survey lists every port path under +75 ps (inputs) or +85 ps (outputs) on the low-power derivative's layout at 1.10 ns, split into cell, wire and hold-buffer delay. On the derivative the remedies are synthesis at 1.10 ns with SLVT on those paths, the entry-gate patch for the one path into clock gates, and threshold swaps in the ECO stage on ``iss_ready[0]``.
+     - The survey lists every port path under +75 ps (inputs) or +85 ps (outputs) on the low-power derivative's layout at 1.10 ns, split into cell, wire and hold-buffer delay. On the derivative the remedies are synthesis at 1.10 ns with SLVT on those paths, the entry-gate patch for the one path into clock gates, and a setup repair that may rebuild the cones from ``iss_ready`` to the entry gates (run 033). The ECO stage's threshold swaps on ``iss_ready[0]`` served in run 030, and in run 033 no swap helps, because those paths are SLVT already.
      - Run 029 (the list); the port slack of the derivative's sign-off run (run 031)
    * - S4
      - The plan's scoreboard flop count of 1,536 was wrong.
@@ -262,3 +262,8 @@ This table keeps the faults that were found in the plan by working concrete case
      - Low
      - The row names it: synthesis, placement, floorplan check, early check, equivalence of the placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL, with four placements side by side. The flow guide's section Continuous integration named the group already, and its table of bad cases gains the assertion's.
      - The README; ``doc/flow.rst``
+   * - R44
+     - A transfer crosses a 64-slot block boundary. One block number served the whole transfer, that of its youngest op, so a tag read in the last slot of the first block stayed wanted, and its release was held, while the next block's first op of the same transfer waited for an unsent result.
+     - High
+     - Each packed op carries its own block, ``src_block[k] = (tail_count + k)[8:6]``. A tag read by several ops of one transfer takes the block of the youngest of them.
+     - ``test=tags`` of the locked testbench with its nine boundary rounds (three at the 512-slot wrap), and the second testbench over every tag and source position in 1,280 crossing transfers (``make straddle-bench``, and ``make straddle-bench-bad`` on the one-block scoreboard), run 033

@@ -47,7 +47,7 @@ The outline was fixed at RTL freeze from the first routed design, so that cells,
      - 2.160, 2.160
      - 283.554, 127.710
 
-A placed design fills about 49% of this core, and the tree and the hold buffers bring the routed design to 52%. The check therefore holds a placed design between 47% and 54%.
+A placed design fills about 49% of this core, and the tree and the hold buffers bring the routed design to about 52.5% (52.54% in run 033). The check therefore holds a placed design between 47% and 54%.
 
 Macro columns
 -------------
@@ -183,14 +183,14 @@ Scan
 
 After the floorplan, ``flow/scan_swap.tcl`` turns every DFFHQN flop into the SDFH flop of the same drive and Vt, under the same name and with the same connections. The netlist must not hold DFFHQx4, which has no scan twin. After the first global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 chains of equal length. It sorts the flops into 16 strips of equal count from west to east, and each chain runs south along the west half of its strip and back north along the east half, so that both ends lie near the scan pins. The stitch connects ``scan_in[i]`` to the first flop's SI and the last flop's QN to ``scan_out[i]``, and removes the tie that drove the output in the RTL. SDFH has only QN, so every stage of a chain inverts.
 
-The stitch was meant to keep a chain from ending on a flop that samples a port, by swapping the last two flops where the last one's D net carries a port. The input ports are buffered before the stitch, so no flop's D net carries a port and the swap never took place. In the released revisions chains 0, 1 and 13 end on port registers, ``u_insert.lane_uop[329]`` (from ``dsp_uop[329]``), ``u_insert.lane_uop[469]`` (from ``dsp_uop[469]``) and ``u_scoreboard.request1_tag[8]`` (from ``rel_req_tag[8]``), although earlier versions of this page said that no chain does. The *Deferred-operation queue* specification, section Clocks, resets and modes, says what the rule protects, and the *Integration notes*, section Scan and modes, say how to treat those three ``scan_out`` pins. ``make scan-sim`` traces the chains with ``scripts/scan_chains.py`` and reports every chain that ends on a port register. The compact derivative keeps the rule (section Compact derivative).
+The stitch was meant to keep a chain from ending on a flop that samples a port, by swapping the last two flops where the last one's D net carries a port. The input ports are buffered before the stitch, so no flop's D net carries a port and the swap never took place. In the base, ECO and 1.20 ns revisions chains 0, 1 and 13 end on port registers, ``u_insert.lane_uop[245]`` (from ``dsp_uop[245]``), ``u_insert.lane_uop[264]`` (from ``dsp_uop[264]``) and ``u_scoreboard.request1_tag[23]`` (from ``rel_req_tag[23]``) in run 033, although earlier versions of this page said that no chain does. The *Deferred-operation queue* specification, section Clocks, resets and modes, says what the rule protects, and the *Integration notes*, section Scan and modes, say how to treat those three ``scan_out`` pins. ``make scan-sim`` traces the chains with ``scripts/scan_chains.py`` and reports every chain that ends on a port register. The derivatives keep the rule (section Compact derivative).
 
 ``scan_en`` reaches every SE through a tree of its own: a BUFx16f root by the pin, a BUFx12f branch for each chain and a BUFx4 leaf for every 40 flops along it. The clock gates' SE pins are tied to ``scan_en`` in the RTL.
 
 Results
 -------
 
-On the frozen outline the flow placed 48.95% of the core and routed 51.76%, with 94,471 cells, 0.88% of them SLVT, and no router violation. The run records in ``runs/`` give every figure with the run that made it.
+On the frozen outline the base revision routes at 52.54%, with 95,458 cells, 0.23% of them SLVT (run 033). The run records in ``runs/`` give every figure with the run that made it.
 
 Compact derivative
 ------------------
@@ -205,7 +205,7 @@ The outline follows from what the derivative holds once it is routed, so the der
 Outline
 ~~~~~~~
 
-``make compact-outline`` runs ``scripts/derive_outline.py`` on the routed DEF of the measuring pass and writes the derived outline into ``build/compact_measure/outline.txt``. The content is what the DEF holds besides fill and decap: cells, well taps, end caps and macros, each at the area of its abstract. The cells and macros are taken as measured. Taps stand every 40 um along each row, so their area is scaled with the core area. End caps stand at both ends of each row piece, and the macros are flush with the south edge, so each row fewer removes a row above the macro band and its two end caps. For each row count n near the measured one, the script computes the core of 0.594n + 5.184 by 0.27n um and its utilization, and it takes the n whose utilization lies nearest 52%. On the base's routed DEF it gives the frozen outline again, 465 rows at 52.10%.
+``make compact-outline`` runs ``scripts/derive_outline.py`` on the routed DEF of the measuring pass and writes the derived outline into ``build/compact_measure/outline.txt``. The content is what the DEF holds besides fill and decap: cells, well taps, end caps and macros, each at the area of its abstract. The cells and macros are taken as measured. Taps stand every 40 um along each row, so their area is scaled with the core area. End caps stand at both ends of each row piece, and the macros are flush with the south edge, so each row fewer removes a row above the macro band and its two end caps. For each row count n near the measured one, the script computes the core of 0.594n + 5.184 by 0.27n um and its utilization, and it takes the n whose utilization lies nearest 52%. On the base's routed DEF of release 1.4 it gave the frozen outline again, 465 rows at 52.10%.
 
 The routed content moves with the outline, mostly in hold buffers at the input ports, which all sit just above the repair's margin after the clock tree, so that a small shift at global route moves hundreds of them across a step of one buffer (run 025). The measuring pass gave 460 rows (52.01% by the script's estimate, run 021), which routed at 51.57%, and the 460-row layout's content gave 458 rows, which routed at 52.52%. The derivative therefore takes the row count nearest 52% for the mean routed content of the derived outlines routed before it, 456, 460 and 458 rows (run 022). ``flow/compact/config.mk`` sets that outline:
 
@@ -222,7 +222,7 @@ The routed content moves with the outline, mostly in hold buffers at the input p
      - 2.160, 2.160
      - 279.990, 126.090
 
-The core holds 459 rows, 277.830 x 123.930 um, and the die measures 36,186 um2, which the derivative's limits now hold in a window of 36,185.0 to 36,186.5 um2. The mean content of the three routed layouts fills 51.97% of that core, and the 459-row layout itself routed at 52.41%, 0.11 points over 52% within 0.3 (run 022). Most of the excess was setup repair after the clock tree, which the scan order had caused (section Scan chains); with that fixed the layout routes at 52.23% (runs 024 and 025).
+The core holds 459 rows, 277.830 x 123.930 um, and the die measures 36,186 um2, which the derivative's limits now hold in a window of 36,185.0 to 36,186.5 um2. The mean content of the three routed layouts fills 51.97% of that core, and the 459-row layout itself routed at 52.41%, 0.11 points over 52% within 0.3 (run 022). Most of the excess was setup repair after the clock tree, which the scan order had caused (section Scan chains); with that fixed the layout routed at 52.23% (runs 024 and 025). The scoreboard's per-op wanted block adds 226 um2 of cells at synthesis, and on the layout of run 033 the derivative routes at 52.89%, 0.59 points over the window, which ``signoff/pending`` lists.
 
 Macros, pins and grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -263,13 +263,13 @@ Setup repair keeps the logic's form after the clock tree and at global route (``
 Scan chains
 ~~~~~~~~~~~
 
-After the first global placement, ``flow/compact/scan_stitch.tcl`` stitches the 12,781 flops by clock-gate group. It traces each flop's clock pin back to its clock gate or to ``clk``, which gives 56 groups: the ungated tree with 6,905 flops and 55 clock gates. Of the 12,781 flops, 549 sample an input port (run 021). Each flop's angle and distance are taken around the centre of the scan pins. The stitch sweeps the groups by angle, each gated group as one unit at its median angle and the ungated flops one by one, and cuts the sweep into 16 chains of 798 and 799 flops. A gated group that does not fit the rest of a chain waits for the next one, while ungated flops fill the chain. Within a chain the groups go out from ``scan_in`` by rising mean distance and come back by falling distance, and each group is walked by the shortest serpentine that the script finds. The links to the two pins weigh four times as much as the others, so that both ends of a chain stay near the pins. The gated groups lie at least about 55 um from the pins, so a chain that starts in one has a long first link, and the stitch puts it on the ``scan_in`` side, which the port drives.
+After the first global placement, ``flow/compact/scan_stitch.tcl`` stitches the 12,790 flops by clock-gate group. It traces each flop's clock pin back to its clock gate or to ``clk``, which gives 56 groups: the ungated tree and 55 clock gates. In run 021 the ungated tree held 6,905 of the 12,781 flops of that RTL, and 549 flops sampled an input port. Each flop's angle and distance are taken around the centre of the scan pins. The stitch sweeps the groups by angle, each gated group as one unit at its median angle and the ungated flops one by one, and cuts the sweep into 16 chains of 799 and 800 flops. A gated group that does not fit the rest of a chain waits for the next one, while ungated flops fill the chain. Within a chain the groups go out from ``scan_in`` by rising mean distance and come back by falling distance, and each group is walked by the shortest serpentine that the script finds. The links to the two pins weigh four times as much as the others, so that both ends of a chain stay near the pins. The gated groups lie at least about 55 um from the pins, so a chain that starts in one has a long first link, and the stitch puts it on the ``scan_in`` side, which the port drives.
 
 Each chain ends in the group that holds the flop nearest the pins among those that sample no port. The stitch traces each flop's D input back through buffers and inverters, and a flop that a port reaches that way is a port register. The chain ends on the last flop of its last group that samples no port, and the port registers behind it move ahead of it within the group. If every flop of that group samples a port, or a chain would still end on a port register, the stitch stops with an error. ``scan_out`` is driven from the last flop's QN through a BUFx4 that is kept from removal, and ``scan_en`` reaches the flops through a tree like the base's.
 
 Once the clock tree is built, and before the timing repair, ``flow/compact/scan_reorder.tcl`` puts the flops of each tree leaf together within each run of one group in a chain. The reorder is needed because two neighbours on different leaves differ in clock arrival by the part of the tree that they do not share, and at FF even a short link between them then misses the hold margin of 15 ps. The leaves of a run follow a short path between their middles, from the leaf of the run's first flop to the leaf of its last, each next leaf the cheapest left and the path then shortened by 2-opt; a step between leaves that hang from different cells of the tree costs 20 um more than its length (``SCAN_PARENT_PENALTY``), since their clock paths part earlier. Within a leaf each next flop is the nearest one left. The first and last flop of every chain stay, so the chain ends keep their rule, and no flop changes chain.
 
-The order matters for setup too. A scan link hangs on the launching flop's ``QN``, which also drives logic, and an SDFHx1 output over a long link is slow: in run 022 the leaves followed the mean position of their flops in the stitch, and where the stitch passed a leaf out and back the chain jumped across the group to reach it. That doubled the scan wiring and left 296 links of 30 um or more on nets that logic reads, and 59 register paths in ``u_result`` and ``u_scoreboard`` failed setup before the repair after the tree, which then rebuilt 1,175 cones of logic. The short path leaves 51 such links (run 024).
+The order matters for setup too. A scan link hangs on the launching flop's ``QN``, which also drives logic, and an SDFHx1 output over a long link is slow: in run 022 the leaves followed the mean position of their flops in the stitch, and where the stitch passed a leaf out and back the chain jumped across the group to reach it. That doubled the scan wiring and left 296 links of 30 um or more on nets that logic reads, and 59 register paths in ``u_result`` and ``u_scoreboard`` failed setup before the repair after the tree, which then rebuilt 1,175 cones of logic. The short path left 51 such links (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +287,8 @@ The order matters for setup too. A scan link hangs on the launching flop's ``QN`
      - 20,340 um and 29 in the base
      - 25,349 um and 57 after the stitch; 49,495 um and 296 after the reorder by mean position (run 022); 30,245 um and 51 after the reorder along a short path (run 024)
    * - Hold buffers on scan paths
-     - 5,151 in the base (run 007)
-     - 1,016 without the reorder, 175 with it (run 021), 152 on the derived outline (run 022), 213 with the leaves along a short path (runs 024 and 025)
+     - 5,151 in the base (run 007), 5,130 in run 033
+     - 1,016 without the reorder, 175 with it (run 021), 152 on the derived outline (run 022), 213 with the leaves along a short path (runs 024 and 025), 256 in run 033
 
 The derivative's scan trace (``make scan-sim-compact``) reads the routed netlist, because the leaf order is made after placement, and fails on a chain that ends on a port register (``--port-ends fail``). ``make scan-end-bad`` shows the trace failing on such a chain in CI.
 
@@ -352,8 +352,8 @@ Its outline follows from its routed content at 52%, as the compact derivative's 
    * - Macro columns
      - 12 columns of two, 8.360 um wide, from x = 2.160 um, channels of 10.000 um within a pair and 23.500 um between pairs
    * - Routed utilization
-     - 52.12% after the ECO stage (``make measure-lp1100``, run 030)
+     - 53.15% after the ECO stage (``make measure-lp1100``, run 033), over 52% within 0.3 points
 
 ``doc/outline_figures.txt`` holds the same figures in its lp1100 column, and ``make outline-figures`` compares them with the placed DEF and with the ECO stage's DEF.
 
-The ECO stage (``make lp1100-eco``) changes no pin, macro or outline. It swaps six cells to another threshold and places 132 hold buffers at register pins behind input ports, legalized among the fixed cells.
+The ECO stage (``make lp1100-eco``) changes no pin, macro or outline. It may swap cells to another threshold and place hold buffers at register pins behind input ports, legalized among the fixed cells. In run 033 it changed no instance.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), a low-power derivative of it, with the same outline and pins and gated register-file clocks, in release 1.3 (section Low-power derivative), and a speed derivative that runs the low-power derivative's function at 1.10 ns on the same outline and pins, in release 1.4 (section Speed derivative).
+``doq`` is a flat hard block, one in each core, that abuts the core's execution clusters along its north edge. It has one clock pin, one synchronous reset and full scan. It is delivered in three revisions, the base revision at 1.30 ns, the ECO revision at 1.25 ns and the 1.20 ns revision, which share the outline, the pins, the macros, the power grid, the clock tree and the scan order, so you can place any one of them in the same spot of the core's floorplan. What you see at each port is specified in the *Interface specification*, and the block's design and targets are in the *Deferred-operation queue* specification. Three derivatives come with them: a compact derivative of the base revision at 1.30 ns with a smaller outline of its own (section Compact derivative), a low-power derivative of it with the same outline and pins and gated register-file clocks (section Low-power derivative), and a speed derivative that runs the low-power derivative's function at 1.10 ns on the same outline and pins (section Speed derivative). Releases 1.2, 1.3 and 1.4 added them in that order. Run 033 laid all six configurations out again from the RTL with the scoreboard's per-op wanted block.
 
 .. image:: doq_base.png
    :width: 32%
@@ -15,9 +15,9 @@ Integration notes
    :width: 32%
    :alt: Routed 1.20 ns revision, drawn the same way
 
-The pictures show the base revision (``make picture-base``), the ECO revision at 1.25 ns (``make picture-eco``) and the 1.20 ns revision (``make picture-1200``) as routed. The ECO revision changed 16 cells of the base, and the 1.20 ns revision 624 in all, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
+The pictures show the base revision (``make picture-base``), the ECO revision at 1.25 ns (``make picture-eco``) and the 1.20 ns revision (``make picture-1200``) as routed in run 033. The ECO revision changed 11 cells of the base, and the 1.20 ns revision 434 in all, which cannot be told apart at this size. The register-file macros are blue, and the standard cells are green, darker where they cover more of the area around them (five shades, from under 20% to over 80% of a 6.75 um square). Fill, decap and tap cells are left out. The power grid is peeled back in thirds: the west third shows none of it, the middle third the M5 and M6 stripes in violet, and the east third also the M8 straps in orange and the M9 straps in red. The 1,600 signal pins form the black band along the north edge.
 
-The compact derivative (``make picture-compact``, ``doc/doq_compact.png``) is drawn the same way on its own outline. Its cells gather towards the middle and the north, as its placement density of 0.70 has them (run 021). The low-power derivative (``make picture-lp``, ``doc/doq_lp.png``) looks the same at this size, and its 32 macro clock gates stand in the channels between the macro columns. So does the speed derivative (``make picture-lp1100``, ``doc/doq_lp1100.png``), on the same outline.
+The compact derivative (``make picture-compact``, ``doc/doq_compact.png``, run 033) is drawn the same way on its own outline. Its cells gather towards the middle and the north, as its placement density of 0.70 has them (run 021). The low-power derivative (``make picture-lp``, ``doc/doq_lp.png``, run 033) looks the same at this size, and its 32 macro clock gates stand in the channels between the macro columns. So does the speed derivative (``make picture-lp1100``, ``doc/doq_lp1100.png``, run 033), on the same outline.
 
 Revisions
 ---------
@@ -97,7 +97,7 @@ Each pin sits on a track of its layer, so neighbours stand 0.124 to 0.220 um apa
      - ``rel_req_valid``, ``rel_req_tag``, ``rel_req_ready``, ``rel_valid``, ``rel_tag``, ``evt_bank_stall``, ``rst_n``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
      - 261.900 to 281.744
 
-The positions come from the placed and the routed DEF of the base revision, rebuilt from release 1.1 with the routed DEF's SHA-1 sum equal to that of run 020, where ``make outline-figures`` compared them with ``doc/outline_figures.txt`` (the *Floorplan* page, section Figures from the layout, says how). The ECO revisions keep every pin of the base. The integration notes of releases 1.0 and 1.1 gave a pitch of 0.1672 um, the pitch of a trial outline before RTL freeze. Pins placed at that pitch from the first one would end 8.4 um west of the block's last pin, so take the positions from this table or from the pins of ``doq.lef``.
+The positions were read from the placed and the routed DEF of the base revision, rebuilt from release 1.1 with the routed DEF's SHA-1 sum equal to that of run 020, where ``make outline-figures`` compared them with ``doc/outline_figures.txt`` (the *Floorplan* page, section Figures from the layout, says how). The ECO revisions keep every pin of the base. The integration notes of releases 1.0 and 1.1 gave a pitch of 0.1672 um, the pitch of a trial outline before RTL freeze. Pins placed at that pitch from the first one would end 8.4 um west of the block's last pin, so take the positions from this table or from the pins of ``doq.lef``.
 
 The clock pin sits in the gap between the dispatch and result groups, at x = 93.648 um of the 285.714 um edge, so that it splits no interface. Bring the core's clock to that point. The block's own clock tree starts at the pin.
 
@@ -239,7 +239,7 @@ The least differences are input ports (0.0 to -0.1 ps, the rounding), the worst 
 
 The hand-off SDC also holds the neighbour's driver (``BUFx4_ASAP7_75t_R``) and a 4 fF load on every output, which model the abutment for timing the block alone. Replace them with your own drivers and loads when you time the block in the core.
 
-Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R``. The sessions that write the timing views leave the drivers out, as the Liberty views must, so each input edge arrives there with no slew and no delay. With the sign-off parasitics, hold at FF there reads -0.4 ps on ``res_value[279]`` into ``u_result.slot_value[599]`` and -0.3 ps on ``scan_in[13]`` into the first flop of its chain in the base and ECO revisions, as released, against at least +14.7 ps behind the neighbour's buffer. A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores that margin, so time these ports of the released revisions with your own drivers and the FF view before you rely on them. The 1.20 ns revision's hold round padded the ten input ports that ideal edges left under 10 ps (run 016), and its views read at least +5.3 ps of hold at FF, +13.8 ps at TT and +18.5 ps at SS; ``make handoff-1200`` fails on a negative hold in any corner's views session (``make handoff-hold-1200``; ``make handoff-hold-eco`` fails on the ECO revision's -0.4 ps).
+Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R``. The sessions that write the timing views leave the drivers out, as the Liberty views must, so each input edge arrives there with no slew and no delay. With the sign-off parasitics, hold at FF there reads -0.4 ps on ``res_value[279]`` into ``u_result.slot_value[599]`` and -0.3 ps on ``scan_in[13]`` into the first flop of its chain in the base and ECO revisions, as released, against at least +14.7 ps behind the neighbour's buffer. A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores that margin, so time these ports of the released revisions with your own drivers and the FF view before you rely on them. The 1.20 ns revision's hold round pads the register pins that input ports reach with under 10 ps of hold when their edges arrive ideal (120 delay buffers in run 033), and its views read at least +5.3 ps of hold at FF, +13.8 ps at TT and +18.5 ps at SS; ``make handoff-1200`` fails on a negative hold in any corner's views session (``make handoff-hold-1200``; ``make handoff-hold-eco`` fails on the ECO revision's -0.4 ps).
 
 Neighbour rules
 ---------------
@@ -273,7 +273,7 @@ Port              Width  Use
 
 The 16 chains are stitched by location during layout, so the chain order is in the routed netlist and not in the RTL. The ECO revisions keep the chains of the base revision. The block is timed in two modes. In mode func ``clk`` is ``core_clk`` and ``scan_en`` is held at 0. In mode shift ``clk`` is ``scan_clk`` at 10 ns and ``scan_en`` is held at 1. The block has no asynchronous clocks and no clock crossings.
 
-In the base, ECO and 1.20 ns revisions, chains 0, 1 and 13 end on registers that sample input ports. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` therefore toggle with ``dsp_uop[329]``, ``dsp_uop[469]`` and ``rel_req_tag[8]`` of the previous cycle, inverted. Leave these three pins unloaded in functional operation, or time them at the top as registered outputs of mode func, with the budget of ``scan_out``. Nothing changes in mode shift, and the scan shift simulation of run 018 passes through every chain of the base. The *Deferred-operation queue* specification, section Clocks, resets and modes, gives the rule that these chains break and what it protects.
+In the base, ECO and 1.20 ns revisions, chains 0, 1 and 13 end on registers that sample input ports. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` therefore toggle with ``dsp_uop[245]``, ``dsp_uop[264]`` and ``rel_req_tag[23]`` of the previous cycle, inverted. Leave these three pins unloaded in functional operation, or time them at the top as registered outputs of mode func, with the budget of ``scan_out``. Nothing changes in mode shift, and the scan shift simulations of run 033 pass through every chain of the three revisions' delivered netlists. The *Deferred-operation queue* specification, section Clocks, resets and modes, gives the rule that these chains break and what it protects.
 
 Power
 -----
@@ -311,7 +311,7 @@ Each macro is counted as 1.0 mW at full activity, an estimate of the requirement
 ECO rounds
 ----------
 
-The ECO revision is made by scripted rounds on the routed database of the base revision (``make eco``), and the 1.20 ns revision by rounds on that of the ECO revision (``make eco1200``). A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds of a revision together, those of the revisions before it included, may touch at most 3% of the base's 102,813 instances (fill and decap left out, ``make eco-share``, ``make eco-share-1200``). Each round's netlist is proved equal to the frozen RTL with ``scan_en`` held at 0, each round is timed by the sign-off command at its revision's period, and the layout of the last round is the revision, which the whole sign-off run judges. The records are in ``runs/``.
+The ECO revision is made by scripted rounds on the routed database of the base revision (``make eco``), and the 1.20 ns revision by rounds on that of the ECO revision (``make eco1200``). A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds of a revision together, those of the revisions before it included, may touch at most 3% of the base's 101,544 instances (fill and decap left out, ``make eco-share``, ``make eco-share-1200``). Each round's netlist is proved equal to the frozen RTL with ``scan_en`` held at 0, each round is timed by the sign-off command at its revision's period, and the layout of the last round is the revision, which the whole sign-off run judges. The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +324,16 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - Record
    * - 1
      - Setup margin by threshold swaps
-     - 10 re-mastered
-     - 0.01%
-     - +26.1 and +3.6
-     - run 009
+     - none, no path under the margin
+     - 0%
+     - +31.8 setup, as at the start
+     - run 033
    * - 2
      - Hold margin by delay buffers
-     - 6 added
-     - 0.01% (0.02% with round 1)
+     - 11 added
+     - 0.01%
      - +26.1 and +10.1 (run 011)
-     - run 010
+     - run 033
 
 .. list-table:: Rounds of the 1.20 ns revision
    :header-rows: 1
@@ -346,29 +346,29 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - Record
    * - Start
      - The ECO revision timed at 1.20 ns
-     - 16 (the ECO revision's)
-     - 0.02%
-     - -23.9 and +10.1
-     - run 014
+     - 11 (the ECO revision's)
+     - 0.01%
+     - -18.2 setup
+     - run 033
    * - 1
      - Setup margin by threshold swaps, worst path first, port paths with a guard of 6 ps
-     - 597 re-mastered
-     - 0.59% with the ECO revision's 16 (3 cells are in both)
-     - +25.6 and +10.1
-     - run 015
+     - 303 re-mastered
+     - 0.31% with the ECO revision's 11
+     - +23.7 setup
+     - run 033
    * - 2
      - Hold margin at the input ports with ideal input edges, by delay buffers
-     - 14 added
-     - 0.61% in all, 624 instances (``make eco-share-1200``)
+     - 120 added
+     - 0.43% in all, 434 instances (``make eco-share-1200``)
      - +25.6 and +10.5 (run 018)
-     - run 016
+     - run 033
 
 No start cell moved in either revision, and no macro, pin, power-grid wire, clock-tree cell or scan connection changed. The sign-off command's frozen check compares the ECO revision with the base's routed layout and the 1.20 ns revision with the ECO revision's on all of these. Setup on the port paths is read by the rounds with both corners loaded, where the helper of the constraints picks another reference pin than sign-off, one corner at a time; round 1 of the 1.20 ns revision therefore takes those paths 6 ps past the margin (run 015).
 
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It is released in release 1.2: its whole sign-off run ended SIGNOFF PASS, it passed the release bars, and it routes at 52.23% on its locked outline of 36,186 um2 (run 026). Its outline and pin positions are those of its placed and routed layout (runs 022 and 025, the same in both), and its clock, hand-off, power and IR figures come from its whole sign-off run and hand-off (run 026). The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It was released in release 1.2, after its whole sign-off run ended SIGNOFF PASS and passed the release bars (run 026). On its locked outline of 36,186 um2 it routes at 52.89% (run 033), over its limit of 52% within 0.3 points. Its outline and pin positions are those of its placed and routed layout (runs 022 and 025, the same in both), and its clock, hand-off, power and IR figures below still come from its whole sign-off run and hand-off of run 026. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +422,7 @@ Clock and scan
 
 The derivative's clock tree reaches the registers 337 ps after the edge at ``clk`` on average at SS, with 42.4 ps of skew between registers (run 026), every port register lies within 12.2 ps of the mean, and the clock-pin slew at TT is 35.1 ps.
 
-The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group, the leaves along a short path. Their order differs from that of the released revisions and from run 023's layout, and is in the derivative's routed netlist. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
+The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group, the leaves along a short path. Their order differs from that of the released revisions and from run 023's layout, and is in the derivative's routed netlist. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -450,7 +450,7 @@ The derivative's power under the sustained workload at 1.30 ns is 153.84 mW, wit
 Low-power derivative
 --------------------
 
-The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with its register-file clocks gated. It has the compact derivative's outline, pins, pin positions, macro positions, power grid, constraints and port budgets, so it takes the compact derivative's spot and wiring unchanged, and no port behaves differently. It has its own netlist, with 32 more clock gates, and its own layout, clock tree and scan chains. It is released in release 1.3 (run 028). The *Deferred-operation queue* specification, section Low-power derivative, gives its gates and its power.
+The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with its register-file clocks gated. It has the compact derivative's outline, pins, pin positions, macro positions, power grid, constraints and port budgets, so it takes the compact derivative's spot and wiring unchanged, and no port behaves differently. It has its own netlist, with 32 more clock gates, and its own layout, clock tree and scan chains. It was released in release 1.3 (run 028). The *Deferred-operation queue* specification, section Low-power derivative, gives its gates and its power.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +477,7 @@ What differs from the compact derivative
 
 Each macro clock pin is driven through a clock gate and a leaf buffer in the macro channel, and the gate opens only in the cycles in which that macro port is written or read. The clock tree ends at the 32 gates, the block's 55 other gates and the registers. It reaches the registers 392 ps after the edge at ``clk`` on average at SS, with 36.3 ps of skew between registers, every port register lies within 11.7 ps of the mean, and the clock-pin slew at TT is 48.4 ps (run 028). The longer latency than the compact derivative's 337 ps is inside the block: the port budgets count from a reference clock pin of the block's own tree, as for every configuration.
 
-In shift mode ``scan_en`` opens every gate, so the chains shift as in the other configurations. The 16 chains are stitched and ordered by the compact derivative's rules, but on the derivative's own placement, so their order is in its routed netlist only. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port.
+In shift mode ``scan_en`` opens every gate, so the chains shift as in the other configurations. The 16 chains are stitched and ordered by the compact derivative's rules, but on the derivative's own placement, so their order is in its routed netlist only. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port.
 
 The derivative's power under the sustained workload at 1.30 ns is 87.31 mW against the compact derivative's 153.84 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 028, estimates as in section Estimates). The saving rests on the register file's typical-only view and its clock-pin energy, and a register file that gates its own clock inside would save less. A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
 
@@ -503,7 +503,7 @@ Hand-off views
 Speed derivative
 ----------------
 
-The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It has the compact derivative's outline, pins, pin positions, macro positions and power grid, the low-power derivative's clock gates, and the same constraints and port shares at 1.10 ns, so it takes the same spot and wiring, and no port behaves differently. Its port budgets are shorter in absolute terms, because they are shares of the shorter period (the *Constraints* page gives them at 1100 ps). It has its own netlist, synthesized at 1.10 ns, its own layout, clock tree and scan chains, and an ECO stage on its routed database. It is released in release 1.4 with the other five configurations (run 032), with its outline held by its limits as a die window.
+The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It has the compact derivative's outline, pins, pin positions, macro positions and power grid, the low-power derivative's clock gates, and the same constraints and port shares at 1.10 ns, so it takes the same spot and wiring, and no port behaves differently. Its port budgets are shorter in absolute terms, because they are shares of the shorter period (the *Constraints* page gives them at 1100 ps). It has its own netlist, synthesized at 1.10 ns, its own layout, clock tree and scan chains, and an ECO stage on its routed database. It was released in release 1.4 with the other five configurations (run 032), and its limits hold its outline as a die window.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +530,7 @@ What differs from the low-power derivative
 
 The derivative takes the low-power derivative's place at 1.10 ns. Its clock tree reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew between registers, every port register lies within 12.0 ps of the mean, and the clock-pin slew at TT is 48.0 ps (run 031). Setup at SS is +34.0 ps inside the block, and hold +11.8 ps at FF.
 
-The 16 scan chains are stitched and ordered by the compact derivative's rules on the derivative's own placement, so their order is in its routed netlist only. Every chain has 798 or 799 flops, and no chain ends on a register that samples an input port. Shift mode runs at 10 ns as before.
+The 16 scan chains are stitched and ordered by the compact derivative's rules on the derivative's own placement, so their order is in its routed netlist only. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port. Shift mode runs at 10 ns as before.
 
 The derivative's power under the sustained workload at 1.10 ns is 98.81 mW against the low-power derivative's 87.31 mW at 1.30 ns, and its static IR drop on the worse rail is 1.00% (run 031, estimates as in section Estimates).
 

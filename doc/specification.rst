@@ -3,7 +3,7 @@ Deferred-operation queue
 
 The deferred-operation queue ``doq`` is a hard block in ASAP7 that sits beside the execution clusters of a server core. Ready micro-ops issue in the core's main cluster, while ops that wait on long-latency results are deferred into this block. The block keeps up to 256 of them in program order and picks up the values of their sources as the core produces them. Each cycle it hands the two oldest ops that have all their sources on to the in-order late cluster, together with their operands. It also holds back each tag's return to rename until every deferred op that reads the tag has read it. Each of the 64 cores has one instance.
 
-The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns, with a smaller outline of its own, is signed off and released with them in release 1.2 (section Compact derivative), and a low-power derivative of the compact derivative, with its macro clocks gated, in release 1.3 (section Low-power derivative). A speed derivative runs the low-power derivative's function at 1.10 ns (909 MHz) with its own netlist and layout (section Speed derivative), and is released with the others in release 1.4.
+The block is delivered in three revisions from one frozen netlist. The base revision runs at 1.30 ns (769 MHz) for the current stepping, the ECO revision at 1.25 ns (800 MHz) for the next one, and the 1.20 ns revision (833 MHz) for the speed bin after it. A compact derivative of the base revision at 1.30 ns has a smaller outline of its own (section Compact derivative), and a low-power derivative of the compact derivative has its macro clocks gated (section Low-power derivative). A speed derivative runs the low-power derivative's function at 1.10 ns (909 MHz) with its own netlist and layout (section Speed derivative). Releases 1.2, 1.3 and 1.4 added the derivatives in that order. Run 033 laid all six configurations out again from the RTL with the scoreboard's per-op wanted block.
 
 Figures on this page are either limits, planned estimates or measured results, and each is labelled as such. A planned estimate stays here until a run replaces it with a measured figure.
 
@@ -54,7 +54,7 @@ Setup and hold        50 ps
 Power for IR analysis 1.0 mW at full activity (estimate)
 ===================== =======================================================
 
-The kit gives the macro a typical Liberty view only. Its instances therefore carry a 10% timing derate at the slow and fast corners, and every figure that rests on macro timing is an estimate. This covers the slack of paths to and from the macros and the number of hold buffers at their inputs, planned at about five for each input pin at the fast corner. The routed base revision has 1,019 of them, on 761 of the 1,872 data, address and enable pins (run 007).
+The kit gives the macro a typical Liberty view only. Its instances therefore carry a 10% timing derate at the slow and fast corners, and every figure that rests on macro timing is an estimate. This covers the slack of paths to and from the macros and the number of hold buffers at their inputs, planned at about five for each input pin at the fast corner. The routed base revision has 616 of them on its 1,872 data, address and enable pins (run 033).
 
 Clocks, resets and modes
 ------------------------
@@ -74,35 +74,35 @@ The design has full scan. After the floorplan every flop is replaced by a scan f
 
 No chain may end on a register that samples an input port, which is a register whose D input a port reaches through buffers and inverters alone. The last register of a chain drives ``scan_out`` through a buffer in every mode, and ``scan_out`` is an output of the block with a budget of 40% of the period in mode func (*Timing constraints*). A last register that samples an input port would make a path through a single register from an input port to an output port in mode func. A value from the neighbour would reach ``scan_out`` one cycle later and toggle the scan-out wire at the data rate. The port register also sits at its own pin, with its clock arrival inside the port skew window, and the scan-out wire and its load would tie its placement and its input path to a second pin far away. Chains that end on internal registers keep the fanout of every input-port register inside the block, so that a change of the scan wiring at the top cannot touch a port path. The rule protects no function of the block, and the scan shift works without it.
 
-The released revisions break the rule on three chains. Their stitch looked for a port only on the last register's own D net, and the input ports are buffered before the stitch, so it never found one. Traced with ``scripts/scan_chains.py`` on the base's placed and routed netlist, chain 0 ends on ``u_insert.lane_uop[329]``, which samples ``dsp_uop[329]``, chain 1 on ``u_insert.lane_uop[469]`` (``dsp_uop[469]``) and chain 13 on ``u_scoreboard.request1_tag[8]`` (``rel_req_tag[8]``). The ECO revisions keep these chains. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` of the three revisions therefore follow those three inputs of the previous cycle, inverted. Scan shift is not affected, and the scan shift simulation of run 018 passes through every chain of the base, which the ECO revisions keep. The *Integration notes*, section Scan and modes, say how to treat these three pins at the top. The compact and the low-power derivative keep the rule (section Compact derivative).
+The base, ECO and 1.20 ns revisions break the rule on three chains. Their stitch looks for a port only on the last register's own D net, and the input ports are buffered before the stitch, so it never finds one. Traced with ``scripts/scan_chains.py`` on the routed netlists of run 033, chain 0 ends on ``u_insert.lane_uop[245]``, which samples ``dsp_uop[245]``, chain 1 on ``u_insert.lane_uop[264]`` (``dsp_uop[264]``) and chain 13 on ``u_scoreboard.request1_tag[23]`` (``rel_req_tag[23]``). The ECO revisions keep these chains. In mode func, ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[13]`` of the three revisions therefore follow those three inputs of the previous cycle, inverted. Scan shift is not affected, and the scan shift simulations of run 033 pass through every chain of the base's routed netlist and of each ECO revision's final netlist. The *Integration notes*, section Scan and modes, say how to treat these three pins at the top. The three derivatives keep the rule (section Compact derivative).
 
 Targets
 -------
 
-The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base, ECO and 1.20 ns columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 018 in ``runs/``), and a dash means that the figure has no measurement of its own.
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base, ECO and 1.20 ns columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 018 in ``runs/``), and a dash means that the figure has no measurement of its own. Run 033 laid the revisions out again from the RTL with the scoreboard's per-op wanted block, and its whole sign-off runs have not ended. The table already gives run 033's utilization of the base, the SLVT share of the base and ECO revisions, the insertion stall, the sizes and the slack of a revision at the next revision's period, from the measurement script, the testbench, the layout flow and the ECO rounds. Every other figure in these columns is still that of run 018.
 
 ============================== ========================================= ============ ========= ========= =========
 Target                         Requirement                               Planned      Base      ECO       1.20 ns
 ============================== ========================================= ============ ========= ========= =========
 Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps  \-        \-
-Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +10.8 ps  +26.1 ps  \-
-Core clock, 1.20 ns revision   1.20 ns at SS, 0.63 V, 100 C                           \-        -23.9 ps  +25.6 ps
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +31.8 ps  +26.1 ps  \-
+Core clock, 1.20 ns revision   1.20 ns at SS, 0.63 V, 100 C                           \-        -18.2 ps  +25.6 ps
 Hold check corners             SS and FF                                              +3.6 ps   +10.1 ps  +10.5 ps
 Scan shift clock               10 ns                                                  +4,407 ps +4,406 ps +4,427 ps
 Clock uncertainty              40 ps setup, 10 ps hold                                \-        \-        \-
 Port budgets                   As in the table below                                  met       met       met
-Utilization                    52%, cells and macros over the core                    52.10%    52.10%    52.11%
+Utilization                    52%, cells and macros over the core                    52.54%    52.10%    52.11%
 Routing layers                 Signals M1 to M7, power M8 and M9                      met       met       met
-SLVT share, every revision     At most 32% of cells                      Base < 29%   1.97%     1.97%     2.06%
+SLVT share, every revision     At most 32% of cells                      Base < 29%   0.23%     0.23%     2.06%
 Static IR drop                 3% per rail, the block's own share                     1.49%     1.54%     1.59%
-Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.534%    0.534%    0.534%
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.506%    0.506%    0.506%
 Result accepted to captured    At most 5 cycles                          3            3         3         3
 Decision to operands at port   At most 5 cycles                          3            3         3         3
-Size                           About 50,000 cells (estimate)             48,000       96,727    96,733    96,747
+Size                           About 50,000 cells (estimate)             48,000       95,458    95,469    95,589
 Signal pins                    About 1,520 (estimate)                    1,600        1,600     1,600     1,600
 ============================== ========================================= ============ ========= ========= =========
 
-The base revision's slack at 1.25 ns is that of its routed layout timed at the ECO's period (run 008), and the ECO revision's slack at 1.20 ns that of its layout timed at 1.20 ns (run 014). The stall and the two latencies come from the testbench on the RTL, which all revisions share.
+The base revision's slack at 1.25 ns is the one that round 1 of the ECO revision reads on the base's routed layout with the sign-off parasitics, and the ECO revision's slack at 1.20 ns the one that round 1 of the 1.20 ns revision reads on the ECO revision's layout (run 033). The stall and the two latencies come from the testbench on the RTL, which all revisions share.
 
 Port budgets are the share of the functional period taken outside the block, applied as input or output delay and counted from the clock arrival at the register nearest the mean arrival, at its late or early arrival as each check takes it.
 
@@ -160,7 +160,7 @@ Pin count
     The ports come to 1,600 pins, against the requirements' estimate of about 1,520, as the table below shows. The four release lanes account for 40 of them. The *Floorplan* page gives the pin pitch on the north edge.
 
 Cell count
-    The plan counted about 12,500 flops and 35,500 further cells, 48,000 in all, against a planned 50,000 (estimates). The first synthesis gave 70,085 cells with 12,781 flops, mostly because the scoreboard's per-tag state (4,096 flops with their enables) and the result path's generation selects are larger than the plan assumed, and ASAP7 cells are small. The routed block on the frozen outline has 94,471 cells, of which about 10,900 are hold buffers at the macro inputs and on shift paths. The planned size is therefore about 95,000 cells after layout, within the specification's bound of 100,000. Area is close to the plan's, 12,554 um2 of standard cells against about 9,500 before the tree and repair. The write-buffer depth is not changed to meet the size, because the stall figure sets it.
+    The plan counted about 12,500 flops and 35,500 further cells, 48,000 in all, against a planned 50,000 (estimates). The first synthesis gave 70,085 cells with 12,781 flops, mostly because the scoreboard's per-tag state (4,096 flops with their enables) and the result path's generation selects are larger than the plan assumed, and ASAP7 cells are small. Synthesis of the current RTL gives 71,632 cells with 12,790 flops. The routed base revision on the frozen outline has 95,458 cells, of which 9,759 are hold buffers, 5,130 of them on shift paths and 616 at the macro inputs (run 033). The planned size is therefore about 95,000 cells after layout, within the specification's bound of 100,000. Area is close to the plan's, 12,767.1 um2 of standard cells against about 9,500 before the tree and repair. The write-buffer depth is not changed to meet the size, because the stall figure sets it.
 
 ===================== =====
 Interface             Pins
@@ -190,30 +190,30 @@ Standard-cell power comes in on rails in M1 and M2, which straps on M5 and M6 ti
 RTL freeze
 ----------
 
-The RTL is frozen at commit a8ca4c0. The pins are frozen in the order that ``scripts/pin_order.py`` writes, 1,600 signal pins on the north edge. The outline is frozen at a die of 285.714 x 129.870 um (37,106 um2) with a core of 281.394 x 125.550 um (35,329 um2), computed from the first routed design at 52% utilization and 2.2 to 1, as the *Floorplan* page derives. From here on, every change of the RTL needs a reason from a report, a review or a failing test, and coverage is part of the checks on every change.
+The RTL is frozen at commit 279d800. The pins are frozen in the order that ``scripts/pin_order.py`` writes, 1,600 signal pins on the north edge. The outline is frozen at a die of 285.714 x 129.870 um (37,106 um2) with a core of 281.394 x 125.550 um (35,329 um2), computed from the first routed design at 52% utilization and 2.2 to 1, as the *Floorplan* page derives. From here on, every change of the RTL needs a reason from a report, a review or a failing test, and coverage is part of the checks on every change.
 
 ECO revision
 ------------
 
-At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds together may touch at most 3% of the base's instances, 3,084 of the 102,813 that the routed base holds without fill and decap (run 007). That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
+At netlist freeze the RTL, the pins, the outline, the macros, the power grid and the scan order are frozen. The ECO revision is then made in rounds on the routed database of the base revision. A round may resize cells, change their threshold voltage, add buffers and move cells, and all rounds together may touch at most 3% of the base's instances, 3,046 of the 101,544 that the routed base holds without fill and decap (run 033). That is enough for a few hundred paths only, so the RTL is pipelined for 1.25 ns from the start, and the base revision reaches 1.30 ns through margin in the logic rather than through SLVT cells.
 
 Each round is a script that runs on the routed database (``flow/eco/``, ``make eco``). It reads the parasitics that the sign-off command extracts from the layout before it, an equivalence check against the frozen RTL proves its netlist, and it is recorded with its figures. The last round's layout is the ECO revision, which ``signoff/doq_eco.toml`` signs off at 1.25 ns within the same limits as the base revision, with a frozen table that compares it with the base's routed layout.
 
-Timed at 1.25 ns, the base revision already meets every check, with +10.8 ps of setup at SS and +3.6 ps of hold at FF (run 008). The ECO therefore repairs margins, not failures. Round 1 swaps ten cells on the five register paths under 25 ps of setup at SS to faster threshold flavours (run 009). Round 2 adds a delay buffer at each of the six endpoints under 10 ps of hold at FF, four scan links and two register-file data pins (run 010). The 25 ps keeps 2% of the period for the register files' typical-only view, and the 10 ps covers the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top. Together the rounds touch 16 instances (0.02%).
+Timed at 1.25 ns with the sign-off parasitics, the base revision has +31.8 ps of setup at SS (run 033). The ECO therefore repairs margins, not failures. Round 1 swaps cells on the register paths under 25 ps of setup at SS to faster threshold flavours, and finds no such path. Round 2 adds a delay buffer at each endpoint under 10 ps of hold at FF, 11 in all, which brings hold at FF to +10.1 ps in the flow's timing. The 25 ps keeps 2% of the period for the register files' typical-only view, and the 10 ps covers the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top. Together the rounds touch 11 instances (0.01%, run 033).
 
 1.20 ns revision
 ----------------
 
-The 1.20 ns revision is made by the same rules, in rounds on the routed database of the ECO revision (``make eco1200``), and ``signoff/doq_1200.toml`` signs it off at 1.20 ns with a frozen table that compares it with the ECO revision's routed layout. The 3% budget counts every instance touched since the base, the ECO revision's 16 included. The testbench files are kept as released; a new test goes into a file of its own.
+The 1.20 ns revision is made by the same rules, in rounds on the routed database of the ECO revision (``make eco1200``), and ``signoff/doq_1200.toml`` signs it off at 1.20 ns with a frozen table that compares it with the ECO revision's routed layout. The 3% budget counts every instance touched since the base, the ECO revision's 11 included. The testbench files are kept as released; a new test goes into a file of its own.
 
-Timed at 1.20 ns, the ECO revision misses setup at SS by 23.9 ps on 77 endpoints, and 327 endpoints (292 register paths, 35 port paths) lie under the 25 ps margin, every one bound by cell delay, with at most 50 ps of wire on a path of about 1 ns (run 014). Round 1 swaps 597 cells one threshold step faster, worst path first, each on a stage whose cell delay outweighs its wire, and takes the port paths 6 ps past the margin because the rounds read them against another reference pin than sign-off (run 015). Round 2 adds a delay buffer in front of each of the 14 register pins that ten input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off timing sees them (run 016). Together with the ECO revision's, the rounds touch 624 instances (0.61%), and the SLVT share rises from 1.97% to 2.06%.
+Timed at 1.20 ns with the sign-off parasitics, the ECO revision misses setup at SS by 18.2 ps (run 033). On the layout before the scoreboard change, every path under the 25 ps margin was bound by cell delay, with at most 50 ps of wire on a path of about 1 ns (run 014). Round 1 swaps cells one threshold step faster, worst path first, each on a stage whose cell delay outweighs its wire, and takes the port paths 6 ps past the margin because the rounds read them against another reference pin than sign-off (run 015). It swaps 303 cells and brings setup at SS to +23.7 ps. Round 2 adds a delay buffer in front of each register pin that an input port reaches with under 10 ps of hold at FF when its edge arrives ideal, as the hand-off timing sees it, 120 in all. Together with the ECO revision's, the rounds touch 434 instances (0.43%, run 033).
 
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The released revisions keep their scripts and settings, and ``make release-sums`` holds them to the SHA-1 sums of release 1.1 and the derivative to that of release 1.2, now in ``runs/release-1.3.sha1``.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It is built from the same RTL, synthesized netlist, macros, pin order, constraints and limits, by a variant of the layout flow whose settings in ``flow/compact/config.mk`` change only what this section names (``make compact-final``, into ``build/compact``). The revisions keep their scripts and settings, and ``make release-sums`` holds the netlists and layouts of every configuration to the SHA-1 sums of run 033 in ``runs/run-033.sha1``. Release 1.4's sums, of the RTL before the scoreboard's per-op wanted block, stay in ``runs/release-1.4.sha1``.
 
-The routed base holds 12,613.0 um2 of cells (run 007), and part of that area serves no function. The derivative removes it at its cause:
+The routed base holds 12,767.1 um2 of cells (run 033), and part of that area serves no function. The derivative removes it at its cause, which the table gives as run 007 found it:
 
 .. list-table::
    :header-rows: 1
@@ -233,36 +233,36 @@ The routed base holds 12,613.0 um2 of cells (run 007), and part of that area ser
 
 The hold buffers behind the input ports and at the macro inputs stay, because they follow from the specified minimum input delay of 0 and from the macros' hold time. After the clock tree the derivative also repairs hold at the input ports a second time, to a margin of 8 ps with near-ideal input edges (each input driven by ``BUFx24_ASAP7_75t_R`` with an ideal edge, since a session cannot take a driving cell off a port), as the sessions that write the timing views time them, so that its views show no negative hold. Its setup repair keeps the logic's form and rebuilds no cones. Its chains end on registers that sample no port, and its stitch stops where it cannot end a chain that way.
 
-The routed derivative holds 90,208 cells and 12,193.1 um2, 6,519 cells and 419.9 um2 less than the base (runs 025 and 026). The scan-path hold buffers fall from 5,151 to 213 (17.3 um2) and the tie cells from 1,548 to 60 (2.6 um2). Setup repair takes 1,376 buffers (89.8 um2) and rebuilds no logic, against the base's 1,432 buffers and 88 rebuilt cells (95.5 um2), and the hold buffers behind the input ports are 2,893 (244.9 um2) against 2,854 (247.0 um2). The repair inside placement keeps 11,532 cells (804.9 um2). In run 022 the derivative held 12,257.0 um2: the scan order then left long scan links on flop outputs that logic reads, and setup repair rebuilt 1,432 cells of logic (161.4 um2) after the tree (run 024).
+The routed derivative holds 91,001 cells and 12,419.4 um2, 4,457 cells and 347.7 um2 less than the base (run 033). The scan-path hold buffers fall from 5,130 to 256 (20.6 um2) and the tie cells from 1,548 to 60 (2.6 um2). Setup repair takes 1,468 buffers (90.3 um2) and rebuilds no logic, against the base's 1,267 buffers and 772 rebuilt cells (176.8 um2), and the hold buffers behind the input ports are 3,851 (329.9 um2) against 2,700 (231.9 um2). The repair inside placement keeps 9,632 cells (725.2 um2), against the base's 9,997 (773.9 um2). In run 022 the derivative held 12,257.0 um2: the scan order then left long scan links on flop outputs that logic reads, and setup repair rebuilt 1,432 cells of logic (161.4 um2) after the tree (run 024).
 
-The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The routed content moves with the outline, by up to 213 um2 between the outlines tried, mostly in hold buffers at the input ports: these all sit just above the repair's margin after the clock tree, so a small shift at global route moves hundreds of them across a step of one buffer (run 025). The measuring pass gave 460 rows, which routed at 51.57%, and the content of that layout gave 458 rows, which routed at 52.52%. The derivative takes 459 rows, the count nearest 52% for the mean routed content of the derived outlines routed before it, with a die of 282.150 x 128.250 um (36,186 um2). It routed there at 52.41% (runs 021 and 022), and at 52.23% once its scan order and setup repair were fixed (runs 024 to 026). The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
+The outline follows from the derivative's own routed content, as the base's did at RTL freeze. A measuring pass routes the derivative once in the base outline (``make compact-measure-final``). Its cells, well taps, end caps and macros then set the core at 52% utilization, with the base's margins of 2.16 um, a die of 2.2 to 1 with the long side north, and whole rows and sites. With n rows the core is 0.27n um high and 0.594n + 5.184 um wide (11n + 96 sites), and the die is 4.32 um larger each way. ``make compact-outline`` takes the row count whose utilization lies nearest 52%. The routed content moves with the outline, by up to 213 um2 between the outlines tried, mostly in hold buffers at the input ports: these all sit just above the repair's margin after the clock tree, so a small shift at global route moves hundreds of them across a step of one buffer (run 025). The measuring pass gave 460 rows, which routed at 51.57%, and the content of that layout gave 458 rows, which routed at 52.52%. The derivative takes 459 rows, the count nearest 52% for the mean routed content of the derived outlines routed before it, with a die of 282.150 x 128.250 um (36,186 um2). It routed there at 52.41% (runs 021 and 022), and at 52.23% once its scan order and setup repair were fixed (runs 024 to 026). With the scoreboard's per-op wanted block it routes at 52.89% (run 033), over the window of 52% within 0.3 points, and ``signoff/pending`` lists the miss. The *Floorplan* page, section Compact derivative, gives the derivation and the floorplan on the new outline.
 
 The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with two changes. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The die area must lie within 36,185.0 to 36,186.5 um2, the derived outline of 459 rows, fixed once the outline was accepted, as the base's outline was fixed at RTL freeze.
 
-The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, every project check passed, and it passed the release bars (run 026). It is released with the three revisions in release 1.2.
+The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, every project check passed, and it passed the release bars (run 026). It was released with the three revisions in release 1.2.
 
 =================================== ====================== =========================== =============================================
-Figure                              Limit                  Base (run 018)              Derivative (run 026)
+Figure                              Limit                  Base                        Derivative
 =================================== ====================== =========================== =============================================
 Die                                 36,185.0-36,186.5 um2  37,106 um2                  282.150 x 128.250 um, 36,186 um2
-Utilization                         52% within 0.3 points  52.10%                      52.23%
-Cells                               at most 100,000        96,727                      90,208
-Cell area                           none                   12,613.0 um2 (run 007)      12,193.1 um2
+Utilization                         52% within 0.3 points  52.54%                      52.89%
+Cells                               at most 100,000        95,458                      91,001
+Cell area                           none                   12,767.1 um2                12,419.4 um2
 Setup at SS, 1.30 ns                met                    +56.8 ps                    +56.2 ps
 Hold, FF                            met                    +3.6 ps                     +6.8 ps
 Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    153.84 mW, estimate
 Static IR drop                      3% per rail            1.49%                       1.79%, estimate
-SLVT share                          at most 32% of cells   1.97%                       0.54%
+SLVT share                          at most 32% of cells   0.23%                       1.66%
 =================================== ====================== =========================== =============================================
 
-The derivative's figures are those of its whole sign-off run in run 026, its SLVT share that of the measurement script, and its cell area that of the sign-off command.
+Utilization, cells, cell area and SLVT share are those of run 033, from the measurement script and the layout flow. Setup, hold, power and IR drop are still those of the whole sign-off runs of run 018 (base) and run 026 (derivative), on the layouts before the scoreboard change.
 
 Low-power derivative
 --------------------
 
 The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with its macro clocks gated. It keeps the compact derivative's outline, pin order, macro positions, power grid, constraints, port budgets and layout flow, and it differs from it in one RTL change: a clock gate in front of each macro clock pin. Nothing changes at the ports, and the *Interface specification* holds for it as written. Its limits (``signoff/doq_lp.limits.toml``) are the compact derivative's, die window included, with the power of the sustained workload at 1.30 ns at most 100 mW, a third under the base's 154.5 mW.
 
-The change is a patch, ``rtl/lp/clock_gates.patch``, which ``make lp-rtl`` applies to a copy of the frozen RTL in ``build/lp/rtl``, so the frozen RTL, its netlist and the four released configurations stay as released. ``design_lp.json`` names that copy, and the derivative is synthesized from it (``make lp-synth``) and laid out by the compact derivative's flow with the settings of ``flow/lp/config.mk`` (``make lp-final``).
+The change is a patch, ``rtl/lp/clock_gates.patch``, which ``make lp-rtl`` applies to a copy of the frozen RTL in ``build/lp/rtl``, so the frozen RTL and its netlist stay as they are. ``design_lp.json`` names that copy, and the derivative is synthesized from it (``make lp-synth``) and laid out by the compact derivative's flow with the settings of ``flow/lp/config.mk`` (``make lp-final``).
 
 Power
 ~~~~~
@@ -347,7 +347,7 @@ In the sustained workload each capture bank is written in 0.492 of all cycles (3
 Timing and layout
 ~~~~~~~~~~~~~~~~~
 
-A gate's enable must settle before the clock's rising edge at the gate, which sees its edge about one leaf buffer earlier than the macro pin. The 32 gates and a ``BUFx12_ASAP7_75t_R`` leaf buffer below each are fixed in the macro channels at the pin side before global placement (``flow/lp/macro_gates.tcl``), so that the enable logic is placed towards them. An ``ICGx1_ASAP7_75t_R`` alone on a 25 fF macro clock pin would give about 228 ps of slew at TT against the limit of 60 ps, and the clock gates are on the layout's don't-use list, so the leaf buffer drives the pins. The clock tree then ends at the gates, and the macro-input hold buffers are repaired against the gated clock's arrival. In the routed layout the worst enable reaches its gate with +54.2 ps of setup at SS (a queue read gate, with the flow's parasitics), against +130.7 ps at the worst macro enable pin (run 027). No enable had to be computed a cycle ahead. The *Floorplan* page, section Low-power derivative, gives the placement of the gates.
+A gate's enable must settle before the clock's rising edge at the gate, which sees its edge about one leaf buffer earlier than the macro pin. The 32 gates and a ``BUFx12_ASAP7_75t_R`` leaf buffer below each are fixed in the macro channels at the pin side before global placement (``flow/lp/macro_gates.tcl``), so that the enable logic is placed towards them. An ``ICGx1_ASAP7_75t_R`` alone on a 25 fF macro clock pin would give about 228 ps of slew at TT against the limit of 60 ps, and the clock gates are on the layout's don't-use list, so the leaf buffer drives the pins. The clock tree then ends at the gates, and the macro-input hold buffers are repaired against the gated clock's arrival. In the routed layout of run 027 the worst enable reached its gate with +54.2 ps of setup at SS (a queue read gate, with the flow's parasitics), against +130.7 ps at the worst macro enable pin. No enable had to be computed a cycle ahead. The *Floorplan* page, section Low-power derivative, gives the placement of the gates.
 
 Verification
 ~~~~~~~~~~~~
@@ -359,36 +359,36 @@ The comparison cannot see ``scan_out``, data under a low valid, a macro's conten
 Figures
 ~~~~~~~
 
-The derivative's whole sign-off run (``signoff/doq_lp.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, and every project check passed (run 028).
+The derivative's whole sign-off run (``signoff/doq_lp.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, and every project check passed (run 028, before the scoreboard change).
 
 =================================== ====================== =========================== =============================================
-Figure                              Limit                  Compact derivative (026)    Low-power derivative (028)
+Figure                              Limit                  Compact derivative          Low-power derivative
 =================================== ====================== =========================== =============================================
 Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um        282.150 x 128.250 um, 36,186 um2
-Utilization                         52% within 0.3 points  52.23%                      51.72%
-Cells                               at most 100,000        90,208                      87,037
-Cell area                           none                   12,193.1 um2                12,019.4 um2
+Utilization                         52% within 0.3 points  52.89%                      52.74%
+Cells                               at most 100,000        91,001                      90,289
+Cell area                           none                   12,419.4 um2                12,370.0 um2
 Setup at SS, 1.30 ns                met; aim +25 ps        +56.2 ps                    +59.3 ps
 Hold, FF                            met; aim +5 ps         +6.8 ps                     +7.9 ps
 Power, sustained workload, 1.30 ns  at most 100 mW         153.84 mW                   87.31 mW, estimate
 Static IR drop                      3% per rail            1.79%                       0.90%, estimate
-SLVT share                          at most 32%; aim 29%   0.54%                       4.45%
+SLVT share                          at most 32%; aim 29%   1.66%                       1.50%
 Clock-pin slew at TT                60 ps                  35.1 ps                     48.4 ps
-Scan-path hold buffers              about 200              213                         201
+Scan-path hold buffers              about 200              256                         350
 =================================== ====================== =========================== =============================================
 
-The figures are those of the whole sign-off run in run 028, the SLVT share that of the measurement script, and the hold buffers those of the cell growth table (run 027, the same layout).
+Utilization, cells, cell area, SLVT share and hold buffers are those of run 033, from the measurement script, the layout flow and the cell growth table. Both derivatives' utilization lies over the window, and ``signoff/pending`` lists both misses. Setup, hold, power, IR drop and slew are still those of the whole sign-off runs of run 026 (compact derivative) and run 028 (low-power derivative), on the layouts before the scoreboard change.
 
 The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, as on the frozen RTL, and its four survivors are those of section Surviving mutants. Lines are covered to 100% and branches to 98.3% (run 028). No mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
 
 Speed derivative
 ----------------
 
-The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It keeps the low-power derivative's pin order, macros and their 32 clock gates, clock structure, power grid, constraints, port shares, scan and modes, and it has its own synthesis, layout and outline. Nothing changes at the ports, and the *Interface specification* holds for it as written. Its limits (``signoff/doq_lp1100.limits.toml``) are the low-power derivative's at 1.10 ns, with the power of the sustained workload at most 115 mW and no die window until its outline is accepted.
+The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.10 ns (909 MHz), for a faster speed grade of the core. It keeps the low-power derivative's pin order, macros and their 32 clock gates, clock structure, power grid, constraints, port shares, scan and modes, and it has its own synthesis, layout and outline. Nothing changes at the ports, and the *Interface specification* holds for it as written. Its limits (``signoff/doq_lp1100.limits.toml``) are the low-power derivative's at 1.10 ns, with the power of the sustained workload at most 115 mW and the die window of section RTL freeze below.
 
 An ECO of a frozen netlist cannot reach 1.10 ns. Timed at 1.10 ns, the low-power derivative's layout misses setup at SS by 140.7 ps on 1,256 endpoints, and every internal path under the margin is at least 93% cell delay, with two fifths to two thirds of its stages in SLVT already (run 029). The derivative is therefore synthesized again at 1.10 ns, and the RTL changes only where placed timing shows a path that cannot close.
 
-The derivative's RTL is the low-power derivative's with a second patch from ``rtl/lp1100/``, which ``make lp1100-rtl`` applies after the clock-gate patch to a copy in ``build/lp1100/rtl``. ``design_lp1100.json`` names that copy, and the derivative is synthesized from it at 1.10 ns (``make lp1100-synth``) and laid out by the low-power derivative's flow with the settings of ``flow/lp1100/config.mk`` (``make lp1100-final``), followed by an ECO stage on the routed database (``make lp1100-eco``). The five released configurations and their sums stay as released.
+The derivative's RTL is the low-power derivative's with a second patch from ``rtl/lp1100/``, which ``make lp1100-rtl`` applies after the clock-gate patch to a copy in ``build/lp1100/rtl``. ``design_lp1100.json`` names that copy, and the derivative is synthesized from it at 1.10 ns (``make lp1100-synth``) and laid out by the low-power derivative's flow with the settings of ``flow/lp1100/config.mk`` (``make lp1100-final``), followed by an ECO stage on the routed database (``make lp1100-eco``). The other five configurations keep their own scripts and settings.
 
 Survey at 1.10 ns
 ~~~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Port paths lose the block's part of the 200 ps by which 1.10 ns is shorter than 
 Synthesis and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at 1.10 ns from all three threshold flavours gives 69,801 cells, 12,781 of them registers, and 15,078.6 um2 by its own estimate. With RVT and LVT alone it closed less: on the compact derivative's outline at global route the netlist without SLVT read -53.3 ps of setup at SS on 8 endpoints, the one with it -32.7 ps on 2, all of them paths from ``iss_ready[0]`` (run 030). The layout flow swaps further cells, and the routed layout holds 7.5% SLVT cells, against 4.45% in the low-power derivative and the aim of under 29%.
+Synthesis at 1.10 ns from all three threshold flavours gives 72,198 cells (run 033). With RVT and LVT alone it closed less: on the compact derivative's outline at global route the netlist without SLVT read -53.3 ps of setup at SS on 8 endpoints, the one with it -32.7 ps on 2, all of them paths from ``iss_ready[0]`` (run 030). The layout flow swaps further cells, and the routed layout holds 6.20% SLVT cells, against 1.50% in the low-power derivative and the aim of under 29% (run 033).
 
 The synthesized scoreboard holds 4,730 registers: per tag a captured, a wanted, a pending bit, two generation bits and a three-bit block number, with the release pick's state. The derivative's outline is derived from its routed content, not from a register count.
 
@@ -425,7 +425,7 @@ Each entry gate of the output queue opens when entry 0 leaves (``entry0_done``, 
 Gate enables
 ~~~~~~~~~~~~
 
-With the netlist synthesized at 1.10 ns, no macro gate enable needed a registered enable. On the derivative's routed layout, before its ECO stage, the enables met +90.7 to +122.3 ps at SS at the queue read gates, +96.9 to +201.1 ps at the capture write gates, +176.1 to +250.9 ps at the capture read gates and +273.5 to +373.6 ps at the queue write gates (sign-off parasitics, run 030). The gates keep the low-power derivative's enables, so each gate opens exactly in the cycles in which its port is enabled, and the assertion at each gate stays as it is. A registered enable that follows a queue way's occupancy would have kept a queue read gate open in almost every cycle of the sustained workload, for about 10 mW more.
+With the netlist synthesized at 1.10 ns, no macro gate enable needed a registered enable. On the derivative's routed layout of run 030, before its ECO stage, the enables met +90.7 to +122.3 ps at SS at the queue read gates, +96.9 to +201.1 ps at the capture write gates, +176.1 to +250.9 ps at the capture read gates and +273.5 to +373.6 ps at the queue write gates (sign-off parasitics, run 030). The gates keep the low-power derivative's enables, so each gate opens exactly in the cycles in which its port is enabled, and the assertion at each gate stays as it is. A registered enable that follows a queue way's occupancy would have kept a queue read gate open in almost every cycle of the sustained workload, for about 10 mW more.
 
 Release order
 ~~~~~~~~~~~~~
@@ -435,12 +435,12 @@ The release pick is not restructured. A request accepted in cycle c still marks 
 Outline
 ~~~~~~~
 
-The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1701 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 298 um2 more cells than the low-power derivative's, which the outline's 0.3 points of tolerance take.
+The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1701 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 140.5 um2 more cells than the low-power derivative's (run 033). With the scoreboard's per-op wanted block and the setup repair that rebuilds cones, the derivative routes at 53.15% on that outline, over its 0.3 points of tolerance, and ``signoff/pending`` lists the miss.
 
 Layout and ECO stage
 ~~~~~~~~~~~~~~~~~~~~
 
-Before its ECO stage the routed derivative met every sign-off timing check, with +22.6 ps of setup at SS, from ``iss_ready[0]`` into ``iss_data[83]``, and +11.8 ps of hold at FF. The ECO stage runs the 1.20 ns revision's two rounds at 1.10 ns on the routed database (``make lp1100-eco``). Round 1 swaps six ``AO332x1`` cells on the ``iss_ready[0]`` paths from RVT to LVT, which takes setup at SS to +32.6 ps. Round 2 adds 132 delay buffers at the register pins that input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off views time them. Together they touch 138 instances.
+The derivative's setup repair may rebuild cones of logic after the clock tree and at global route (``SKIP_PIN_SWAP = 0`` in ``flow/lp1100/config.mk``), because the issue queue's entry-gate enables, which ``iss_ready`` feeds, do not close at global route with the logic's form kept. Before its ECO stage the routed derivative has +12.9 ps of setup at SS with the sign-off parasitics (run 033). The ECO stage runs the 1.20 ns revision's two rounds at 1.10 ns on the routed database (``make lp1100-eco``). Round 1 swaps cells to a faster threshold, and finds no swap that helps, because the paths under the margin are SLVT already and need sizing or buffering. Round 2, which pads the register pins that input ports reach with under 10 ps of hold at FF when their edges arrive ideal, as the hand-off views time them, adds no buffer. The ECO stage therefore changes no instance (run 033).
 
 Verification
 ~~~~~~~~~~~~
@@ -459,40 +459,40 @@ The macro clock gates keep the low-power derivative's enables, so their duties i
 Figures
 ~~~~~~~
 
-The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` on the same layout wrote its rows and ended SIGNOFF PASS (run 031).
+The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` on the same layout wrote its rows and ended SIGNOFF PASS (run 031, before the scoreboard change).
 
 =================================== ====================== =========================== =============================================
-Figure                              Limit                  Low-power derivative (028)  Speed derivative (031)
+Figure                              Limit                  Low-power derivative        Speed derivative
 =================================== ====================== =========================== =============================================
 Period                              1.10 ns                1.30 ns                     1.10 ns
-Die                                 none yet               282.150 x 128.250 um        282.150 x 128.250 um, 36,185.7 um2
-Utilization                         52% within 0.3 points  51.72%                      52.12%
-Cells                               at most 100,000        87,037                      88,987
-Cell area                           none                   12,019.4 um2                12,155.2 um2
+Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um        282.150 x 128.250 um, 36,185.7 um2
+Utilization                         52% within 0.3 points  52.74%                      53.15%
+Cells                               at most 100,000        90,289                      93,069
+Cell area                           none                   12,370.0 um2                12,510.5 um2
 Setup at SS                         met; aim +25 ps        +59.3 ps                    +34.0 ps
 Hold, SS / TT / FF                  met; aim +5 ps at FF   +27.2 / +17.3 / +7.9 ps     +34.7 / +23.7 / +11.8 ps
 Hold in the hand-off views, FF      no negative hold       +2.6 ps                     +11.9 ps
 Power, sustained workload           at most 115 mW         87.31 mW at 1.30 ns         98.81 mW at 1.10 ns, estimate
 Static IR drop                      3% per rail            0.90%                       1.00%, estimate
-SLVT share                          at most 32%; aim 29%   4.45%                       7.48%
+SLVT share                          at most 32%; aim 29%   1.50%                       6.20%
 Clock-pin slew at TT                60 ps                  48.4 ps                     48.0 ps
 Port skew                           5% of the period       11.7 ps                     12.0 ps
-Scan-path hold buffers              about 200              201                         233
+Scan-path hold buffers              about 200              350                         214
 =================================== ====================== =========================== =============================================
 
-The figures are those of the sign-off run, the SLVT share that of the measurement script, the hold buffers those of the cell growth table before the ECO stage, and the views' hold that of ``make handoff-lp1100`` (run 031). The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
+Utilization, cells, cell area, SLVT share and hold buffers are those of run 033, from the measurement script, the layout flow and the cell growth table before the ECO stage, and both derivatives' utilization lies over the window. The other figures are still those of the sign-off runs of run 028 (low-power derivative) and run 031 (speed derivative), and the views' hold that of ``make handoff-lp1100`` (run 031), on the layouts before the scoreboard change. The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen at commit a6db57a, the frozen RTL with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``. Commit 44afbea added the assertion at the entry gates to the second patch, which adds no logic: the synthesized netlist and the layout kept their SHA-1 sums. Its outline is the one that its routed content gives: a die of 282.150 x 128.250 um (36,185.7 um2) with 459 rows, the compact derivative's. The derivative's limits hold it as a window on ``die_area_um2`` of 36,185.0 to 36,186.5 um2, the other derivatives' window.
+The derivative's RTL is the frozen RTL of commit 279d800 with ``rtl/lp/clock_gates.patch`` and ``rtl/lp1100/issue_gate_enables.patch``, which apply to it unchanged. The patches were frozen at commit a6db57a, and commit 44afbea added the assertion at the entry gates to the second patch, which adds no logic: the synthesized netlist and the layout kept their SHA-1 sums. Its outline is the one that its routed content gives: a die of 282.150 x 128.250 um (36,185.7 um2) with 459 rows, the compact derivative's. The derivative's limits hold it as a window on ``die_area_um2`` of 36,185.0 to 36,186.5 um2, the other derivatives' window.
 
 Verification
 ------------
 
 The self-checking testbench drives every port from a model of the core and of the late cluster that keeps the rules of the *Interface specification*, and checks every output against those rules in every cycle. It checks the payload and both operands of each issued op, program order and the group rule at the late port, the lane, order and timing of each returned tag, ``dsp_ready`` and ``evt_bank_stall`` against the queue count and the configuration, and every output during and just after reset. ``make bench`` builds it with the RTL and runs the twelve runs below. The sign-off runs the same twelve on the RTL, and on the synthesized and the routed netlist from three random start states and from all ones.
 
-A second testbench, ``tests/doq_straddle_tb.sv`` (``make straddle-bench``), checks the wanted block of every tag. In 1,280 transfers that cross a 64-slot block, 160 of them at the 512-slot wrap, it reads each of the 512 tags at sources 0 to 5 of ops before the boundary and at sources 2 to 7 of ops past it, while the first op past the boundary waits for an unsent result. A tag read before the boundary must come back within 12 cycles of the last op before the boundary reaching the port, and a tag read past it must not come back before its reader is at the port. It runs once, in about 2 s, and the sign-off counts it for coverage and mutants but not for the gate-level runs or at a release. On the scoreboard that gives every source of a transfer the block of its youngest op it fails at once (``make straddle-bench-bad``).
+A second testbench, ``tests/doq_straddle_tb.sv`` (``make straddle-bench``), checks the wanted block of every tag. In 1,280 transfers that cross a 64-slot block, 160 of them at the 512-slot wrap, it reads each of the 512 tags at sources 0 to 5 of ops before the boundary and at sources 2 to 7 of ops past it, while the first op past the boundary waits for an unsent result. A tag read before the boundary must come back within 12 cycles of the last op before the boundary reaching the port, and a tag read past it must not come back before its reader is at the port. It runs once, in about 2 s, and the sign-off counts it for coverage and mutants but not for the gate-level runs or at a release. On the scoreboard that gives every source of a transfer the block of its youngest op it fails at once (``make straddle-bench-bad``). The locked testbench alone catches 25 of 30 of the sign-off's mutants in the base configuration (83.3%, run 033), and that is the figure that counts at a release.
 
 ============================== ===================================================================================
 Run                            Contents
@@ -532,7 +532,7 @@ At 50,000 cycles the slowest gate-level run stays about 90 times inside its time
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant check of the base revision (run 006) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. One survivor is now caught by ``test=reset_min``, and the same check after this change (``signoff run signoff/doq.toml --only mutants``) draws the same 50 and catches 27 of 30 and 19 of 20. The other four change no behaviour that the *Interface specification* defines, so no test can catch them, and they stay survivors. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on it. For the four, every output was also compared with that of the frozen RTL in each of the 98,552 cycles of the twelve runs. Three of them change ``iss_data`` of a lane whose valid is low, in 550 to 2,416 cycles, and one changes no output.
+The sign-off's mutant check of the base revision (run 006) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. One survivor is now caught by ``test=reset_min``, and the same check after this change (``signoff run signoff/doq.toml --only mutants``) draws the same 50 and catches 27 of 30 and 19 of 20. On the RTL of run 033, with the second testbench counted, the check again catches 27 of 30 and 19 of 20, and its four survivors are the same. The four change no behaviour that the *Interface specification* defines, so no test can catch them, and they stay survivors. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on it. For the four, every output was also compared with that of the frozen RTL in each of the 98,552 cycles of the twelve runs. Three of them change ``iss_data`` of a lane whose valid is low, in 550 to 2,416 cycles, and one changes no output.
 
 .. list-table::
    :header-rows: 1
