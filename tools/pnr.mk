@@ -20,6 +20,12 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # tree arguments, so the stock ones are repeated.
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 50
 
+# Span of a leaf cluster
+# PNR_CTS_CLUSTER_UM bounds the span of the registers that one leaf buffer drives, where a
+# configuration's leaf nets run long enough on the lower layers to pass the clock-pin slew limit.
+PNR_CTS_CLUSTER_UM ?=
+PNR_CTS_ARGS += $(if $(PNR_CTS_CLUSTER_UM),-sink_clustering_max_diameter $(PNR_CTS_CLUSTER_UM))
+
 # Repair without crosstalk cures
 # The setting is laypnr's own, so it comes from a hook here, ahead of the floorplan.
 PNR_PARTS_TCL := $(CURDIR)/tools/pnr_parts.tcl
