@@ -691,10 +691,11 @@ lp-compare-bad: lp-rtl
 	@echo "lp-compare-bad: the comparison failed on lane 1's operand, as expected"
 
 # The derivative's layout runs the compact derivative's flow with the settings of flow/lp/config.mk
-# on the derivative's netlist, in a folder of its own: make lp-place, lp-final and so on.
+# on the derivative's netlist, in a folder of its own: make lp-place, lp-final and so on. Its leaf
+# clusters span at most 30 um: one of 45 um gave 63.2 ps of clock-pin slew at TT (run 033).
 LP_RESULTS := $(LP_DIR)/results/asap7/$(TOP)/base
 LP_REPORTS := $(LP_DIR)/reports/asap7/$(TOP)/base
-LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/config.mk flow/compact/config.mk" \
+LP_HOOKS := PNR_CONFIG=flow/lp/config.mk PNR_CONFIG_BASE="flow/config.mk flow/compact/config.mk" PNR_CTS_CLUSTER_UM=30 \
   PNR_NETLIST=$(LP_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" \
   PNR_PLACE_HOOKS="flow/lp/macro_gates.tcl flow/compact/scan_stitch.tcl flow/lp/port_buffers.tcl flow/place_checks.tcl \
     flow/compact/tie_merge.tcl" \
