@@ -36,9 +36,9 @@ A budget is the share of the period that the neighbour spends outside the block.
 
 Every ``-min`` delay is 0. Hold at a port is then the block's own task, and no credit is taken for the neighbour's clock-to-output or wire delay.
 
-The hand-off views carry the same budgets in files of plain SDC, one for each mode and corner. Each port delay there holds the reference pin's own arrival at that corner as a number, because a plain SDC reader has no helper to find the pin. An input delay gains the arrival and an output delay loses it. Maximum input and minimum output delays take the late arrival, and minimum input and maximum output delays the early one, as sign-off launches and captures them. Each value is rounded to 0.1 ps on the side that leaves the block less slack. The files are written in a session of their own for each corner that reads these constraints with their drivers, so that the helper picks the pin that sign-off picks (``flow/handoff_constraints.tcl``, ``flow/handoff_sdc.tcl``). At SS the base revision's reference pin arrives 312.1 ps early and 367.1 ps late, and that of the ECO and 1.20 ns revisions 311.6 and 367.6 ps (run 019). The *Integration notes*, section Timing at the ports, give the pin and its arrivals at every corner.
+The hand-off views carry the same budgets in files of plain SDC, one for each mode and corner. Each port delay there holds the reference pin's own arrival at that corner as a number, because a plain SDC reader has no helper to find the pin. An input delay gains the arrival and an output delay loses it. Maximum input and minimum output delays take the late arrival, and minimum input and maximum output delays the early one, as sign-off launches and captures them. Each value is rounded to 0.1 ps on the side that leaves the block less slack. The files are written in a session of their own for each corner that reads these constraints with their drivers, so that the helper picks the pin that sign-off picks (``flow/handoff_constraints.tcl``, ``flow/handoff_sdc.tcl``). At SS the base revision's reference pin arrives 298.9 ps early and 349.3 ps late (run 033). The *Integration notes*, section Timing at the ports, give the pin and its arrivals for every revision and corner.
 
-The budgets follow ``PERIOD``, so each revision has its own column below. Sign-off timed every port of each revision against them at its own period in run 018, and the hand-off SDC files of run 019 carry them.
+The budgets follow ``PERIOD``, so each revision has its own column below. Sign-off times every port of each revision against them at its own period, and the hand-off SDC files carry them.
 
 .. list-table:: Functional mode
    :header-rows: 1

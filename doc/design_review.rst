@@ -125,10 +125,10 @@ This table keeps the faults that were found in the plan by working concrete case
    * - R23
      - With ideal input edges, as the sessions that write the timing views time them, hold at FF read -0.9 ps on ``scan_in[13]`` and +0.8 to +1.9 ps on ``res_value`` port registers, so the views of release 1.0 showed a negative hold.
      - Low
-     - The 1.20 ns revision's hold round reads the constraints without drivers and pads the register pins that input ports reach under 10 ps (14 pins in run 016, 120 buffers in run 033). The hand-off now takes the sign-off parasitics, and its views of the 1.20 ns revision read at least +5.3 ps of hold at FF. The released revisions keep a note in the *Integration notes* (-0.4 ps).
-     - ``make eco1200-round2`` (run 016), ``make handoff-hold-1200`` (run 019)
+     - The 1.20 ns revision's hold round reads the constraints without drivers and pads the register pins that input ports reach under 10 ps (14 pins in run 016, 120 buffers in run 033). The hand-off now takes the sign-off parasitics, and its views of the 1.20 ns revision read at least +11.0 ps of hold at FF (run 033). The base and ECO revisions keep a note in the *Integration notes*, where the base's views read +1.9 ps at FF in run 033.
+     - ``make eco1200-round2`` (run 016), ``make handoff-hold-1200`` (runs 019 and 033)
    * - R24
-     - The clock-pin slew at TT is 54.9 ps of the 60 ps limit and the port registers sit 33 ps from the mean arrival, so an ECO edit on a clock net or beside a port register could break either limit without a round seeing it.
+     - In run 018 the clock-pin slew at TT was 54.9 ps of the 60 ps limit and the port registers sat 33 ps from the mean arrival, so an ECO edit on a clock net or beside a port register could have broken either limit without a round seeing it.
      - Low
      - The 1.20 ns rounds swap no register, clock gate or clock-tree cell and touch no clock net, and their records give both figures before and after from the sign-off command's clock checks.
      - sign-off ``clocks`` check on round 1's layout (run 015, the command of ``make eco1200-clocks``) and in the whole run (run 018)
@@ -176,7 +176,7 @@ This table keeps the faults that were found in the plan by working concrete case
      - The derivative's second hold repair of the input ports after the tree read the constraints again without ``set_driving_cell`` to time the ports with ideal edges, as the hand-off views do. A second read leaves the first read's driving cell in place, so that repair timed the ports with their drivers and changed nothing, and without it the views read -0.4 ps of hold at FF on run 024's layout C. The ports' hold buffers also move with each layout (869, 713, 91 and 92 added at global route in four layouts), because the ports all sit just above the margin after the tree and the repair pads ends that meet it narrowly.
      - Low
      - The second repair drives every input with ``BUFx24_ASAP7_75t_R`` and an ideal edge, which read each port within 1.4 to 4.1 ps of a driverless session, to 8 ps: the views read +2.3 ps at FF with the flow's parasitics, for 33.7 um2, and +4.6 ps in the hand-off with sign-off's (run 026). Repairing the ports to the views' need alone gave 4,185 port hold buffers instead of 2,893 and is not used. The count still moves with the layout. In run 026 the derivative's utilization was inside its band, and in run 033 it is 52.89%, over the band, as ``signoff/pending`` lists.
-     - Run 025 (layouts D to G); ``make handoff-hold-compact`` in run 026 (+4.6 ps at FF)
+     - Run 025 (layouts D to G); ``make handoff-hold-compact`` in runs 026 and 033 (+7.8 ps at FF in run 033)
    * - R34
      - ``flow/compact/tie_merge.tcl`` and ``scripts/derive_outline.py`` opened with a paragraph where the project's files open with a title alone, and ``scripts/repair_classes.py`` repeated about ten lines of the DEF net reader of ``scripts/cell_growth.py``.
      - Low
@@ -236,12 +236,12 @@ This table keeps the faults that were found in the plan by working concrete case
      - A restructured release pick could release a tag before a consumer accepted in the same cycle marks it wanted.
      - High, as a hazard of the restructure
      - The release pick is not restructured, so a request accepted in cycle c still marks its tag pending at the end of c+2, after the wanted marks of every op accepted up to c.
-     - The testbench's directed case with the request and its last reader in one cycle, on the derivative's RTL and netlists in the sign-off run (run 031); ``make lp1100-compare`` (12 runs equal to the frozen RTL, run 030)
+     - The testbench's directed case with the request and its last reader in one cycle, on the derivative's RTL and netlists in the sign-off runs (runs 031 and 033); ``make lp1100-compare`` (12 runs equal to the frozen RTL, run 030)
    * - S3
      - Port paths lose the block's share of the shorter period, 45 to 60 ps from 1.20 ns, and no RTL means reaches a path from a pin to its register.
      - Medium
      - The survey lists every port path under +75 ps (inputs) or +85 ps (outputs) on the low-power derivative's layout at 1.10 ns, split into cell, wire and hold-buffer delay. On the derivative the remedies are synthesis at 1.10 ns with SLVT on those paths, the entry-gate patch for the one path into clock gates, and a setup repair that may rebuild the cones from ``iss_ready`` to the entry gates (run 033). The ECO stage's threshold swaps on ``iss_ready[0]`` served in run 030, and in run 033 no swap helps, because those paths are SLVT already.
-     - Run 029 (the list); the port slack of the derivative's sign-off run (run 031)
+     - Run 029 (the list); the port slack of the derivative's sign-off run (run 033)
    * - S4
      - The plan's scoreboard flop count of 1,536 was wrong.
      - Low

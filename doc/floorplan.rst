@@ -190,7 +190,7 @@ The stitch was meant to keep a chain from ending on a flop that samples a port, 
 Results
 -------
 
-On the frozen outline the base revision routes at 52.54%, with 95,458 cells, 0.23% of them SLVT (run 033). The run records in ``runs/`` give every figure with the run that made it.
+On the frozen outline the base revision routes at 52.54%, with 95,458 cells, 0.23% of them SLVT, and its whole sign-off run finds no router or DRC violation (run 033). The run records in ``runs/`` give every figure with the run that made it.
 
 Compact derivative
 ------------------
@@ -305,7 +305,7 @@ The write-mask pins of every macro are held high. Buffer removal at the start of
 Low-power derivative
 --------------------
 
-The low-power derivative runs the compact derivative's flow on the same outline, pins, macro columns and grid, with the settings of ``flow/lp/config.mk`` on top (``make lp-final``, into ``build/lp``). Its netlist has 32 more clock gates, one in front of each macro clock port (*Deferred-operation queue* specification, section Low-power derivative), and two placement steps of its own.
+The low-power derivative runs the compact derivative's flow on the same outline, pins, macro columns and grid, with the settings of ``flow/lp/config.mk`` on top (``make lp-final``, into ``build/lp``). Its netlist has 32 more clock gates, one in front of each macro clock port (*Deferred-operation queue* specification, section Low-power derivative), and its flow has two placement steps of its own and a bound on the clock tree's leaf clusters.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -327,7 +327,12 @@ Detailed placement fails on fixed cells under a partial blockage, so the script 
 Input port buffers
 ~~~~~~~~~~~~~~~~~~
 
-Timing-driven placement removed the buffer that port buffering had put on ``iss_ready[1]`` in the derivative's placement, and sign-off wants a buffer between every port that switches and its logic. Before detailed placement, ``flow/lp/port_buffers.tcl`` puts a buffer (``PORT_BUFFER_CELL``, ``BUFx2_ASAP7_75t_R``) on each input port that meets logic directly, under its pin, and detailed placement legalizes it. The clock port is left to the tree, and the scan inputs to the hold repair after the tree. In the derivative it buffers ``iss_ready[1]`` alone.
+Timing-driven placement removed the buffer that port buffering had put on ``iss_ready[1]`` in the derivative's placement, and sign-off wants a buffer between every port that switches and its logic. Before detailed placement, ``flow/lp/port_buffers.tcl`` puts a buffer (``PORT_BUFFER_CELL``, ``BUFx2_ASAP7_75t_R``) on each input port that meets logic directly, under its pin, and detailed placement legalizes it. The clock port is left to the tree, and the scan inputs to the hold repair after the tree. In run 033 it buffers ``iss_ready[1]`` and ``rel_req_tag[19]``.
+
+Clock tree
+~~~~~~~~~~
+
+The derivative bounds each leaf cluster of its clock tree to a span of 30 um (``PNR_CTS_CLUSTER_UM=30`` in the Makefile's settings for the derivative). With the clusters of the other configurations, one leaf buffer of run 033's first layout drove 19 queue-entry registers spread over 45 x 20 um, and six of their clock pins read up to 63.2 ps of slew at TT against the limit of 60 ps, the one check on which that layout failed sign-off.
 
 Speed derivative
 ----------------

@@ -191,6 +191,8 @@ Sign-off
 
 ``make signoff`` builds the three revisions and the three derivatives from the RTL and judges them. It first runs synthesis of the frozen RTL and of the derivatives' RTL, the base layout to GDS, the rounds of both ECO revisions, the derivatives' layouts, the speed derivative's ECO rounds and the three benches. Then, two at a time, it runs the six whole sign-off runs and the project's own checks: equivalence of every routed netlist with its RTL and of the speed derivative's RTL with the low-power derivative's, four-state reset checks, scan shift through every chain of the six delivered netlists, the derivatives' RTL comparisons, measurements of each configuration, floorplan checks, outline figures, the instance share of each ECO revision, and the sums of run 033. The power table of the three derivatives comes last.
 
+Each sign-off run takes ``SIGNOFF_THREADS`` threads, four by default. Two runs of seven threads each fit the machine of run 033 alone, but not beside two layouts, where the kernel stopped one of them for lack of memory.
+
 Every step runs even after one fails, so that one run lists all the open work. Each step writes its log to ``build/make_signoff/`` and a line to ``summary.txt`` there. The target passes only when every step passes and each sign-off run ends SIGNOFF PASS.
 
 .. list-table::

@@ -58,7 +58,7 @@ Each revision is built from its own routed layout, and ``make handoff`` writes t
 
 All revisions use the same pin order file, because the ECO rounds keep the pins.
 
-The worst hold slack inside the block at FF is +3.6 ps in the base revision, on a scan path into the result store, and +10.1 and +10.5 ps in the ECO and 1.20 ns revisions (run 018). Hold inside a block can read a few picoseconds worse in flat timing at the top than in the block's own sign-off, through the top's parasitics and clock latency at the block's edge. If your top is timed flat, check the base revision's internal hold at FF there; the later revisions keep a 10 ps margin for it.
+The worst hold slack inside the block at FF is +10.0 ps in the base revision, from ``scan_in[8]`` into the first flop of its chain, and +11.0 ps and +11.0 ps in the ECO and 1.20 ns revisions (run 033). Hold inside a block can read a few picoseconds worse in flat timing at the top than in the block's own sign-off, through the top's parasitics and clock latency at the block's edge. The base revision's slack and the ECO rounds' hold margin of 10 ps at FF leave room for that.
 
 Abutment and pins
 -----------------
@@ -104,9 +104,9 @@ The clock pin sits in the gap between the dispatch and result groups, at x = 93.
 Clock
 -----
 
-The clock tree of the base revision reaches the registers 340 ps after the edge at ``clk`` on average at SS, with 45 ps of skew between registers, and every port register lies within 33 ps of the mean. The clock-pin slew at TT is 54.9 ps. These figures come from sign-off run 006 and again from runs 012 and 018.
+The clock tree of the base revision reaches the registers 324.1 ps after the edge at ``clk`` on average at SS, 234.4 ps at TT and 183.5 ps at FF, with 33.8 ps of skew between registers, and every port register lies within 18.0 ps of the mean. The clock-pin slew at TT is 38.3 ps, against its limit of 60 ps. These figures come from the base's whole sign-off run of run 033.
 
-The ECO revisions keep the base's clock tree: no round swapped, moved or added a clock-tree cell, clock gate or register, or touched a clock net. The whole sign-off runs of run 018 give the same figures for all three: 340 ps of latency and 45 ps of skew at SS, 33 ps of port skew, and 54.9 ps of clock-pin slew at TT, against its limit of 60 ps.
+The ECO revisions keep the base's clock tree: no round swapped, moved or added a clock-tree cell, clock gate or register, or touched a clock net. Their whole sign-off runs of run 033 give 324.1 ps and 324.1 ps of latency at SS, 33.8 ps and 33.8 ps of skew, 18.0 ps and 18.0 ps of port skew, and 38.3 ps and 38.3 ps of clock-pin slew at TT, for the ECO and the 1.20 ns revision.
 
 Timing at the ports
 -------------------
@@ -193,29 +193,33 @@ In mode shift every port takes 50% of the 10 ns period, 5,000 ps, in every revis
 
 The hand-off SDC files give these budgets as plain delays from the clock edge at ``clk``, so you need nothing but an SDC reader. The project's own constraints in ``constraints/``, which sign-off reads, count each budget from the clock pin of the register or register file that lies nearest the mean clock arrival at the corner timed, a pin that a helper of the sign-off command picks at run time. Sign-off launches an input at that pin's late arrival for setup and at its early arrival for hold, and captures an output at its early arrival for setup and at its late arrival for hold, all with the 5% derates. The hand-off files carry exactly these arrivals: the ``-max`` delay of an input is its budget plus the pin's late arrival, its ``-min`` delay the pin's early arrival; the ``-max`` delay of an output is its budget less the early arrival, its ``-min`` delay minus the late arrival. Each value is rounded to 0.1 ps on the side that leaves the block less slack. For ``dsp_uop`` of the base revision at SS, for example, the ``-max`` input delay is 715 ps plus the late arrival in the table below. Because the arrival differs from corner to corner, there is one file for each mode and corner: use the files of the corner that you time, with the Liberty view and the SPEF of the same corner.
 
-.. list-table:: Reference clock pin and its arrival in the hand-off SDC (ps, early and late, run 019)
+.. list-table:: Reference clock pin and its arrival in the hand-off SDC (ps, early and late, run 033)
    :header-rows: 1
 
    * - Corner
      - Base
-     - ECO and 1.20 ns revisions
+     - ECO revision
+     - 1.20 ns revision
    * - SS
-     - ``u_result.g_bank[4].g_entry[2].data_q[31]``, 312.1 and 367.1
-     - ``u_result.g_bank[5].g_entry[4].data_q[11]``, 311.6 and 367.6
+     - ``u_scoreboard.wanted_q[94]``, 298.9 and 349.3
+     - ``u_scoreboard.wanted_q[94]``, 298.9 and 349.3
+     - ``u_scoreboard.block_q[355]``, 298.9 and 349.3
    * - TT
-     - ``u_result.pointer[37]``, 226.5 and 265.1
-     - the same pin and arrivals as the base
+     - ``u_result.g_bank[0].g_entry[3].data_q[36]``, 216.1 and 252.8
+     - ``u_result.g_bank[0].g_entry[3].data_q[36]``, 216.1 and 252.8
+     - ``u_result.g_bank[0].g_entry[3].data_q[36]``, 216.1 and 252.8
    * - FF
-     - ``u_result.g_bank[4].g_entry[3].data_q[36]``, 177.4 and 207.3
-     - the same pin and arrivals as the base
+     - ``u_scoreboard.block_q[1210]``, 170.3 and 196.8
+     - ``u_scoreboard.block_q[1210]``, 170.3 and 196.8
+     - ``u_scoreboard.block_q[1210]``, 170.3 and 196.8
 
-The rounds of the ECO revisions changed no clock-tree cell or clock net. At TT and FF the helper picks the base's pin; at SS it picks another, whose arrivals lie within 0.5 ps of the base's pin, because the extracted clock arrivals of the ECO layouts differ from the base's by fractions of a picosecond.
+The rounds of the ECO revisions changed no clock-tree cell or clock net, so their extracted clock arrivals differ from the base's by fractions of a picosecond. Where several pins lie about as near the mean, another pin than the base's can still be picked, as it was at SS in run 019.
 
 Each corner's SDC files are written in a session of their own, which loads that corner's libraries and the revision's hand-off parasitics and reads the project's constraints with their drivers, as sign-off does, so that the helper picks the same pin (``flow/handoff_constraints.tcl``, ``flow/handoff_sdc.tcl``). The clock tree is the same in both modes, so the shift files use the same arrivals, and each file names its pin and arrivals in its header.
 
 One credit of sign-off cannot be written as a plain delay. On an output path, the launching register and the reference pin share the first stages of the clock tree, and sign-off gives back the derate on that common path. The hand-off files leave it out, so an output path reads up to that much less slack with them than in sign-off, never more. ``make handoff-compare`` shows it: for each revision, mode and corner, one session times every port with the project's constraints and another with the hand-off file, on the same netlist, Liberty files and parasitics, and the comparison fails if any port has more setup or hold slack with the hand-off file (``scripts/compare_handoff_sdc.py``; ``make handoff-compare-bad`` shows it failing on its bad cases). The table gives each revision's range of differences, hand-off less sign-off, over the 1,599 ports.
 
-.. list-table:: Port slack with the hand-off SDC less that with the project's constraints, worst and least per corner (ps, modes func and shift, ``make handoff-compare``, run 019)
+.. list-table:: Port slack with the hand-off SDC less that with the project's constraints, worst and least per corner (ps, modes func and shift, ``make handoff-compare``, run 033)
    :header-rows: 1
 
    * - Revision
@@ -223,23 +227,23 @@ One credit of sign-off cannot be written as a plain delay. On an output path, th
      - TT
      - FF
    * - Base
-     - -33.0 to 0.0
-     - -37.8 to 0.0
-     - -18.4 to 0.0
+     - -30.0 to -0.1
+     - -16.2 to 0.0
+     - -16.8 to -0.1
    * - ECO
-     - -24.4 to -0.1
-     - -37.8 to 0.0
-     - -18.4 to 0.0
+     - -30.0 to -0.1
+     - -16.2 to 0.0
+     - -16.8 to -0.1
    * - 1.20 ns
-     - -24.4 to -0.1
-     - -37.8 to 0.0
-     - -18.4 to 0.0
+     - -30.0 to -0.1
+     - -16.2 to 0.0
+     - -16.8 to -0.1
 
-The least differences are input ports (0.0 to -0.1 ps, the rounding), the worst are ``iss_data`` outputs, whose registers share the fewest tree stages with the reference pin. The release 1.0 files, counted from the port registers' midpoint, gave the worst input and output paths 4 to 26 ps more slack than sign-off at SS. A first version of the new files, written in the session that writes the timing model and so without the driver on ``clk``, took arrivals 4 to 6 ps early and failed the comparison with up to +13.2 ps on inputs at SS (run 019).
+The least differences are on input ports (0.0 to -0.1 ps, the rounding), and the worst on outputs whose registers share the fewest tree stages with the reference pin, in the base ``iss_valid[0]`` and ``iss_data`` at SS and TT and ``rel_tag`` at FF. The release 1.0 files, counted from the port registers' midpoint, gave the worst input and output paths 4 to 26 ps more slack than sign-off at SS. A first version of the new files, written in the session that writes the timing model and so without the driver on ``clk``, took arrivals 4 to 6 ps early and failed the comparison with up to +13.2 ps on inputs at SS (run 019).
 
 The hand-off SDC also holds the neighbour's driver (``BUFx4_ASAP7_75t_R``) and a 4 fF load on every output, which model the abutment for timing the block alone. Replace them with your own drivers and loads when you time the block in the core.
 
-Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R``. The sessions that write the timing views leave the drivers out, as the Liberty views must, so each input edge arrives there with no slew and no delay. With the sign-off parasitics, hold at FF there reads -0.4 ps on ``res_value[279]`` into ``u_result.slot_value[599]`` and -0.3 ps on ``scan_in[13]`` into the first flop of its chain in the base and ECO revisions, as released, against at least +14.7 ps behind the neighbour's buffer. A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores that margin, so time these ports of the released revisions with your own drivers and the FF view before you rely on them. The 1.20 ns revision's hold round pads the register pins that input ports reach with under 10 ps of hold when their edges arrive ideal (120 delay buffers in run 033), and its views read at least +5.3 ps of hold at FF, +13.8 ps at TT and +18.5 ps at SS; ``make handoff-1200`` fails on a negative hold in any corner's views session (``make handoff-hold-1200``; ``make handoff-hold-eco`` fails on the ECO revision's -0.4 ps).
+Hold at the input ports depends on your drivers. Sign-off times the ports behind ``BUFx4_ASAP7_75t_R``. The sessions that write the timing views leave the drivers out, as the Liberty views must, so each input edge arrives there with no slew and no delay. With the sign-off parasitics, the base revision's views read at least +6.0 ps of hold at SS, +3.8 ps at TT and +1.9 ps at FF, the worst on ``scan_in[7]`` into the first flop of its chain and +5.3 ps on the ``res_value`` port registers, against at least +10.1 ps at FF behind the neighbour's buffer (run 033). The ECO revision's views read at least +17.6 ps at SS, +9.7 ps at TT and +5.7 ps at FF. Neither revision pads its input ports for ideal edges. The views of release 1.4 read -0.4 ps at FF on ``res_value[279]`` (run 032). A driver at least as slow as ``BUFx4_ASAP7_75t_R`` with its wire restores the margin, so time the input ports of these two revisions with your own drivers and the FF view before you rely on them. The 1.20 ns revision's hold round pads the register pins that input ports reach with under 10 ps of hold when their edges arrive ideal (120 delay buffers in run 033), and its views read at least +29.6 ps of hold at SS, +21.5 ps at TT and +11.0 ps at FF. ``make handoff-1200`` fails on a negative hold in any corner's views session (``make handoff-hold-1200``), and ``make handoff-hold-base`` and ``make handoff-hold-eco`` run the same check on the other two revisions.
 
 Neighbour rules
 ---------------
@@ -306,7 +310,7 @@ Estimates
 
 The memory macros have a typical Liberty view only, and their instances carry a 10% timing derate at the slow and fast corners instead of 5%. Every figure that rests on macro timing is therefore an estimate. This covers the block's internal slack on paths into and out of the macros, at every period, and the hold buffers at the macro inputs, which were sized against the typical view's 50 ps hold time at the fast corner. Every port is registered, so no arc of the block's Liberty views passes through a macro, and the port budgets do not rest on the macro view.
 
-Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 154.5 mW for the base revision at 1.30 ns, 159.6 mW for the ECO revision at 1.25 ns and 165.1 mW for the 1.20 ns revision at 1.20 ns, and the static IR drop on the worse rail, 1.49%, 1.54% and 1.59%, rest on it (run 018). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
+Each macro is counted as 1.0 mW at full activity, an estimate of the requirements. The block's power under the sustained workload, 153.91 mW for the base revision at 1.30 ns, 158.99 mW for the ECO revision at 1.25 ns and 164.51 mW for the 1.20 ns revision at 1.20 ns, and the static IR drop on the worse rail, 1.49%, 1.54% and 1.59%, rest on it (run 033). If the macros draw more, the drop grows, and your grid's share of the chip's limit shrinks with it.
 
 ECO rounds
 ----------
@@ -332,7 +336,7 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - Hold margin by delay buffers
      - 11 added
      - 0.01%
-     - +26.1 and +10.1 (run 011)
+     - +31.8 and +11.0
      - run 033
 
 .. list-table:: Rounds of the 1.20 ns revision
@@ -360,7 +364,7 @@ The ECO revision is made by scripted rounds on the routed database of the base r
      - Hold margin at the input ports with ideal input edges, by delay buffers
      - 120 added
      - 0.43% in all, 434 instances (``make eco-share-1200``)
-     - +25.6 and +10.5 (run 018)
+     - +24.4 and +11.0
      - run 033
 
 No start cell moved in either revision, and no macro, pin, power-grid wire, clock-tree cell or scan connection changed. The sign-off command's frozen check compares the ECO revision with the base's routed layout and the 1.20 ns revision with the ECO revision's on all of these. Setup on the port paths is read by the rounds with both corners loaded, where the helper of the constraints picks another reference pin than sign-off, one corner at a time; round 1 of the 1.20 ns revision therefore takes those paths 6 ps past the margin (run 015).
@@ -368,7 +372,7 @@ No start cell moved in either revision, and no macro, pin, power-grid wire, cloc
 Compact derivative
 ------------------
 
-The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It was released in release 1.2, after its whole sign-off run ended SIGNOFF PASS and passed the release bars (run 026). On its locked outline of 36,186 um2 it routes at 52.89% (run 033), over its limit of 52% within 0.3 points. Its outline and pin positions are those of its placed and routed layout (runs 022 and 025, the same in both), and its clock, hand-off, power and IR figures below still come from its whole sign-off run and hand-off of run 026. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
+The compact derivative ``doq_compact`` is the base revision at 1.30 ns in a smaller outline. It has the same netlist, macros, pin order, constraints and port budgets as the base revision, and its own layout, clock tree and scan chains. It was first released in release 1.2 (run 026), and its whole sign-off run of run 033 ended SIGNOFF PASS. On its locked outline of 36,186 um2 it routes at 52.89% (run 033), over its limit of 52% within 0.3 points. Its outline and pin positions are those of its placed and routed layout (runs 022 and 025, the same in both), and its clock, hand-off, power and IR figures below come from its whole sign-off run and hand-off of run 033. The *Deferred-operation queue* specification, section Compact derivative, says what it removes and how its outline is derived.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +424,7 @@ The positions were read from the derivative's placed and routed DEF by ``make ou
 Clock and scan
 ~~~~~~~~~~~~~~
 
-The derivative's clock tree reaches the registers 337 ps after the edge at ``clk`` on average at SS, with 42.4 ps of skew between registers (run 026), every port register lies within 12.2 ps of the mean, and the clock-pin slew at TT is 35.1 ps.
+The derivative's clock tree reaches the registers 346.9 ps after the edge at ``clk`` on average at SS, with 35.2 ps of skew between registers, every port register lies within 19.6 ps of the mean, and the clock-pin slew at TT is 35.4 ps (run 033).
 
 The 16 chains are stitched by clock-gate group and, once the clock tree is built, ordered by tree leaf within each group, the leaves along a short path. Their order differs from that of the released revisions and from run 023's layout, and is in the derivative's routed netlist. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port, so in mode func each ``scan_out`` follows an internal register. The derivative's scan trace (``make scan-sim-compact``) fails on a chain that ends on a port register.
 
@@ -435,17 +439,17 @@ Hand-off views
    * - Corner
      - Compact derivative
    * - SS
-     - ``u_scoreboard.block_q[558]``, 311.2 and 363.2 (run 026)
+     - ``u_scoreboard.block_q[372]``, 321.7 and 372.3 (run 033)
    * - TT
-     - ``u_queue.g_entry[3].uop_q[111]``, 224.9 and 263.3
+     - ``u_issue.g_entry[1].data[152]``, 229.5 and 266.6
    * - FF
-     - ``u_scoreboard.wanted_q[350]``, 176.7 and 205.2
+     - ``u_queue.g_entry[2].uop_q[99]``, 177.8 and 206.3
 
-``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by -32.8 to 0 ps at SS, -17.0 to 0 ps at TT and -18.7 to 0 ps at FF, in both modes, the largest on ``iss_data`` outputs, so no port has more slack with the hand-off files (run 026).
+``make handoff-compare-compact`` times every port with the project's constraints and with the hand-off files, as for the released revisions, and fails if a port has more slack with the hand-off files. Hand-off less sign-off, the port slack differs by -40.7 to 0 ps at SS, -24.9 to 0 ps at TT and -12.2 to 0 ps at FF, in both modes, the largest on ``rel_tag`` outputs at SS, ``scan_out[13]`` at TT and ``iss_data`` outputs at FF, so no port has more slack with the hand-off files (run 033).
 
-The derivative's flow repairs hold at the input ports a second time after the clock tree, with near-ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. In run 023's layout that second repair had left the constraints' drivers in place and changed nothing (design review R33). ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +4.6 ps at FF, +9.7 ps at TT and +17.6 ps at SS (run 026). The note on ``res_value[279]`` and ``scan_in[13]`` in section Timing at the ports does not apply to it.
+The derivative's flow repairs hold at the input ports a second time after the clock tree, with near-ideal input edges, as the sessions that write the timing views time them, so that its views show no negative hold. In run 023's layout that second repair had left the constraints' drivers in place and changed nothing (design review R33). ``make handoff-compact`` fails on a negative hold in any corner's views session (``make handoff-hold-compact``), and its views read at least +7.8 ps at FF, +13.6 ps at TT and +16.3 ps at SS (run 033). The note on the input ports of the base and ECO revisions in section Timing at the ports does not apply to it.
 
-The derivative's power under the sustained workload at 1.30 ns is 153.84 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 026) (estimates, as in section Estimates).
+The derivative's power under the sustained workload at 1.30 ns is 154.08 mW, within its limit of 154.4 mW, and its static IR drop on the worse rail is 1.79% (run 033, estimates as in section Estimates).
 
 Low-power derivative
 --------------------
@@ -475,11 +479,11 @@ The low-power derivative ``doq_lp`` is the compact derivative at 1.30 ns with it
 What differs from the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each macro clock pin is driven through a clock gate and a leaf buffer in the macro channel, and the gate opens only in the cycles in which that macro port is written or read. The clock tree ends at the 32 gates, the block's 55 other gates and the registers. It reaches the registers 392 ps after the edge at ``clk`` on average at SS, with 36.3 ps of skew between registers, every port register lies within 11.7 ps of the mean, and the clock-pin slew at TT is 48.4 ps (run 028). The longer latency than the compact derivative's 337 ps is inside the block: the port budgets count from a reference clock pin of the block's own tree, as for every configuration.
+Each macro clock pin is driven through a clock gate and a leaf buffer in the macro channel, and the gate opens only in the cycles in which that macro port is written or read. The clock tree ends at the 32 gates, the block's 55 other gates and the registers. Its leaf clusters span at most 30 um, which keeps the clock-pin slew under its limit (the *Floorplan* page, section Low-power derivative). It reaches the registers 421.3 ps after the edge at ``clk`` on average at SS, with 86.0 ps of skew between registers, every port register lies within 10.1 ps of the mean, and the clock-pin slew at TT is 41.5 ps (run 033). A latency other than the compact derivative's 346.9 ps stays inside the block: the port budgets count from a reference clock pin of the block's own tree, as for every configuration.
 
 In shift mode ``scan_en`` opens every gate, so the chains shift as in the other configurations. The 16 chains are stitched and ordered by the compact derivative's rules, but on the derivative's own placement, so their order is in its routed netlist only. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port.
 
-The derivative's power under the sustained workload at 1.30 ns is 87.31 mW against the compact derivative's 153.84 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 028, estimates as in section Estimates). The saving rests on the register file's typical-only view and its clock-pin energy, and a register file that gates its own clock inside would save less. A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
+The derivative's power under the sustained workload at 1.30 ns is 87.48 mW against the compact derivative's 154.08 mW, and its static IR drop on the worse rail is 0.90% against 1.79% (run 033, estimates as in section Estimates). The saving rests on the register file's typical-only view and its clock-pin energy, and a register file that gates its own clock inside would save less. A workload that reads more sources or writes more results takes more: each capture bank written in every cycle adds about 2.1 mW, each capture copy and bank read in every cycle about 2.0 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -492,13 +496,13 @@ Hand-off views
    * - Corner
      - Low-power derivative
    * - SS
-     - ``u_result.g_bank[0].g_entry[4].data_q[28]``, 361.8 and 422.8 (run 028)
+     - ``u_scoreboard.request2_tag[26]``, 391.3 and 451.6 (run 033)
    * - TT
-     - ``u_issue.iss_data[145]``, 261.8 and 302.6
+     - ``u_result.slot_value[9]``, 277.3 and 319.7
    * - FF
-     - ``u_result.g_bank[2].g_entry[3].data_q[68]``, 203.1 and 235.5
+     - ``u_result.g_bank[3].g_entry[3].data_q[33]``, 212.2 and 246.3
 
-``make handoff-compare-lp`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -38.9 to 0 ps at SS, -40.9 to 0 ps at TT and -21.5 to 0 ps at FF, in both modes, the largest on ``iss_data`` outputs (run 028). The derivative's flow repairs the input ports' hold against near-ideal input edges as the compact derivative's does, and its views read at least +2.6 ps at FF, +10.1 ps at TT and +13.2 ps at SS, with no negative hold (``make handoff-hold-lp``, run 028). The macro clock gates are inside the timing models, so the top sees the same ports and arcs as for the compact derivative.
+``make handoff-compare-lp`` compares the hand-off files with the project's constraints as for the compact derivative. Hand-off less sign-off, the port slack differs by -51.3 to 0.0 ps at SS, -31.4 to 0.0 ps at TT and -20.0 to 0.0 ps at FF, in both modes (run 033). The derivative's flow repairs the input ports' hold against near-ideal input edges as the compact derivative's does, and its views read at least +0.3 ps at FF, +5.9 ps at TT and +11.3 ps at SS (``make handoff-hold-lp``, run 033). The macro clock gates are inside the timing models, so the top sees the same ports and arcs as for the compact derivative.
 
 Speed derivative
 ----------------
@@ -528,11 +532,11 @@ The speed derivative ``doq_lp1100`` is the low-power derivative's function at 1.
 What differs from the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative takes the low-power derivative's place at 1.10 ns. Its clock tree reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew between registers, every port register lies within 12.0 ps of the mean, and the clock-pin slew at TT is 48.0 ps (run 031). Setup at SS is +34.0 ps inside the block, and hold +11.8 ps at FF.
+The derivative takes the low-power derivative's place at 1.10 ns. Its clock tree reaches the registers 370.1 ps after the edge at ``clk`` on average at SS, with 62.7 ps of skew between registers, every port register lies within 24.5 ps of the mean, and the clock-pin slew at TT is 44.1 ps (run 033). Setup at SS is +12.9 ps inside the block, under the aim of +25 ps, and hold +13.3 ps at FF.
 
 The 16 scan chains are stitched and ordered by the compact derivative's rules on the derivative's own placement, so their order is in its routed netlist only. Every chain has 799 or 800 flops, and no chain ends on a register that samples an input port. Shift mode runs at 10 ns as before.
 
-The derivative's power under the sustained workload at 1.10 ns is 98.81 mW against the low-power derivative's 87.31 mW at 1.30 ns, and its static IR drop on the worse rail is 1.00% (run 031, estimates as in section Estimates).
+The derivative's power under the sustained workload at 1.10 ns is 98.97 mW against the low-power derivative's 87.48 mW at 1.30 ns, and its static IR drop on the worse rail is 1.00% (run 033, estimates as in section Estimates).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -545,10 +549,10 @@ Hand-off views
    * - Corner
      - Speed derivative
    * - SS
-     - ``u_issue.g_entry[1].data[18]``, 339.6 and 394.2 (run 031)
+     - ``u_scoreboard.gen_q[509]``, 344.1 and 396.0 (run 033)
    * - TT
-     - ``u_scoreboard.captured_q[178]``, 241.6 and 279.7
+     - ``u_result.g_bank[4].g_entry[3].data_q[45]``, 241.6 and 281.3
    * - FF
-     - ``u_result.pointer[10]``, 186.6 and 216.0
+     - ``u_result.slot_value[263]``, 186.4 and 214.8
 
-``make handoff-compare-lp1100`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -38.9 to 0 ps at SS, -27.1 to 0 ps at TT and -25.3 to 0 ps at FF, in both modes, the largest on ``scan_out`` and ``iss_data`` outputs (run 031). The ECO stage padded the input ports' hold against ideal input edges, and the views read at least +11.9 ps of hold at FF, +19.9 ps at TT and +24.1 ps at SS.
+``make handoff-compare-lp1100`` finds no port with more slack with the hand-off files than with the project's constraints: hand-off less sign-off, the port slack differs by -42.4 to 0 ps at SS, -26.8 to 0 ps at TT and -23.3 to 0 ps at FF, in both modes, the largest on ``rel_tag`` outputs at SS, ``evt_bank_stall`` and ``scan_out`` at TT and ``res_ready`` at FF (run 033). The ECO stage pads the input ports' hold against ideal input edges where they need it, which in run 033 took no buffer, and the views read at least +13.3 ps of hold at FF, +23.8 ps at TT and +34.5 ps at SS.

@@ -79,28 +79,28 @@ The base, ECO and 1.20 ns revisions break the rule on three chains. Their stitch
 Targets
 -------
 
-The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base, ECO and 1.20 ns columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 018 in ``runs/``), and a dash means that the figure has no measurement of its own. Run 033 laid the revisions out again from the RTL with the scoreboard's per-op wanted block, and its whole sign-off runs have not ended. The table already gives run 033's utilization of the base, the SLVT share of the base and ECO revisions, the insertion stall, the sizes and the slack of a revision at the next revision's period, from the measurement script, the testbench, the layout flow and the ECO rounds. Every other figure in these columns is still that of run 018.
+The targets come from the block's requirements. Where the requirements leave a figure open, this specification sets it, as marked. The Planned column holds planned estimates. The Base, ECO and 1.20 ns columns give the worst slack or the figure of each revision's whole sign-off run in the run of ``make signoff`` from a clean checkout (run 033 in ``runs/``), and a dash means that the figure has no measurement of its own. The utilization of the base and the SLVT share of the base and ECO revisions come from the measurement script and the layout flow of the same run, and the sizes from the layout flow. The IR drop rests on the specification's 1.0 mW for each macro, so it is an estimate.
 
-============================== ========================================= ============ ========= ========= =========
-Target                         Requirement                               Planned      Base      ECO       1.20 ns
-============================== ========================================= ============ ========= ========= =========
-Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +56.8 ps  \-        \-
-Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +31.8 ps  +26.1 ps  \-
-Core clock, 1.20 ns revision   1.20 ns at SS, 0.63 V, 100 C                           \-        -18.2 ps  +25.6 ps
-Hold check corners             SS and FF                                              +3.6 ps   +10.1 ps  +10.5 ps
-Scan shift clock               10 ns                                                  +4,407 ps +4,406 ps +4,427 ps
-Clock uncertainty              40 ps setup, 10 ps hold                                \-        \-        \-
-Port budgets                   As in the table below                                  met       met       met
-Utilization                    52%, cells and macros over the core                    52.54%    52.10%    52.11%
-Routing layers                 Signals M1 to M7, power M8 and M9                      met       met       met
-SLVT share, every revision     At most 32% of cells                      Base < 29%   0.23%     0.23%     2.06%
-Static IR drop                 3% per rail, the block's own share                     1.49%     1.54%     1.59%
-Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.506%    0.506%    0.506%
-Result accepted to captured    At most 5 cycles                          3            3         3         3
-Decision to operands at port   At most 5 cycles                          3            3         3         3
-Size                           About 50,000 cells (estimate)             48,000       95,458    95,469    95,589
-Signal pins                    About 1,520 (estimate)                    1,600        1,600     1,600     1,600
-============================== ========================================= ============ ========= ========= =========
+============================== ========================================= ============ ========== ======================= =======================
+Target                         Requirement                               Planned      Base       ECO                     1.20 ns
+============================== ========================================= ============ ========== ======================= =======================
+Core clock, base revision      1.30 ns at SS, 0.63 V, 100 C                           +57.7 ps   \-                      \-
+Core clock, ECO revision       1.25 ns at SS, 0.63 V, 100 C                           +31.8 ps   +31.8 ps                \-
+Core clock, 1.20 ns revision   1.20 ns at SS, 0.63 V, 100 C                           \-         -18.2 ps                +24.4 ps
+Hold check corners             SS and FF                                              +10.0 ps   +11.0 ps                +11.0 ps
+Scan shift clock               10 ns                                                  +4,410 ps  +4,410 ps               +4,426 ps
+Clock uncertainty              40 ps setup, 10 ps hold                                \-         \-                      \-
+Port budgets                   As in the table below                                  met        met                     met
+Utilization                    52%, cells and macros over the core                    52.54%     52.54%                  52.57%
+Routing layers                 Signals M1 to M7, power M8 and M9                      met        met                     met
+SLVT share, every revision     At most 32% of cells                      Base < 29%   0.23%      0.23%                   0.26%
+Static IR drop                 3% per rail, the block's own share                     1.49%      1.54%                   1.59%
+Insertion stall                Under 2% of cycles, sustained workload    0.9%         0.506%     0.506%                  0.506%
+Result accepted to captured    At most 5 cycles                          3            3          3                       3
+Decision to operands at port   At most 5 cycles                          3            3          3                       3
+Size                           About 50,000 cells (estimate)             48,000       95,458     95,469                  95,589
+Signal pins                    About 1,520 (estimate)                    1,600        1,600      1,600                   1,600
+============================== ========================================= ============ ========== ======================= =======================
 
 The base revision's slack at 1.25 ns is the one that round 1 of the ECO revision reads on the base's routed layout with the sign-off parasitics, and the ECO revision's slack at 1.20 ns the one that round 1 of the 1.20 ns revision reads on the ECO revision's layout (run 033). The stall and the two latencies come from the testbench on the RTL, which all revisions share.
 
@@ -239,7 +239,7 @@ The outline follows from the derivative's own routed content, as the base's did 
 
 The derivative's limits are the base's (``signoff/doq_compact.limits.toml``) with two changes. The power of the sustained workload at 1.30 ns must be at most 154.4 mW, under the base's 154.5 mW (run 018), so that the recovery costs no power. The die area must lie within 36,185.0 to 36,186.5 um2, the derived outline of 459 rows, fixed once the outline was accepted, as the base's outline was fixed at RTL freeze.
 
-The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, every project check passed, and it passed the release bars (run 026). It was released with the three revisions in release 1.2.
+The derivative's whole sign-off run (``signoff/doq_compact.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout (run 033). It was first released with the three revisions in release 1.2 (run 026).
 
 =================================== ====================== =========================== =============================================
 Figure                              Limit                  Base                        Derivative
@@ -248,14 +248,14 @@ Die                                 36,185.0-36,186.5 um2  37,106 um2           
 Utilization                         52% within 0.3 points  52.54%                      52.89%
 Cells                               at most 100,000        95,458                      91,001
 Cell area                           none                   12,767.1 um2                12,419.4 um2
-Setup at SS, 1.30 ns                met                    +56.8 ps                    +56.2 ps
-Hold, FF                            met                    +3.6 ps                     +6.8 ps
-Power, sustained workload, 1.30 ns  at most 154.4 mW       154.5 mW                    153.84 mW, estimate
-Static IR drop                      3% per rail            1.49%                       1.79%, estimate
+Setup at SS, 1.30 ns                met                    +57.7 ps                    +27.6 ps
+Hold, FF                            met                    +10.0 ps                    +7.8 ps
+Power, sustained workload, 1.30 ns  at most 154.4 mW       153.91 mW, estimate         154.08 mW, estimate
+Static IR drop                      3% per rail            1.49%, estimate             1.79%, estimate
 SLVT share                          at most 32% of cells   0.23%                       1.66%
 =================================== ====================== =========================== =============================================
 
-Utilization, cells, cell area and SLVT share are those of run 033, from the measurement script and the layout flow. Setup, hold, power and IR drop are still those of the whole sign-off runs of run 018 (base) and run 026 (derivative), on the layouts before the scoreboard change.
+Every figure in the table is that of run 033. Utilization, cells, cell area and SLVT share come from the measurement script and the layout flow, and setup, hold, power and IR drop from each configuration's whole sign-off run. The derivative takes 0.17 mW more than the base, within its limit.
 
 Low-power derivative
 --------------------
@@ -269,7 +269,7 @@ Power
 
 In the compact derivative's sign-off power report the macros take four fifths of the block's power, and most of that is their clock pins. The register file's view charges 1.345 pJ on every edge of ``rclk`` and of ``wclk``, whether or not the port is enabled, and ``doq_sram_64x64`` tied both pins to the free-running clock, so each clock pin took 2.07 mW at 1.30 ns although most ports are idle in most cycles.
 
-.. list-table:: Power of the sustained workload at 1.30 ns by group (mW, estimates), from the sign-off command's per-instance power (``make power-groups``)
+.. list-table:: Power of the sustained workload at 1.30 ns by group (mW, estimates), from the sign-off command's per-instance power (``make power-groups``, run 033)
    :header-rows: 1
 
    * - Group
@@ -277,10 +277,10 @@ In the compact derivative's sign-off power report the macros take four fifths of
      - Low-power derivative
    * - Capture macros, write clocks (16 macros)
      - 33.14
-     - 16.36
+     - 16.35
    * - Capture macros, read clocks (16 macros)
      - 33.14
-     - 0.66
+     - 0.65
    * - Queue macros, write clocks (8 macros)
      - 16.63
      - 8.12
@@ -288,8 +288,8 @@ In the compact derivative's sign-off power report the macros take four fifths of
      - 16.63
      - 8.12
    * - Macros, leakage and data pins
-     - 3.35
-     - 3.35
+     - 3.33
+     - 3.36
    * - Macros, the specification's 1.0 mW each
      - 24.00
      - 24.00
@@ -297,14 +297,14 @@ In the compact derivative's sign-off power report the macros take four fifths of
      - none
      - 0.08
    * - Other clock gates, clock tree buffers
-     - 4.38
-     - 4.18
+     - 4.47
+     - 4.12
    * - Other standard cells
-     - 22.56
-     - 22.46
+     - 22.73
+     - 22.69
    * - Total
-     - 153.84
-     - 87.31
+     - 154.08
+     - 87.48
 
 The table splits each macro's internal power between its write and its read clock by the toggle rates that the power was computed with, since the view charges it on those pins. The macro figures rest on the register file's typical-only view and on the specification's 1.0 mW a macro, so they are estimates, and the runs that gave them are named below the table of figures.
 
@@ -342,12 +342,12 @@ Each macro port is clocked through a ``doq_clock_gate`` whose enable is that por
 Activity and estimate
 ~~~~~~~~~~~~~~~~~~~~~
 
-In the sustained workload each capture bank is written in 0.492 of all cycles (3.954 results a cycle over eight banks), each capture copy and bank is read in about 0.020, since a source field is valid in about 8.5% of ops, and each queue way is written and read in 0.486 of cycles each (1.949 ops a cycle over four ways). These duties were read from the base's sign-off activity file, and the derivative's own activity file gives them again at its gated clock pins (0.4902 to 0.4938, 0.0186 to 0.0217 and 0.4856). At 2.07 mW for each clock pin that toggles in every cycle, the 48 gated pins take 16.3 + 0.7 + 16.1 = 33.0 mW instead of 99.4 mW, which brings the block to about 88 mW. Each of these figures rests on the macros' typical-only view and its clock-pin energy, so it is an estimate, and a register file that gates its own clock internally would save less.
+In the sustained workload each capture bank is written in 0.492 of all cycles (3.954 results a cycle over eight banks), each capture copy and bank is read in about 0.020, since a source field is valid in about 8.5% of ops, and each queue way is written and read in 0.486 of cycles each (1.949 ops a cycle over four ways). These duties were read from the base's sign-off activity file, and the derivative's own activity file gives them again at its gated clock pins (0.4890 to 0.4939, 0.0187 to 0.0211 and 0.4858, run 033). At 2.07 mW for each clock pin that toggles in every cycle, the 48 gated pins take 16.3 + 0.7 + 16.1 = 33.0 mW instead of 99.4 mW, which brings the block to about 88 mW. Each of these figures rests on the macros' typical-only view and its clock-pin energy, so it is an estimate, and a register file that gates its own clock internally would save less.
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~
 
-A gate's enable must settle before the clock's rising edge at the gate, which sees its edge about one leaf buffer earlier than the macro pin. The 32 gates and a ``BUFx12_ASAP7_75t_R`` leaf buffer below each are fixed in the macro channels at the pin side before global placement (``flow/lp/macro_gates.tcl``), so that the enable logic is placed towards them. An ``ICGx1_ASAP7_75t_R`` alone on a 25 fF macro clock pin would give about 228 ps of slew at TT against the limit of 60 ps, and the clock gates are on the layout's don't-use list, so the leaf buffer drives the pins. The clock tree then ends at the gates, and the macro-input hold buffers are repaired against the gated clock's arrival. In the routed layout of run 027 the worst enable reached its gate with +54.2 ps of setup at SS (a queue read gate, with the flow's parasitics), against +130.7 ps at the worst macro enable pin. No enable had to be computed a cycle ahead. The *Floorplan* page, section Low-power derivative, gives the placement of the gates.
+A gate's enable must settle before the clock's rising edge at the gate, which sees its edge about one leaf buffer earlier than the macro pin. The 32 gates and a ``BUFx12_ASAP7_75t_R`` leaf buffer below each are fixed in the macro channels at the pin side before global placement (``flow/lp/macro_gates.tcl``), so that the enable logic is placed towards them. An ``ICGx1_ASAP7_75t_R`` alone on a 25 fF macro clock pin would give about 228 ps of slew at TT against the limit of 60 ps, and the clock gates are on the layout's don't-use list, so the leaf buffer drives the pins. The clock tree then ends at the gates, and the macro-input hold buffers are repaired against the gated clock's arrival. In the routed layout of run 027 the worst enable reached its gate with +54.2 ps of setup at SS (a queue read gate, with the flow's parasitics), against +130.7 ps at the worst macro enable pin. No enable had to be computed a cycle ahead. The clock tree bounds each leaf cluster to 30 um, which keeps the clock-pin slew under its limit. The *Floorplan* page, section Low-power derivative, gives the placement of the gates and the reason for the bound.
 
 Verification
 ~~~~~~~~~~~~
@@ -359,27 +359,27 @@ The comparison cannot see ``scan_out``, data under a low valid, a macro's conten
 Figures
 ~~~~~~~
 
-The derivative's whole sign-off run (``signoff/doq_lp.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout, and every project check passed (run 028, before the scoreboard change).
+The derivative's whole sign-off run (``signoff/doq_lp.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout (run 033).
 
 =================================== ====================== =========================== =============================================
 Figure                              Limit                  Compact derivative          Low-power derivative
 =================================== ====================== =========================== =============================================
 Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um        282.150 x 128.250 um, 36,186 um2
-Utilization                         52% within 0.3 points  52.89%                      52.74%
-Cells                               at most 100,000        91,001                      90,289
-Cell area                           none                   12,419.4 um2                12,370.0 um2
-Setup at SS, 1.30 ns                met; aim +25 ps        +56.2 ps                    +59.3 ps
-Hold, FF                            met; aim +5 ps         +6.8 ps                     +7.9 ps
-Power, sustained workload, 1.30 ns  at most 100 mW         153.84 mW                   87.31 mW, estimate
-Static IR drop                      3% per rail            1.79%                       0.90%, estimate
-SLVT share                          at most 32%; aim 29%   1.66%                       1.50%
-Clock-pin slew at TT                60 ps                  35.1 ps                     48.4 ps
-Scan-path hold buffers              about 200              256                         350
+Utilization                         52% within 0.3 points  52.89%                      52.81%
+Cells                               at most 100,000        91,001                      89,949
+Cell area                           none                   12,419.4 um2                12,394.3 um2
+Setup at SS, 1.30 ns                met; aim +25 ps        +27.6 ps                    +50.2 ps
+Hold, FF                            met; aim +5 ps         +7.8 ps                     +10.9 ps
+Power, sustained workload, 1.30 ns  at most 100 mW         154.08 mW, estimate         87.48 mW, estimate
+Static IR drop                      3% per rail            1.79%, estimate             0.90%, estimate
+SLVT share                          at most 32%; aim 29%   1.66%                       3.01%
+Clock-pin slew at TT                60 ps                  35.4 ps                     41.5 ps
+Scan-path hold buffers              about 200              256                         298
 =================================== ====================== =========================== =============================================
 
-Utilization, cells, cell area, SLVT share and hold buffers are those of run 033, from the measurement script, the layout flow and the cell growth table. Both derivatives' utilization lies over the window, and ``signoff/pending`` lists both misses. Setup, hold, power, IR drop and slew are still those of the whole sign-off runs of run 026 (compact derivative) and run 028 (low-power derivative), on the layouts before the scoreboard change.
+Every figure in the table is that of run 033. Utilization, cells, cell area, SLVT share and hold buffers come from the measurement script, the layout flow and the cell growth table, and the others from each derivative's whole sign-off run. Both derivatives' utilization lies over the window, and ``signoff/pending`` lists both misses. The power by group in section Power is that of ``make power-groups`` in run 033.
 
-The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, as on the frozen RTL, and its four survivors are those of section Surviving mutants. Lines are covered to 100% and branches to 98.3% (run 028). No mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
+The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, and lines are covered to 100% and branches to 98.3% (run 033). In run 028 no mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
 
 Speed derivative
 ----------------
@@ -411,7 +411,7 @@ Port paths lose the block's part of the 200 ps by which 1.10 ns is shorter than 
 Synthesis and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at 1.10 ns from all three threshold flavours gives 72,198 cells (run 033). With RVT and LVT alone it closed less: on the compact derivative's outline at global route the netlist without SLVT read -53.3 ps of setup at SS on 8 endpoints, the one with it -32.7 ps on 2, all of them paths from ``iss_ready[0]`` (run 030). The layout flow swaps further cells, and the routed layout holds 6.20% SLVT cells, against 1.50% in the low-power derivative and the aim of under 29% (run 033).
+Synthesis at 1.10 ns from all three threshold flavours gives 72,198 cells (run 033). With RVT and LVT alone it closed less: on the compact derivative's outline at global route the netlist without SLVT read -53.3 ps of setup at SS on 8 endpoints, the one with it -32.7 ps on 2, all of them paths from ``iss_ready[0]`` (run 030). The layout flow swaps further cells, and the routed layout holds 6.20% SLVT cells, against 3.01% in the low-power derivative and the aim of under 29% (run 033).
 
 The synthesized scoreboard holds 4,730 registers: per tag a captured, a wanted, a pending bit, two generation bits and a three-bit block number, with the release pick's state. The derivative's outline is derived from its routed content, not from a register count.
 
@@ -435,7 +435,7 @@ The release pick is not restructured. A request accepted in cycle c still marks 
 Outline
 ~~~~~~~
 
-The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1701 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 140.5 um2 more cells than the low-power derivative's (run 033). With the scoreboard's per-op wanted block and the setup repair that rebuilds cones, the derivative routes at 53.15% on that outline, over its 0.3 points of tolerance, and ``signoff/pending`` lists the miss.
+The outline follows from the derivative's routed content at 52%, as the compact derivative's did. The measuring pass routed the derivative in the compact derivative's outline. Its cells (12,145.6 um2), well taps (21.8 um2), end caps (150.4 um2) and macros (5,617.9 um2) give 459 rows at 52.09% (``make lp1100-outline``), which is the compact derivative's outline again: a die of 282.150 x 128.250 um (36,185.7 um2), a core of 277.830 x 123.930 um, 1,600 pins at a pitch of 0.1701 um and the same gaps, and the macros in the same 12 columns. The measuring pass is therefore the derivative's own layout, and ``flow/lp1100/config.mk`` keeps that outline. The faster netlist holds 116.2 um2 more cells than the low-power derivative's (run 033). With the scoreboard's per-op wanted block and the setup repair that rebuilds cones, the derivative routes at 53.15% on that outline, over its 0.3 points of tolerance, and ``signoff/pending`` lists the miss.
 
 Layout and ECO stage
 ~~~~~~~~~~~~~~~~~~~~
@@ -454,33 +454,33 @@ An assertion beside each entry gate of the output queue, in the patch, holds the
 Power
 ~~~~~
 
-The macro clock gates keep the low-power derivative's enables, so their duties in the sustained workload are the same: 0.490 to 0.494 at the capture write gates, 0.019 to 0.022 at the capture read gates and 0.486 at the queue's write and read gates (``make power-groups``, run 031). At 1.10 ns each clock edge comes 1.30 / 1.10 times as often, which scales the low-power derivative's dynamic power to an estimate of about 103 mW. The sign-off run gives 98.81 mW: 66.71 mW in the macros (of which 24.0 mW is the specification's 1.0 mW for each macro) and 32.10 mW in the standard cells, 4.19 mW under the estimate and 16.19 mW under the limit of 115 mW. The standard cells take 5.38 mW more than in the low-power derivative, for the shorter period and the larger share of low-threshold cells. Each figure rests on the macros' typical-only view and their clock-pin energy, so it is an estimate.
+The macro clock gates keep the low-power derivative's enables, so their duties in the sustained workload are the same: 0.489 to 0.494 at the capture write gates, 0.019 to 0.021 at the capture read gates and 0.486 at the queue's write and read gates (``make power-groups``, run 033). At 1.10 ns each clock edge comes 1.30 / 1.10 times as often, which scales the low-power derivative's dynamic power to an estimate of about 103 mW. The whole sign-off run gives 98.97 mW (run 033), about 4 mW under the estimate and 16.03 mW under the limit of 115 mW. ``make power-groups`` splits the derivative's power into 66.69 mW in the macros (of which 24.0 mW is the specification's 1.0 mW for each macro) and 32.28 mW in the standard cells, which take 5.40 mW more than in the low-power derivative (run 033), for the shorter period and the larger share of low-threshold cells. Each figure rests on the macros' typical-only view and their clock-pin energy, so it is an estimate.
 
 Figures
 ~~~~~~~
 
-The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) passed every check but the record, for which ``runs/signoff.csv`` had no row yet, and the run with ``--record`` on the same layout wrote its rows and ended SIGNOFF PASS (run 031, before the scoreboard change).
+The derivative's whole sign-off run (``signoff/doq_lp1100.toml``) ended SIGNOFF PASS in ``make signoff`` from a clean checkout (run 033).
 
-=================================== ====================== =========================== =============================================
-Figure                              Limit                  Low-power derivative        Speed derivative
-=================================== ====================== =========================== =============================================
-Period                              1.10 ns                1.30 ns                     1.10 ns
-Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um        282.150 x 128.250 um, 36,185.7 um2
-Utilization                         52% within 0.3 points  52.74%                      53.15%
-Cells                               at most 100,000        90,289                      93,069
-Cell area                           none                   12,370.0 um2                12,510.5 um2
-Setup at SS                         met; aim +25 ps        +59.3 ps                    +34.0 ps
-Hold, SS / TT / FF                  met; aim +5 ps at FF   +27.2 / +17.3 / +7.9 ps     +34.7 / +23.7 / +11.8 ps
-Hold in the hand-off views, FF      no negative hold       +2.6 ps                     +11.9 ps
-Power, sustained workload           at most 115 mW         87.31 mW at 1.30 ns         98.81 mW at 1.10 ns, estimate
-Static IR drop                      3% per rail            0.90%                       1.00%, estimate
-SLVT share                          at most 32%; aim 29%   1.50%                       6.20%
-Clock-pin slew at TT                60 ps                  48.4 ps                     48.0 ps
-Port skew                           5% of the period       11.7 ps                     12.0 ps
-Scan-path hold buffers              about 200              350                         214
-=================================== ====================== =========================== =============================================
+=================================== ====================== ==================================================== =============================================
+Figure                              Limit                  Low-power derivative                                 Speed derivative
+=================================== ====================== ==================================================== =============================================
+Period                              1.10 ns                1.30 ns                                              1.10 ns
+Die                                 36,185.0-36,186.5 um2  282.150 x 128.250 um                                 282.150 x 128.250 um, 36,185.7 um2
+Utilization                         52% within 0.3 points  52.81%                                               53.15%
+Cells                               at most 100,000        89,949                                               93,069
+Cell area                           none                   12,394.3 um2                                         12,510.5 um2
+Setup at SS                         met; aim +25 ps        +50.2 ps                                             +12.9 ps
+Hold, SS / TT / FF                  met; aim +5 ps at FF   +34.0 / +20.7 / +10.9 ps                             +34.5 / +23.8 / +13.3 ps
+Hold in the hand-off views, FF      no negative hold       +0.3 ps                                              +13.3 ps
+Power, sustained workload           at most 115 mW         87.48 mW at 1.30 ns, estimate                        98.97 mW at 1.10 ns, estimate
+Static IR drop                      3% per rail            0.90%, estimate                                      1.00%, estimate
+SLVT share                          at most 32%; aim 29%   3.01%                                                6.20%
+Clock-pin slew at TT                60 ps                  41.5 ps                                              44.1 ps
+Port skew                           5% of the period       10.1 ps                                              24.5 ps
+Scan-path hold buffers              about 200              298                                                  214
+=================================== ====================== ==================================================== =============================================
 
-Utilization, cells, cell area, SLVT share and hold buffers are those of run 033, from the measurement script, the layout flow and the cell growth table before the ECO stage, and both derivatives' utilization lies over the window. The other figures are still those of the sign-off runs of run 028 (low-power derivative) and run 031 (speed derivative), and the views' hold that of ``make handoff-lp1100`` (run 031), on the layouts before the scoreboard change. The clock reaches the registers 367 ps after the edge at ``clk`` on average at SS, with 43.8 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
+Every figure in the table is that of run 033. Utilization, cells, cell area, SLVT share and hold buffers come from the measurement script, the layout flow and the cell growth table before the ECO stage, which changed no instance, and both derivatives' utilization lies over the window. The others come from each derivative's whole sign-off run, and the views' hold from ``make handoff-lp`` and ``make handoff-lp1100``. The speed derivative's setup at SS misses the aim of +25 ps by 12.1 ps, because the paths under the aim are SLVT already and the ECO stage found no threshold swap that helps (section Layout and ECO stage). The clock reaches the registers 370.1 ps after the edge at ``clk`` on average at SS, with 62.7 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
 
 RTL freeze
 ~~~~~~~~~~
