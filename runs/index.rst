@@ -270,3 +270,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - not reported
      - 0 router violations, 0 deck markers judged
      - 12,613; 12,614 at 1.20 ns; 12,193 compact; 12,019 low-power; 12,155 speed
+   * - `Wanted block of a crossing transfer, six layouts again <033-wanted-block.rst>`_
+     - per-op wanted block in the RTL, a second testbench, synthesis and layout of all six configurations from a clean checkout, the speed derivative's cone-rebuilding repair, the low-power derivative's leaf clusters, make signoff with the record, scan shift through every delivered netlist, hand-off of all six
+     - +57.7 base, +31.8 ECO, +24.4 1.20 ns, +27.6 compact, +50.2 low-power, +12.9 speed (sign-off)
+     - 0
+     - +10.0 base, +11.0 ECO, +11.0 1.20 ns, +7.8 compact, +10.9 low-power, +13.3 speed (sign-off)
+     - 0 edges short of tracks
+     - 0 router violations, 0 deck markers judged
+     - 12,767; 12,768 ECO; 12,777 1.20 ns; 12,419 compact; 12,394 low-power; 12,510 speed (sign-off)

@@ -6,62 +6,62 @@
 
 The base revision as routed. The *Integration notes* give the key and the pictures of the other configurations.
 
-The three revisions and the three derivatives are signed off and released as release 1.4 (tag `release-1.4` on commit 01945cc, which gives these figures; run 032 in `runs/`). Release 1.3 (tag `release-1.3`, run 028) holds the first five configurations, release 1.2 (tag `release-1.2`, run 026) the first four, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
+The six configurations are built from the RTL with the mended scoreboard, whose wanted block of a tag is that of its youngest reader's own 64-slot block (commit 279d800), and run 033 in `runs/` signs them off. `make signoff SIGNOFF_FLAGS=--record` ran in a clean checkout; the low-power derivative was laid out again after a clock-slew miss, and it and the 1.20 ns revision, whose first run the machine stopped for lack of memory, were judged again in the same checkout. The figures come from commit 6860826 and the commits before it; later commits change documents and run records only. The configurations are not released: the release bars were not run, and by the locked testbench alone the mutant check catches 25 of 30, one under the release bar. Release 1.4 (tag `release-1.4` on commit 01945cc, run 032) holds the six configurations of the RTL before the mend, release 1.3 (tag `release-1.3`, run 028) the first five, release 1.2 (tag `release-1.2`, run 026) the first four, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
 
 ## Targets and results
 
-Figures come from the run of `make signoff SIGNOFF_FLAGS=--release` on commit 01945cc (run 032), whose six sign-off runs, each with the release bars, gave every configuration the figures of its earlier runs (018, 020, 023, 026, 027 and 031) on the same layouts, built again bit for bit; run 032 compares every figure of this table with that run line by line. The hand-off rows come from run 032's `make handoff` and `make handoff-compare`, the SLVT shares and the ECO instance shares from its measurement and instance-share steps, and the cell classes from the growth tables of runs 007, 025, 027 and 030 (the speed derivative's before its ECO stage). The run records are in `runs/`.
+Figures come from run 033: the six whole sign-off runs, the measurement and instance-share steps, the hand-off views and their port-slack comparison, and the cell growth tables (the speed derivative's before its ECO stage, which changed no instance). Power and IR drop rest on the register files' typical-only view and are estimates. The run records are in `runs/`.
 
-| Target | Limit | Base, 1.30 ns | ECO, 1.25 ns | 1.20 ns | Compact, 1.30 ns | Low-power, 1.30 ns | Speed, 1.10 ns | Run |
-|---|---|---|---|---|---|---|---|---|
-| Setup slack, func, SS | at least 0; the ECO rounds and the derivatives aim at +25 ps | +56.8 ps | +26.1 ps | +25.6 ps | +56.2 ps | +59.3 ps | +34.0 ps | 032, sign-off |
-| Hold slack, func and shift, SS / TT / FF | at least 0; the ECO rounds aim at +10 ps at FF, the derivatives at +5 ps | +21.5 / +12.7 / +3.6 ps | +22.6 / +19.0 / +10.1 ps | +22.6 / +19.0 / +10.5 ps | +35.9 / +21.6 / +6.8 ps | +27.2 / +17.3 / +7.9 ps | +34.7 / +23.7 / +11.8 ps | 032, sign-off |
-| Setup slack, shift, SS (10 ns) | at least 0 | +4,407 ps | +4,406 ps | +4,427 ps | +4,407 ps | +4,411 ps | +4,484 ps | 032, sign-off |
-| Port skew, clock-pin slew at TT | 5% of the period, 60 ps | 33 ps, 54.9 ps | 33 ps, 54.9 ps | 33 ps, 54.9 ps | 12 ps, 35.1 ps | 12 ps, 48.4 ps | 12 ps, 48.0 ps | 032, sign-off |
-| Hold at FF in the hand-off views (ideal input edges) | none required; the 1.20 ns revision and the derivatives no negative hold | -0.4 ps | -0.4 ps | +5.3 ps | +4.6 ps | +2.6 ps | +11.9 ps | 032, hand-off sessions |
-| Port slack with the hand-off SDC against sign-off's, every port, mode and corner | never more | -37.8 to 0 ps | -37.8 to 0 ps | -37.8 to 0 ps | -32.8 to 0 ps | -40.9 to 0 ps | -38.9 to 0 ps | 032, `make handoff-compare` |
-| Utilization | 52%; the derivatives 52% within 0.3 points | 52.10% | 52.10% | 52.11% | 52.23% | 51.72% | 52.12% | 032, sign-off and measurement script |
-| SLVT share | at most 32% (base and derivatives aim under 29%) | 1.97% | 1.97% | 2.06% | 0.54% | 4.45% | 7.48% | 032, measurement script |
-| Static IR drop, worse rail | 3% per rail | 1.49% (estimate: macro power) | 1.54% (estimate) | 1.59% (estimate) | 1.79% (estimate) | 0.90% (estimate) | 1.00% (estimate) | 032, sign-off |
-| Power, sustained workload at the period | compact at most 154.4 mW, low-power at most 100 mW, speed at most 115 mW | 154.5 mW (estimate) | 159.6 mW (estimate) | 165.1 mW (estimate) | 153.84 mW (estimate) | 87.31 mW (estimate) | 98.81 mW (estimate) | 032, sign-off |
-| Insertion stall, sustained workload of 50,000 cycles | under 2% of cycles | 0.534% (RTL, shared) | 0.534% | 0.534% | 0.534% | 0.534% | 0.534% | 032, testbench |
-| Result to captured, decision to port | at most 5 cycles each | 3 and 3 (RTL, shared) | 3 and 3 | 3 and 3 | 3 and 3 | 3 and 3 | 3 and 3 | 032, testbench |
-| Routing layers | signals M1 to M7, M8 and M9 power | as required | as required | as required | as required | as required | as required | floorplan check, frozen check |
-| Router violations, DRC, LVS | none | 0, 0 judged markers, 0 opens and shorts | 0, 0, 0 and 0 | 0, 0, 0 and 0 | 0, 0, 0 and 0 | 0, 0, 0 and 0 | 0, 0, 0 and 0 | 032, sign-off |
-| Cells | about 50,000 planned, bound 100,000 | 70,061 synthesized, 96,727 placed | 96,733 placed | 96,747 placed | 90,208 placed | 69,916 synthesized, 87,037 placed | 69,777 synthesized, 88,987 placed | 032, sign-off |
-| Cell area; taps and end caps; macros | none | 12,613.0; 176.8; 5,617.9 um2 | 12,613.5 um2 | 12,614.5 um2 | 12,193.1; 172.2; 5,617.9 um2 | 12,019.4; 172.2; 5,617.9 um2 | 12,155.2; 172.2; 5,617.9 um2 | 032, sign-off; 007, 025, 027 and 030, cell growth |
-| Cells by class: placement repair, slew/cap/fanout repair, setup repair | none | 11,831 (808.0 um2), 673 (73.5), 1,520 (95.5) |  |  | 11,532 (804.9 um2), 624 (83.2), 1,376 (89.8) | 8,947 (656.1 um2), 688 (76.7), 1,035 (62.9) | 10,822 (751.4 um2), 667 (96.0), 2,022 (145.4) | 007, 025, 027 and 030, cell growth |
-| Tie cells | none | 1,548 (67.7 um2) |  |  | 60 (2.6 um2) | 60 (2.6 um2) | 60 (2.6 um2) | 007, 025, 027 and 030, cell growth |
-| Hold buffers: scan paths, input ports, macro inputs, other | none; the compact derivative aims at 515 or fewer on scan paths, the low-power derivative at about 200 | 5,151 (414.3 um2), 2,854 (247.0), 1,019 (79.8), 1,683 (140.3) |  |  | 213 (17.3 um2), 2,893 (244.9), 1,100 (89.1), 1,671 (133.8) | 201 (16.3 um2), 3,192 (278.8), 590 (45.5), 1,444 (117.6) | 233 (18.7 um2), 3,457 (311.8) and 132 in the ECO stage, 422 (32.7), 898 (72.1) | 007, 025, 027 and 030, cell growth |
-| ECO instances touched, since the base | at most 3% of the base's |  | 16 of 102,813 (0.02%) | 624 of 102,813 (0.61%) |  |  | 138 in its own ECO stage | 032, instance-share check |
-| Die | base: 285.714 x 129.870 um, fixed at RTL freeze; derivatives: 36,185.0 to 36,186.5 um2 | 37,106 um2 | 37,106 um2 | 37,106 um2 | 282.150 x 128.250 um, 36,186 um2 | 282.150 x 128.250 um, 36,186 um2 | 282.150 x 128.250 um, 36,186 um2 | 032, sign-off |
-| Coverage, mutants caught | 90% lines and branches, 26 of 30 and 14 of 20 | 100%, 27 of 30 and 19 of 20 | same RTL | same RTL | same RTL, the same | 100% lines, 98.3% branches, 27 of 30 and 19 of 20 | 100% lines, 98.3% branches, 26 of 30 and 19 of 20 | 032, sign-off |
+| Target | Limit | Base, 1.30 ns | ECO, 1.25 ns | 1.20 ns | Compact, 1.30 ns | Low-power, 1.30 ns | Speed, 1.10 ns |
+|---|---|---|---|---|---|---|---|
+| Setup slack, func, SS | at least 0; the ECO rounds and the derivatives aim at +25 ps | +57.7 ps | +31.8 ps | +24.4 ps | +27.6 ps | +50.2 ps | +12.9 ps |
+| Hold slack, func and shift, SS / TT / FF | at least 0; the ECO rounds aim at +10 ps at FF, the derivatives at +5 ps | +24.9 / +16.9 / +10.0 ps | +31.8 / +21.7 / +11.0 ps | +31.8 / +21.7 / +11.0 ps | +34.2 / +27.6 / +7.8 ps | +34.0 / +20.7 / +10.9 ps | +34.5 / +23.8 / +13.3 ps |
+| Setup slack, shift, SS (10 ns) | at least 0 | +4,410 ps | +4,410 ps | +4,426 ps | +4,395 ps | +4,419 ps | +4,463 ps |
+| Port skew, clock-pin slew at TT | 5% of the period, 60 ps | 18.0 ps, 38.3 ps | 18.0 ps, 38.3 ps | 18.0 ps, 38.3 ps | 19.6 ps, 35.4 ps | 10.1 ps, 41.5 ps | 24.5 ps, 44.1 ps |
+| Hold at FF in the hand-off views (ideal input edges) | no negative hold | +1.9 ps | +5.7 ps | +11.0 ps | +7.8 ps | +0.3 ps | +13.3 ps |
+| Port slack with the hand-off SDC against sign-off's, every port, mode and corner | never more | -30.0 to 0 ps | -30.0 to 0 ps | -30.0 to 0 ps | -40.7 to 0 ps | -51.3 to 0 ps | -42.4 to 0 ps |
+| Utilization | 52%; the base within 2 points, the derivatives within 0.3 points | 52.54% | 52.54% | 52.57% | 52.89% (over) | 52.81% (over) | 53.15% (over) |
+| SLVT share | at most 32% (base and derivatives aim under 29%) | 0.23% | 0.23% | 0.26% | 1.66% | 3.01% | 6.20% |
+| Static IR drop, worse rail | 3% per rail | 1.49% (estimate) | 1.54% (estimate) | 1.59% (estimate) | 1.79% (estimate) | 0.90% (estimate) | 1.00% (estimate) |
+| Power, sustained workload at the period | compact at most 154.4 mW, low-power at most 100 mW, speed at most 115 mW | 153.91 mW (estimate) | 158.99 mW (estimate) | 164.51 mW (estimate) | 154.08 mW (estimate) | 87.48 mW (estimate) | 98.97 mW (estimate) |
+| Insertion stall, sustained workload of 50,000 cycles | under 2% of cycles | 0.506% (RTL, shared) | 0.506% | 0.506% | 0.506% | 0.506% | 0.506% |
+| Result to captured, decision to port | at most 5 cycles each | 3 and 3 (RTL, shared) | 3 and 3 | 3 and 3 | 3 and 3 | 3 and 3 | 3 and 3 |
+| Routing layers | signals M1 to M7, M8 and M9 power | as required | as required | as required | as required | as required | as required |
+| Router violations, DRC, LVS | none | 0, 0 judged markers, passed | 0, 0 judged markers, passed | 0, 0 judged markers, passed | 0, 0 judged markers, passed | 0, 0 judged markers, passed | 0, 0 judged markers, passed |
+| Cells | about 50,000 planned, bound 100,000 | 71,608 synthesized, 95,458 placed | 71,608 synthesized, 95,469 placed | 71,608 synthesized, 95,589 placed | 71,608 synthesized, 91,001 placed | 71,923 synthesized, 89,949 placed | 72,174 synthesized, 93,069 placed |
+| Cell area; taps and end caps; macros | none | 12,767.1 um2; 176.8; 5,617.9 um2 | 12,767.9 um2 | 12,776.7 um2 | 12,419.4 um2; 172.2; 5,617.9 um2 | 12,394.3 um2; 172.2; 5,617.9 um2 | 12,510.5 um2; 172.2; 5,617.9 um2 |
+| Cells by class: placement repair, slew/cap/fanout repair, setup repair (buffers, rebuilt logic) | none | 9,997 (773.9), 665 (83.9), 1,267 (87.0) and 772 (89.8) |  |  | 9,632 (725.2), 660 (78.8), 1,468 (90.3) and 0 (0.0) | 9,483 (711.9), 686 (86.6), 1,222 (80.6) and 0 (0.0) | 8,707 (621.4), 758 (87.8), 3,449 (222.3) and 516 (54.9) |
+| Tie cells | none | 1,548 (67.7) |  |  | 60 (2.6) | 60 (2.6) | 60 (2.6) |
+| Hold buffers: scan paths, input ports, macro inputs, other | none; the compact derivative aims at 515 or fewer on scan paths, the low-power and speed derivatives at about 200 | 5,130 (403.1), 2,700 (231.9), 616 (47.4), 1,313 (101.9) | +11 in round 2 | +120 in round 2 | 256 (20.6), 3,851 (329.9), 701 (53.7), 1,806 (142.9) | 298 (22.8), 3,101 (284.8), 706 (55.5), 1,302 (104.9) | 214 (17.3), 4,035 (351.0), 507 (39.1), 1,924 (158.5) |
+| ECO instances touched, since the base | at most 3% of the base's |  | 11 of 101,544 (0.01%) | 434 of 101,544 (0.43%) |  |  | none in its own ECO stage |
+| Die | base: 285.714 x 129.870 um, fixed at RTL freeze; derivatives: 36,185.0 to 36,186.5 um2 | 37,105.7 um2 | 37,105.7 um2 | 37,105.7 um2 | 36,185.7 um2 | 36,185.7 um2 | 36,185.7 um2 |
+| Coverage, mutants caught | 90% lines and branches, 26 of 30 and 14 of 20 | 100% lines, 100.0% branches, 27 of 30 and 19 of 20 | 100% lines, 100.0% branches, 27 of 30 and 19 of 20 | 100% lines, 100.0% branches, 27 of 30 and 19 of 20 | 100% lines, 100.0% branches, 27 of 30 and 19 of 20 | 100% lines, 98.3% branches, 27 of 30 and 19 of 20 | 100% lines, 98.3% branches, 26 of 30 and 19 of 20 |
 
 ## What is closed and what is open
 
-Closed, in run 032 unless noted:
+Closed, in run 033:
 
-- Every check of the sign-off command with the release bars, and every project check, on all six configurations, in one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the lock; the speed derivative on its locked die window.
-- The hand-off views of all six, whose SDC gives no port more slack than sign-off.
-- A rebuild from the RTL that gives the three netlists and six signed-off DEFs bit for bit, 9 of 9 sums (`make release-sums`).
-- The low-power and speed derivatives' outputs equal the frozen RTL's in every compared cycle (`make lp-compare`, `make lp1100-compare`).
-- An assertion at the speed derivative's entry gates catches a gate held open while its entry is empty; its bad case is the sign-off's surviving mutant of run 031 (`make lp1100-gate-assert-bad`, outside CI).
+- Every check of the sign-off command on all six configurations, SIGNOFF PASS for each.
+- A tag read in the last slot of a 64-slot block is released once its block has been read, also while the next block's first op of the same transfer waits: the locked testbench's nine boundary rounds, and a second testbench over every tag at every source position (`make straddle-bench`; it fails on the RTL before the mend, `make straddle-bench-bad`).
+- Scan shift through every chain of every delivered netlist: the routed base, the final netlist of each ECO revision and the three derivatives' (`make scan-sim-routed`, `scan-sim-eco`, `scan-sim-1200`, `scan-sim-compact`, `scan-sim-lp`, `scan-sim-lp1100`).
+- A fresh clone rebuilt the three netlists and six DEFs bit for bit, 9 of 9 sums (`make release-sums`, `runs/run-033.sha1`).
+- The hand-off views of all six, whose SDC gives no port more slack than sign-off, and none of whose views reads negative hold at FF.
 
 Open, and written down:
 
-- The compact derivative keeps 11,532 placement-repair buffers, the one row of `signoff/pending` (runs 021, 022 and 025).
-- The compact derivative's hold buffers behind the input ports move with each layout (run 025).
-- The compact derivative's scan paths take 213 hold buffers, more than run 022's 152 (runs 024 and 025).
-- Some of the compact derivative's chains start far from their `scan_in` pin, because the gated groups lie at least about 55 um from the scan pins, and the long wire is on the port's side (*Floorplan* page, section Scan chains). An earlier figure of 123 to 291 um named no run and is not repeated.
+- The three derivatives' utilization on their locked die windows is over 52% within 0.3 points: 52.89% (compact), 52.81% (low-power) and 53.15% (speed), because the mended scoreboard adds 226 um2 at synthesis. `signoff/pending` lists them, and `make signoff` fails on their three measurement steps.
+- The release bars were not run on these layouts. By the locked testbench alone the mutant check catches 25 of 30 (83.3%), under the release bar of 26; the second testbench, which the sign-off counts everywhere but at a release, brings it to 27 of 30.
+- The speed derivative's setup slack is +12.9 ps at SS, and the 1.20 ns revision's +24.4 ps, under the aim of +25 ps. The speed derivative's six thinnest port paths are all SLVT already and need sizing or buffering, which its ECO stage does not do.
+- The low-power derivative's hand-off views read +0.3 ps of hold at FF with ideal input edges, and its hand-off SDC gives a port up to 51.3 ps less slack than sign-off.
+- The compact derivative keeps 9,632 placement-repair buffers (725.2 um2), the `growth:` row of `signoff/pending` (runs 021, 022, 025 and 033).
+- The low-power and speed derivatives' scan paths take 298 and 214 hold buffers, over the aim of about 200.
+- Some of the compact derivative's chains start far from their `scan_in` pin, because the gated groups lie at least about 55 um from the scan pins, and the long wire is on the port's side (*Floorplan* page, section Scan chains).
 - The low-power derivative's RTL comparison cannot see every output (run 027).
-- The cause of the low-power derivative's 2,585 fewer placement-repair buffers was not traced (run 027).
-- The speed derivative's scan paths take 233 hold buffers, over the aim of about 200, and its 10,822 placement-repair buffers were not reduced (run 030).
-- Chains 0, 1 and 13 of the released revisions end on port registers (*Integration notes*, section Scan and modes).
+- Chains 0, 1 and 13 of the three revisions end on port registers (*Integration notes*, section Scan and modes).
 - Figures that rest on the register files are estimates (*Integration notes*, section Estimates).
-- The DRC deck ran on 76 of the die's 377 windows, as it samples them (runs 005 and 026).
-- Four mutants survive the sign-off's draw (*Deferred-operation queue* specification, section Surviving mutants). On the speed derivative one of them, `load_when_done[2]` stuck at 1, is caught by the entry-gate assertion in the project's bad case, but the sign-off's mutant check simulates the mutated design without assertions, so it survives there (run 032).
-- `make release` as its own target ran for the speed derivative and the 1.20 ns revision only; all six of its commands ran as the sign-off runs of `make signoff SIGNOFF_FLAGS=--release` (run 032).
-- The hand-off SDC gives ports up to 37.8 ps less slack than sign-off on the three revisions and up to 40.9 ps on the derivatives, and the base and ECO views read -0.4 ps of hold at FF with ideal input edges (runs 019 and 032, *Integration notes*, section Timing at the ports).
+- The DRC deck ran on sampled windows of the die, as it samples them (runs 005 and 026).
+- Three mutants survive the sign-off's draw on the frozen RTL and four on the speed derivative (*Deferred-operation queue* specification, section Surviving mutants). On the speed derivative `load_when_done[2]` stuck at 1 is caught by the entry-gate assertion in the project's bad case, but the sign-off's mutant check simulates the mutated design without assertions (run 032).
+- The hand-off SDC gives ports up to 30.0 ps less slack than sign-off on the three revisions and up to 51.3 ps on the derivatives (*Integration notes*, section Timing at the ports).
 
 ## Using the repository
 
@@ -70,9 +70,9 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, the compact and the low-power derivative's placements with their checks, floorplan checks on their outline and sign-off's early checks on them, equivalence of the low-power derivative's placed netlist with its own RTL, the bad case of its RTL comparison and the bad cases of the power table, and the speed derivative's group: its synthesis, placement, floorplan check, early check, equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL; the four placements run side by side |
-| `make bench` | The twelve testbench runs |
+| `make bench`, `make straddle-bench` | The twelve testbench runs, and the second testbench over every tag in transfers that cross a 64-slot block |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, base revision to GDS |
-| `make signoff` | All six configurations from the RTL, with their sign-off runs and the project's checks |
+| `make signoff` | All six configurations from the RTL, with their sign-off runs and the project's checks (`SIGNOFF_THREADS` sets each run's threads) |
 | `make release`, `make handoff` | The release bars, and the hand-off views, after `make signoff` |
 
 [doc/flow.rst](doc/flow.rst) lists every target. `build/` may be a link to a folder elsewhere. `make` rebuilds every result from the committed files.
