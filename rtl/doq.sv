@@ -124,6 +124,7 @@ module doq (
     .clk           (clk),
     .rst           (rst),
     .port_clr      (port_clr),
+    .scan_en       (scan_en),
     .src_valid     (src_valid),
     .src_tag       (src_tag),
     .src_block     (src_block),

@@ -4,6 +4,7 @@ module doq_scoreboard (
   input  logic              clk,
   input  logic              rst,
   input  logic              port_clr,
+  input  logic              scan_en,
   input  logic [7:0]        src_valid,
   input  logic [7:0][8:0]   src_tag,
   input  logic [3:0][2:0]   src_block,
@@ -252,13 +253,17 @@ module doq_scoreboard (
     end
   end
 
-  // Check the neighbour rules on release requests
+  // Check the core's rules on release requests in mode func. In mode shift the function inputs
+  // are free, so neither a cycle with scan_en high nor a request accepted in one is judged. A
+  // request reaches stage 2 two cycles after its acceptance.
   for (genvar k = 0; k < 4; k++) begin : g_request_check
-    assert property (@(posedge clk) disable iff (rst || port_clr) request2_valid[k] |-> !pending_q[request2_tag[k]])
+    assert property (@(posedge clk) disable iff (rst || port_clr || scan_en)
+      request2_valid[k] && !$past(scan_en, 2) |-> !pending_q[request2_tag[k]])
       else $error("release request for tag %0d, which is already pending", request2_tag[k]);
 
     for (genvar j = k + 1; j < 4; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst || port_clr) !(request2_valid[k] && request2_valid[j] && request2_tag[k] == request2_tag[j]))
+      assert property (@(posedge clk) disable iff (rst || port_clr || scan_en)
+        !(request2_valid[k] && request2_valid[j] && request2_tag[k] == request2_tag[j] && !$past(scan_en, 2)))
         else $error("two release requests for tag %0d in one cycle", request2_tag[k]);
     end
   end
