@@ -111,3 +111,44 @@ scan-sim-bad: $(SCAN_DIR)/swapped.f tb/doq_scan_tb.sv
 $(SCAN_DB):
 	@echo "scan: no placed database $@, make place builds it"
 	@exit 1
+
+# Shift periods with free function inputs, each followed by a reset and checked traffic, on the
+# RTL of the frozen netlist and of the two derivatives
+SHIFT_DIR ?= $(BUILD)/shift
+SHIFT_BENCH := tests/doq_shift_tb.sv
+
+.PHONY: shift-bench shift-bench-bad
+
+# $(1) name, $(2) RTL files, $(3) bench arguments
+define shift_run
+	@mkdir -p $(SHIFT_DIR)
+	@printf '%s\n' $(2) tb/models/ICGx1_ASAP7_75t_R.sv $(SHIFT_BENCH) > $(SHIFT_DIR)/$(1).f
+	$(call sim_run,shift bench $(1),$(SHIFT_DIR)/$(1).log,-f $(SHIFT_DIR)/$(1).f --top doq_shift_tb $(3))
+endef
+
+shift-bench: lp-rtl lp1100-rtl
+	$(call shift_run,base,$(RTL_FILES))
+	@test "$$(cat $(SHIFT_DIR)/base.log.status)" = 0 && grep -q "^BENCH PASS" $(SHIFT_DIR)/base.log
+	$(call shift_run,lp,$(LP_RTL_FILES))
+	@test "$$(cat $(SHIFT_DIR)/lp.log.status)" = 0 && grep -q "^BENCH PASS" $(SHIFT_DIR)/lp.log
+	$(call shift_run,lp1100,$(LP1100_RTL_FILES))
+	@test "$$(cat $(SHIFT_DIR)/lp1100.log.status)" = 0 && grep -q "^BENCH PASS" $(SHIFT_DIR)/lp1100.log
+	@echo "shift-bench: passed on the RTL of the frozen netlist and of both derivatives"
+
+# Show that the bench fails on two bad inputs: a copy of the RTL whose two release-request checks
+# judge the inputs of mode shift (the fixed shift period alone), and traffic that follows a free
+# shift period without the reset
+shift-bench-bad:
+	@rm -rf $(SHIFT_DIR)/bad
+	@mkdir -p $(SHIFT_DIR)/bad/rtl
+	@cp $(RTL_FILES) $(SHIFT_DIR)/bad/rtl/
+	patch -d $(SHIFT_DIR)/bad/rtl -p1 --no-backup-if-mismatch --quiet < tests/cases/shift_requests_bad/unguarded.patch
+	$(call shift_run,bad,$(addprefix $(SHIFT_DIR)/bad/rtl/,$(notdir $(RTL_FILES))),+rounds=0)
+	@test "$$(cat $(SHIFT_DIR)/bad.log.status)" != 0
+	@grep -q "^ERROR: .*doq_scoreboard.sv:[0-9]*: release request for tag [0-9]*, which is already pending" $(SHIFT_DIR)/bad.log
+	@grep -q "^ERROR: .*doq_scoreboard.sv:[0-9]*: two release requests for tag [0-9]* in one cycle" $(SHIFT_DIR)/bad.log
+	@echo "shift-bench-bad: both release-request checks fired in the shift period, as expected"
+	$(call shift_run,no_reset,$(RTL_FILES),+rounds=1 +no_reset)
+	@grep -q "^BENCH FAIL" $(SHIFT_DIR)/no_reset.log
+	@! grep -q "^BENCH PASS" $(SHIFT_DIR)/no_reset.log
+	@echo "shift-bench-bad: the traffic checks failed where no reset followed the shift, as expected"
