@@ -92,6 +92,7 @@ ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/doq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory shift-bench shift-bench-bad
 
 # The three netlists come first. The four placements and their checks then run side by side, each
 # group in order, because a check reads the placement of its group.
@@ -460,7 +461,7 @@ needs-bad:
 SIGNOFF_BUILDS := synth final eco eco1200 compact-final lp-final lp1100-final lp1100-eco bench lp-bench lp1100-bench
 SIGNOFF_RUNS := signoff-run-lp1100 signoff-run-lp signoff-run-compact signoff-run signoff-run-eco signoff-run-1200
 SIGNOFF_CHECKS := equivalence-routed equivalence-eco equivalence-eco1200 equivalence-compact equivalence-lp \
-  equivalence-lp1100 equivalence-lp1100-rtl eco-share eco-share-1200 xcheck xcheck-lp xcheck-lp1100 scan-sim-routed \
+  equivalence-lp1100 equivalence-lp1100-rtl eco-share eco-share-1200 xcheck xcheck-lp xcheck-lp1100 shift-bench scan-sim-routed \
   scan-sim-eco scan-sim-1200 scan-sim-compact scan-sim-lp scan-sim-lp1100 lp-compare lp1100-compare measure measure-eco measure-1200 \
   measure-compact measure-lp measure-lp1100 check-floorplan compact-check-floorplan lp-check-floorplan \
   lp1100-check-floorplan outline-figures release-sums
