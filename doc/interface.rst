@@ -92,7 +92,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable. Held low in functional mode.
+     - Scan shift enable. Held low in functional mode. While it is high, the function inputs are free.
    * - ``scan_in``
      - in
      - 16

@@ -81,7 +81,7 @@ Release requests are registered at the pins and again in a second stage, and set
 Result path (R0 to R2)
 ----------------------
 
-Each port's two-entry skid is written from the pins. In the cycle after an entry is written it reads ``gen_q`` of its tag and keeps that generation, so that a later release of the tag is seen at the drain. A release of the same allocation cannot come earlier, because its request follows the acceptance and takes three cycles to reach the release pick. The crossbar gives each bank up to two of the ports whose oldest entry is for that bank, starting from the bank's round-robin pointer, and at most as many as the buffer will have free after its own drain in this cycle, so a full buffer of five takes one entry while it drains and none otherwise. The pointer then moves past the last port served. A granted entry enters the buffer with its row, value and generation.
+Each port's two-entry skid is written from the pins. In the cycle after an entry is written it reads ``gen_q`` of its tag and keeps that generation, so that a later release of the tag is seen at the drain. A release of the same allocation cannot come earlier, because its request comes no earlier than the acceptance and takes three cycles to reach the release pick. The crossbar gives each bank up to two of the ports whose oldest entry is for that bank, starting from the bank's round-robin pointer, and at most as many as the buffer will have free after its own drain in this cycle, so a full buffer of five takes one entry while it drains and none otherwise. The pointer then moves past the last port served. A granted entry enters the buffer with its row, value and generation.
 
 Each buffer is a five-entry FIFO that takes up to two entries and gives one each cycle. Its oldest entry drives ``cap_we[b]``, ``cap_row[b]`` and ``cap_value[b]`` when its generation equals ``gen_q`` of its tag, and is dropped otherwise. ``bank_stall`` is the OR over the banks that are not disabled of ``count > threshold``, on the registered counts.
 

@@ -10,7 +10,7 @@ Figures on this page are either limits, planned estimates or measured results, a
 Operation
 ---------
 
-Ops enter on four dispatch lanes, up to four a cycle, and are written into the queue in program order. The block reads the two source tags of each 128-bit op, their valid bits and a configuration marker, and passes every other bit through to the late cluster. A marked op is a configuration packet. It writes the buffer threshold and the per-bank disable register and takes no queue slot.
+Ops enter on four dispatch lanes, up to four a cycle, and are written into the queue in program order. The block reads the two source tags of each 128-bit op, their valid bits and a configuration marker, and passes all 128 bits through to the late cluster. A marked op is a configuration packet. It writes the buffer threshold and the per-bank disable register and takes no queue slot.
 
 Results arrive on six ports, four from the main cluster and two from the late cluster. Each result that the block accepts goes into both copies of the capture store at the address given by its tag, needed or not by a queued op, since a reader may reach the block after its source's result has gone by. The store therefore always holds the latest value of each of the 512 tags. A crossbar steers each result into the write buffer of its bank, and a buffer filled past the threshold stalls dispatch.
 
