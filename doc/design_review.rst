@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, R36 to R39 from the review of the low-power derivative's plan and of release 1.2, R40 to R43 and S1 to S4 from the work and the plan of the speed derivative, F1 to F3 from the review of the speed derivative before release 1.4, and R44 from the boundary rounds that the testbench's run ``test=tags`` gained after release 1.4.
+This table keeps the faults that were found in the plan by working concrete cases through it, each with its severity, the fix now in the design, and the testbench run or flow run that covers it. Runs named ``test=...`` are runs of the testbench (``make bench``). Rows R13 to R15 come from a second reading of the plan, R16 and R17 from the first draft of the microarchitecture, R18 to R20 from a review of the base revision's verification, R21 from the same review of its layout, R22 to R24 from the review of release 1.0, R25 from the first round of the 1.20 ns revision, R26 to R31 from the reviews of release 1.1 and of the compact derivative's plan, R32 to R35 from the review of the compact derivative before its release, R36 to R39 from the review of the low-power derivative's plan and of release 1.2, R40 to R43 and S1 to S4 from the work and the plan of the speed derivative, F1 to F3 from the review of the speed derivative before release 1.4, R44 from the boundary rounds that the testbench's run ``test=tags`` gained after release 1.4, and R45 from a simulation of mode shift with free function inputs.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,8 @@ This table keeps the faults that were found in the plan by working concrete case
      - High
      - Each packed op carries its own block, ``src_block[k] = (tail_count + k)[8:6]``. A tag read by several ops of one transfer takes the block of the youngest of them.
      - ``test=tags`` of the locked testbench with its nine boundary rounds (three at the 512-slot wrap), and the second testbench over every tag and source position in 1,280 crossing transfers (``make straddle-bench``, and ``make straddle-bench-bad`` on the one-block scoreboard), run 033
+   * - R45
+     - In mode shift the core sends release requests for tag 5 on lanes 1 and 2 in two cycles, as its shifting chains give them. The scoreboard's checks of the core's request rules judged mode shift too, and the first of them stopped an RTL simulation two cycles later.
+     - Low (simulation only; no logic)
+     - The two checks skip every cycle with ``scan_en`` high and every request accepted in such a cycle. The synthesized netlists are unchanged.
+     - The third testbench, shift periods followed by a reset and checked traffic (``make shift-bench``, and ``make shift-bench-bad`` on checks without the mode guard), run 034

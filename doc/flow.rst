@@ -82,6 +82,8 @@ These targets check one result at a time. ``make signoff`` runs most of them in 
      - The twelve testbench runs on the frozen RTL, or on the low-power or speed derivative's RTL
    * - ``make straddle-bench``
      - The second testbench, ``tests/doq_straddle_tb.sv``, which the sign-off runs beside the twelve (``signoff/benches.toml``)
+   * - ``make shift-bench``
+     - The third testbench, ``tests/doq_shift_tb.sv``, on the RTL of the frozen netlist and of both derivatives: shift periods with free function inputs, each followed by a reset and checked traffic. CI and ``make signoff`` run it.
    * - ``make workload``
      - The sustained workload for 50,000 cycles at eight seeds, at write-buffer depths 4, 5 and 6
    * - ``make model``
@@ -175,6 +177,8 @@ Each script that judges a result has a bad case in ``tests/cases/``. Its target 
      - A copy of the speed derivative's RTL in which entry 2 of the issue queue opens its gate whenever entry 0 leaves, also while entry 2 is empty (``load_when_done[2]`` held at 1), on which the assertion at the entry gates must fire in every bench run. It runs outside CI.
    * - ``make straddle-bench-bad``
      - A copy of the RTL whose scoreboard gives every source of a transfer the block of its youngest op, on which the second testbench must fail. It runs outside CI.
+   * - ``make shift-bench-bad``
+     - A copy of the RTL whose release-request checks also judge mode shift, on which the third testbench must fail with both checks, and traffic after a free shift period without the reset, which its checks must find. CI runs it.
    * - ``make power-groups-bad``
      - A macro without clock activity, an activity that cannot be read, and an activity without the macro clock gates
    * - ``make handoff-sdc-bad``
@@ -270,7 +274,7 @@ CI runs ``make ci`` on every landing, and the four placements run side by side.
    * - ``make ci``
      - Both halves below
    * - ``make ci-function``
-     - The sign-off command's lock, design, bench, coverage and mutant checks
+     - The sign-off command's lock, design, bench, coverage and mutant checks, then the third testbench and its bad cases
    * - ``make ci-flow``
      - Synthesis of the three netlists, then four groups side by side. The base group runs placement, the floorplan check, the bad cases of the floorplan check, the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace and the repair classes, then equivalence of the placed netlist with the RTL and the sign-off command's early check. The compact group runs the derivative's placement, its floorplan check and its early check. The low-power group runs the same for its derivative, the equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and power table. The speed group runs its derivative's placement, floorplan check, early check and the equivalence of its placed netlist with its own RTL, then the bad cases of its RTL comparison and of the equivalence check of its RTL.
 

@@ -74,7 +74,7 @@ Each tag t holds ``captured[t]``, ``wanted[t]``, ``pending[t]``, ``block[t]`` (3
 
 The scoreboard counts ``read_count`` (9 bits), the ops that have left I2. A block e is in flight while ``read_count != tail_count`` and e lies in the cyclic range from ``read_count[8:6]`` to ``(tail_count - 1)[8:6]``. At most 260 ops are between the two counts, so at most five of the eight blocks are in flight and a stale ``block`` value is cleared within a cycle of its block's leaving flight.
 
-Release requests are registered at the pins and again in a second stage, and set ``pending`` at the end of the third cycle. Release lane k picks, from the tags with ``t[1:0] = k`` that are pending and not wanted (both registered), the first at or after its round-robin pointer. The pick drives ``rel_valid[k]`` and ``rel_tag[k]`` registers and the release of that tag at the same edge.
+Release requests are registered at the pins and again in a second stage, and set ``pending`` at the end of the third cycle. Release lane k picks, from the tags with ``t[1:0] = k`` that are pending and not wanted (both registered), the first at or after its round-robin pointer. The pick drives ``rel_valid[k]`` and ``rel_tag[k]`` registers and the release of that tag at the same edge. Assertions at the second stage check the core's two rules on requests: none for a pending tag, and no two for one tag in one cycle. They judge mode func only, so they skip every cycle with ``scan_en`` high and every request accepted in such a cycle.
 
 ``captured_q[511:0]`` and ``gen_q[511:0][1:0]`` are outputs for the decision and the result path.
 

@@ -379,7 +379,7 @@ Scan-path hold buffers              about 200              256                  
 
 Every figure in the table is that of run 033. Utilization, cells, cell area, SLVT share and hold buffers come from the measurement script, the layout flow and the cell growth table, and the others from each derivative's whole sign-off run. Both derivatives' utilization lies over the window, and ``signoff/pending`` lists both misses. The power by group in section Power is that of ``make power-groups`` in run 033.
 
-The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, and lines are covered to 100% and branches to 98.3% (run 033). In run 028 no mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
+The mutant check on the derivative's RTL catches 27 of 30 and 19 of 20, and lines are covered to 100% and branches to 98.3% (run 033), by the locked testbench alone as well (run 034). In run 028 no mutant was drawn in the gate logic. A mutant there that holds a gate open, such as an enable or a test enable stuck at 1, clocks a macro port in every cycle, as the compact derivative does, and changes only power, so no test can catch it. One that closes a gate while its port is enabled loses a write or a read, and the comparison's bad case shows such a loss reaching ``iss_data`` in every run (run 027).
 
 Speed derivative
 ----------------
@@ -480,7 +480,7 @@ Port skew                           5% of the period       10.1 ps              
 Scan-path hold buffers              about 200              298                                                  214
 =================================== ====================== ==================================================== =============================================
 
-Every figure in the table is that of run 033. Utilization, cells, cell area, SLVT share and hold buffers come from the measurement script, the layout flow and the cell growth table before the ECO stage, which changed no instance, and both derivatives' utilization lies over the window. The others come from each derivative's whole sign-off run, and the views' hold from ``make handoff-lp`` and ``make handoff-lp1100``. The speed derivative's setup at SS misses the aim of +25 ps by 12.1 ps, because the paths under the aim are SLVT already and the ECO stage found no threshold swap that helps (section Layout and ECO stage). The clock reaches the registers 370.1 ps after the edge at ``clk`` on average at SS, with 62.7 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20. Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
+Every figure in the table is that of run 033. Utilization, cells, cell area, SLVT share and hold buffers come from the measurement script, the layout flow and the cell growth table before the ECO stage, which changed no instance, and both derivatives' utilization lies over the window. The others come from each derivative's whole sign-off run, and the views' hold from ``make handoff-lp`` and ``make handoff-lp1100``. The speed derivative's setup at SS misses the aim of +25 ps by 12.1 ps, because the paths under the aim are SLVT already and the ECO stage found no threshold swap that helps (section Layout and ECO stage). The clock reaches the registers 370.1 ps after the edge at ``clk`` on average at SS, with 62.7 ps of skew. Lines are covered to 100% and branches to 98.3%. The mutant check catches 26 of 30 and 19 of 20, by the locked testbench alone as well (run 034). Three survivors are those of section Surviving mutants at the lines that the patch moved (the hold gate of lane 1, a clock gate's test enable held high, and ``i2_valid[0]`` inverted where an entry takes a new group). The fourth is drawn in the patch: ``load_when_done[2]`` stuck at 1 opens entry 2's gate whenever entry 0 leaves, also while entry 2 is empty. Entry 2 then takes entry 3's valid, which is low because the queue fills in order, and data that no entry reads before a group lands, so no output differs. It is a power fault, and the assertion at the entry gates (section Verification) fires on it in every bench run. It still survives the sign-off's draw, which came out the same after the assertion was added (26 of 30 and 19 of 20, run 032): the sign-off's mutant check runs the bench on the mutated design as Yosys writes it, without assertions (its ``mutated.v`` holds none), so no assertion can catch a mutant there, and no output shows this one. None of the four needs a change of the testbench.
 
 RTL freeze
 ~~~~~~~~~~
@@ -492,7 +492,9 @@ Verification
 
 The self-checking testbench drives every port from a model of the core and of the late cluster that keeps the rules of the *Interface specification*, and checks every output against those rules in every cycle. It checks the payload and both operands of each issued op, program order and the group rule at the late port, the lane, order and timing of each returned tag, ``dsp_ready`` and ``evt_bank_stall`` against the queue count and the configuration, and every output during and just after reset. ``make bench`` builds it with the RTL and runs the twelve runs below. The sign-off runs the same twelve on the RTL, and on the synthesized and the routed netlist from three random start states and from all ones.
 
-A second testbench, ``tests/doq_straddle_tb.sv`` (``make straddle-bench``), checks the wanted block of every tag. In 1,280 transfers that cross a 64-slot block, 160 of them at the 512-slot wrap, it reads each of the 512 tags at sources 0 to 5 of ops before the boundary and at sources 2 to 7 of ops past it, while the first op past the boundary waits for an unsent result. A tag read before the boundary must come back within 12 cycles of the last op before the boundary reaching the port, and a tag read past it must not come back before its reader is at the port. It runs once, in about 2 s, and the sign-off counts it for coverage and mutants but not for the gate-level runs or at a release. On the scoreboard that gives every source of a transfer the block of its youngest op it fails at once (``make straddle-bench-bad``). The locked testbench alone catches 25 of 30 of the sign-off's mutants in the base configuration (83.3%, run 033), and that is the figure that counts at a release.
+A second testbench, ``tests/doq_straddle_tb.sv`` (``make straddle-bench``), checks the wanted block of every tag. In 1,280 transfers that cross a 64-slot block, 160 of them at the 512-slot wrap, it reads each of the 512 tags at sources 0 to 5 of ops before the boundary and at sources 2 to 7 of ops past it, while the first op past the boundary waits for an unsent result. A tag read before the boundary must come back within 12 cycles of the last op before the boundary reaching the port, and a tag read past it must not come back before its reader is at the port. It runs once, in about 2 s, and the sign-off counts it for coverage and mutants but not for the gate-level runs or at a release. On the scoreboard that gives every source of a transfer the block of its youngest op it fails at once (``make straddle-bench-bad``). The locked testbench's ``test=tags`` ends with a sweep of the same kind, and the locked testbench alone catches 27 of 30 and 19 of 20 of the sign-off's mutants in the base configuration and 26 of 30 and 19 of 20 in the speed derivative (run 034), the figures that count at a release.
+
+A third testbench, ``tests/doq_shift_tb.sv`` (``make shift-bench``), checks the block across mode shift, in which the function inputs are free. It runs checked traffic, then a shift period of 12 cycles at 10 ns that breaks the core's rules on release requests (tag 5 on request lanes 1 and 2 in shift cycles 1 and 2, tag 9 on lanes 0 and 1 in shift cycle 6), then 24 shift periods of 50 to 400 cycles in which ``rst_n`` and every function input are random, with ``rst_n`` high in the last quarter. A reset of two edges and 1,500 cycles of traffic that keeps the rules follow each period, and the traffic drains until every op has left with its operands and every tag is back. It runs on the RTL of the frozen netlist and of both derivatives, in about 2 s each, and fails on an assertion of the simulation or on a check of its own. ``make shift-bench-bad`` shows both: on a copy whose release-request checks also judge mode shift, both checks fire in the 12-cycle period, and traffic that follows a free shift period without the reset fails its checks.
 
 ============================== ===================================================================================
 Run                            Contents
@@ -506,7 +508,7 @@ Run                            Contents
 ``test=reset_ports``           Reset alone and with the core while each input is in mid-transfer
 ``test=reset_min``             Two-cycle resets in random traffic, and at each bank while its write buffer is full and its result ports wait
 ``test=reset_alone``           Resets of the block alone, with the core's recovery
-``test=tags``                  Stale results and repeated releases on every tag, release requests held by their readers' block, a tag read in the last slot of a block while the next block's first op of the same transfer waits (at lanes 0 to 2, and at the 512-slot wrap)
+``test=tags``                  Stale results and repeated releases on every tag, release requests held by their readers' block, a tag read in the last slot of a block while the next block's first op of the same transfer waits (at lanes 0 to 2, and at the 512-slot wrap), then 1,280 transfers of four readers from slot 61, 62 or 63 into the next block, whose first op waits for an unsent result: every tag read at sources 0 to 5 before and 2 to 7 past a boundary, one transfer in five with both sources of each op in one bank
 ``test=workload``              Both latencies on an idle block, then the sustained workload
 ============================== ===================================================================================
 
@@ -515,24 +517,27 @@ Sustained workload
 
 The workload run measures both latencies on an idle block, as the *Interface specification*, section Latency, describes. It then runs the workload of the section Sizes and margins for 300 cycles and measures over the next 50,000. It prints ``FIGURE`` lines for the insertion stall share, the two latencies, the ops issued and the results accepted a cycle, and the window, which the sign-off reads as ``bench_insert_stall_pct``, ``bench_capture_latency``, ``bench_issue_latency``, ``bench_issue_rate``, ``bench_result_rate`` and ``bench_cycles``. The window was 3,000 cycles at first, and the stall figure of 0.43% then rested on 13 stalled cycles. At 50,000 cycles it rests on 253 (0.506% at seed 1). The workload is the last of the twelve runs, so that a mutant that an earlier run catches does not pay for it.
 
-The window is set by the time that the sign-off's repeated runs of the testbench can spend, not by the figure. Its gate-level check runs every run on both netlists from four start states, with a time-out of 20 minutes for each run that the configuration's ``patience = 3`` makes an hour. Its coverage and mutant checks repeat the RTL runs many times, which is why the sign-off aims at 40 s for all RTL runs together. The table gives the times of the sign-off's bench and gate-level checks (``signoff run signoff/doq.toml --only bench`` and ``--only gatesim``, with ``-j 2``) before and after the window grew, on a machine shared with other jobs. The RTL times before are those of run 006.
+The window is set by the time that the sign-off's repeated runs of the testbench can spend, not by the figure. Its gate-level check runs every run on both netlists from four start states, with a time-out of 20 minutes for each run that the configuration's ``patience = 3`` makes an hour. Its coverage and mutant checks repeat the RTL runs many times, which is why the sign-off aims at 40 s for all RTL runs together. The table gives the times of the sign-off's bench and gate-level checks (``signoff run signoff/doq.toml --only bench`` and ``--only gatesim``, with ``-j 2``) before and after the window grew, on a machine shared with other jobs. The RTL times before are those of run 006. The last column gives the runs' own times with the current ``test=tags``, whose boundary sweep takes about 94,000 cycles, in the whole sign-off run of the base revision with ``-j 7`` (run 034), in which the checks were not timed alone.
 
-================================ =============== ===============
-Time                             3,000 cycles    50,000 cycles
-================================ =============== ===============
-Workload, RTL                    0.2 s           5.2 s
-All twelve runs, RTL             2.3 s           9.0 s
-Workload, synthesized netlist    0.8 to 1.1 s    7.1 to 12.8 s
-Workload, routed netlist         2.9 to 3.1 s    30.7 to 38.4 s
-Whole gate-level check           488 s           529 s
-================================ =============== ===============
+================================ =============== =============== ======================
+Time                             3,000 cycles    50,000 cycles   Current ``test=tags``
+================================ =============== =============== ======================
+Workload, RTL                    0.2 s           5.2 s           3.9 s
+``test=tags``, RTL               not timed       not timed       6.2 s
+All twelve runs, RTL             2.3 s           9.0 s           13.3 s
+Workload, synthesized netlist    0.8 to 1.1 s    7.1 to 12.8 s   7.3 to 9.0 s
+``test=tags``, synthesized       not timed       not timed       9.9 to 11.2 s
+Workload, routed netlist         2.9 to 3.1 s    30.7 to 38.4 s  30.7 to 32.6 s
+``test=tags``, routed            not timed       not timed       54.9 to 58.2 s
+Whole gate-level check           488 s           529 s           not timed alone
+================================ =============== =============== ======================
 
-At 50,000 cycles the slowest gate-level run stays about 90 times inside its time-out, and the RTL runs use under a quarter of their 40 s, which leaves room for a slower machine and for the coverage and mutant checks.
+The slowest gate-level run is now ``test=tags`` on the routed netlist, about 60 times inside its time-out of an hour, and the twelve RTL runs use about a third of their 40 s, which leaves room for a slower machine and for the coverage and mutant checks.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant check of the base revision (run 006) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. One survivor is now caught by ``test=reset_min``, and the same check after this change (``signoff run signoff/doq.toml --only mutants``) draws the same 50 and catches 27 of 30 and 19 of 20. On the RTL of run 033, with the second testbench counted, the check again catches 27 of 30 and 19 of 20, and its four survivors are the same. The four change no behaviour that the *Interface specification* defines, so no test can catch them, and they stay survivors. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on it. For the four, every output was also compared with that of the frozen RTL in each of the 98,552 cycles of the twelve runs. Three of them change ``iss_data`` of a lane whose valid is low, in 550 to 2,416 cycles, and one changes no output.
+The sign-off's mutant check of the base revision (run 006) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. One survivor is now caught by ``test=reset_min``, and the same check after this change (``signoff run signoff/doq.toml --only mutants``) draws the same 50 and catches 27 of 30 and 19 of 20. On the RTL of run 033 the check again catches 27 of 30 and 19 of 20, and its four survivors are the same, by the locked testbench alone too (run 034). The four change no behaviour that the *Interface specification* defines, so no test can catch them, and they stay survivors. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on it. For the four, every output was also compared with that of the frozen RTL in each of the 98,552 cycles that the twelve runs took before ``test=tags`` gained its boundary sweep. Three of them change ``iss_data`` of a lane whose valid is low, in 550 to 2,416 cycles, and one changes no output.
 
 .. list-table::
    :header-rows: 1
