@@ -278,3 +278,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0 edges short of tracks
      - 0 router violations, 0 deck markers judged
      - 12,767; 12,768 ECO; 12,777 1.20 ns; 12,419 compact; 12,394 low-power; 12,510 speed (sign-off)
+   * - `Release-request checks in mode shift, and the locked testbench's boundary sweep <034-shift-mode-checks.rst>`_
+     - release-request checks kept out of mode shift (netlists unchanged), a shift-period bench, the locked testbench copied in, sign-off of all six on the layouts of run 033
+     - +57.7 base, +31.8 ECO, +24.4 1.20 ns, +27.6 compact, +50.2 low-power, +12.9 speed (sign-off, layouts of run 033)
+     - 0
+     - +10.0 base, +11.0 ECO, +11.0 1.20 ns, +7.8 compact, +10.9 low-power, +13.3 speed (sign-off)
+     - not routed again
+     - 0 router violations, 0 deck markers judged
+     - as run 033

@@ -6,11 +6,11 @@
 
 The base revision as routed. The *Integration notes* give the key and the pictures of the other configurations.
 
-The six configurations are built from the RTL with the mended scoreboard, whose wanted block of a tag is that of its youngest reader's own 64-slot block (commit 279d800), and run 033 in `runs/` signs them off. `make signoff SIGNOFF_FLAGS=--record` ran in a clean checkout; the low-power derivative was laid out again after a clock-slew miss, and it and the 1.20 ns revision, whose first run the machine stopped for lack of memory, were judged again in the same checkout. The figures come from commit 6860826 and the commits before it; later commits change documents and run records only. The configurations are not released: the release bars were not run, and by the locked testbench alone the mutant check catches 25 of 30, one under the release bar. Release 1.4 (tag `release-1.4` on commit 01945cc, run 032) holds the six configurations of the RTL before the mend, release 1.3 (tag `release-1.3`, run 028) the first five, release 1.2 (tag `release-1.2`, run 026) the first four, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
+The six configurations are built from the RTL with the mended scoreboard, whose wanted block of a tag is that of its youngest reader's own 64-slot block (commit 279d800), and were laid out in run 033 in `runs/`, where `make signoff SIGNOFF_FLAGS=--record` ran in a clean checkout. Since then the scoreboard's release-request checks judge mode func only (commit 9e31f19), which left the three netlists and every layout bit for bit as run 033 built them, and the locked testbench's `test=tags` reads every tag across a block boundary. Run 034 signed off all six again on those layouts with that testbench. The layout figures come from commit 6860826 and the commits before it (run 033), the verdicts, coverage and mutants from commit 2bd509d (run 034); later commits change documents, run records and the tools README only. The configurations are not released: the release bars were not run. By the locked testbench alone the mutant check now catches 27 of 30 on the frozen RTL and 26 of 30 on the speed derivative, which the release bar of 26 allows. Release 1.4 (tag `release-1.4` on commit 01945cc, run 032) holds the six configurations of the RTL before the mend, release 1.3 (tag `release-1.3`, run 028) the first five, release 1.2 (tag `release-1.2`, run 026) the first four, release 1.1 (tag `release-1.1`, run 020) the three revisions, and release 1.0 (tag `release-1.0`) the first two.
 
 ## Targets and results
 
-Figures come from run 033: the six whole sign-off runs, the measurement and instance-share steps, the hand-off views and their port-slack comparison, and the cell growth tables (the speed derivative's before its ECO stage, which changed no instance). Power and IR drop rest on the register files' typical-only view and are estimates. The run records are in `runs/`.
+Figures come from run 033: the six whole sign-off runs, the measurement and instance-share steps, the hand-off views and their port-slack comparison, and the cell growth tables (the speed derivative's before its ECO stage, which changed no instance). The sign-off runs of run 034 on the same layouts gave every recorded figure again, and the coverage and mutant row is theirs, the same by the locked testbench alone. Power and IR drop rest on the register files' typical-only view and are estimates. The run records are in `runs/`.
 
 | Target | Limit | Base, 1.30 ns | ECO, 1.25 ns | 1.20 ns | Compact, 1.30 ns | Low-power, 1.30 ns | Speed, 1.10 ns |
 |---|---|---|---|---|---|---|---|
@@ -39,10 +39,11 @@ Figures come from run 033: the six whole sign-off runs, the measurement and inst
 
 ## What is closed and what is open
 
-Closed, in run 033:
+Closed, in runs 033 and 034:
 
-- Every check of the sign-off command on all six configurations, SIGNOFF PASS for each.
-- A tag read in the last slot of a 64-slot block is released once its block has been read, also while the next block's first op of the same transfer waits: the locked testbench's nine boundary rounds, and a second testbench over every tag at every source position (`make straddle-bench`; it fails on the RTL before the mend, `make straddle-bench-bad`).
+- Every check of the sign-off command on all six configurations, SIGNOFF PASS for each with the locked testbench of this lock (run 034).
+- A tag read in the last slot of a 64-slot block is released once its block has been read, also while the next block's first op of the same transfer waits: the locked testbench's boundary rounds, which end with 1,280 transfers that read every tag at sources 0 to 5 before and 2 to 7 past a boundary, and a second testbench of the same kind (`make straddle-bench`; it fails on the RTL before the mend, `make straddle-bench-bad`).
+- Mode shift leaves the function inputs free: no assertion judges them while `scan_en` is high, and after a shift period, a reset and checked traffic the block works on the RTL of all three netlists (`make shift-bench`; `make shift-bench-bad`, run 034).
 - Scan shift through every chain of every delivered netlist: the routed base, the final netlist of each ECO revision and the three derivatives' (`make scan-sim-routed`, `scan-sim-eco`, `scan-sim-1200`, `scan-sim-compact`, `scan-sim-lp`, `scan-sim-lp1100`).
 - A fresh clone rebuilt the three netlists and six DEFs bit for bit, 9 of 9 sums (`make release-sums`, `runs/run-033.sha1`).
 - The hand-off views of all six, whose SDC gives no port more slack than sign-off, and none of whose views reads negative hold at FF.
@@ -50,7 +51,9 @@ Closed, in run 033:
 Open, and written down:
 
 - The three derivatives' utilization on their locked die windows is over 52% within 0.3 points: 52.89% (compact), 52.81% (low-power) and 53.15% (speed), because the mended scoreboard adds 226 um2 at synthesis. `signoff/pending` lists them, and `make signoff` fails on their three measurement steps.
-- The release bars were not run on these layouts. By the locked testbench alone the mutant check catches 25 of 30 (83.3%), under the release bar of 26; the second testbench, which the sign-off counts everywhere but at a release, brings it to 27 of 30.
+- The release bars were not run on these layouts (`make release`).
+- `make signoff` has not passed as one whole run on this RTL: run 033's ended on the three utilization misses and on two sign-off runs judged again after it, and run 034 ran the six sign-off runs as their own targets.
+- The shift-period testbench runs on the RTL only, in the simulator, outside the sign-off command's checks.
 - The speed derivative's setup slack is +12.9 ps at SS, and the 1.20 ns revision's +24.4 ps, under the aim of +25 ps. The speed derivative's six thinnest port paths are all SLVT already and need sizing or buffering, which its ECO stage does not do.
 - The low-power derivative's hand-off views read +0.3 ps of hold at FF with ideal input edges, and its hand-off SDC gives a port up to 51.3 ps less slack than sign-off.
 - The compact derivative keeps 9,632 placement-repair buffers (725.2 um2), the `growth:` row of `signoff/pending` (runs 021, 022, 025 and 033).
@@ -69,8 +72,8 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, the compact and the low-power derivative's placements with their checks, floorplan checks on their outline and sign-off's early checks on them, equivalence of the low-power derivative's placed netlist with its own RTL, the bad case of its RTL comparison and the bad cases of the power table, and the speed derivative's group: its synthesis, placement, floorplan check, early check, equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL; the four placements run side by side |
-| `make bench`, `make straddle-bench` | The twelve testbench runs, and the second testbench over every tag in transfers that cross a 64-slot block |
+| `make ci` | The test command, as CI runs it: sign-off's function checks (lock, design, bench, coverage, mutants), the shift-period testbench and its bad cases, synthesis, the flow through placement with its checks, the floorplan check and its bad case, the bad cases of the hand-off SDC check, the port-slack comparison, the release sums, the needs check, the outline figures, the scan trace's chain ends and the repair classes, equivalence of the placed netlist with the RTL, sign-off's early check on the placed design, the compact and the low-power derivative's placements with their checks, floorplan checks on their outline and sign-off's early checks on them, equivalence of the low-power derivative's placed netlist with its own RTL, the bad case of its RTL comparison and the bad cases of the power table, and the speed derivative's group: its synthesis, placement, floorplan check, early check, equivalence of its placed netlist with its own RTL, and the bad cases of its RTL comparison and of the equivalence check of its RTL; the four placements run side by side |
+| `make bench`, `make straddle-bench`, `make shift-bench` | The twelve testbench runs, the second testbench over every tag in transfers that cross a 64-slot block, and the third over shift periods with free inputs, each followed by a reset and checked traffic |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, base revision to GDS |
 | `make signoff` | All six configurations from the RTL, with their sign-off runs and the project's checks (`SIGNOFF_THREADS` sets each run's threads) |
 | `make release`, `make handoff` | The release bars, and the hand-off views, after `make signoff` |
